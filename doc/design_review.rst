@@ -1,0 +1,161 @@
+Design review record
+====================
+
+The plan was reviewed twice by reading it against the statement of work, working concrete cases
+through it. Each finding below has its failing case, its severity, the fix in the specification (or
+the reason for none) and the bench run or flow run that covers it. Bench runs are named by their
+``+test=`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - An SPI reset synchronizer clocked by SCLK releases only during the first frame after
+       ``sys_rst_n``, so that frame loses its first bits; a request toggle reset by ``spi_cs_n``
+       sends a phantom request at every frame end
+     - serious
+     - no synchronizer in the spi_sclk domain; frame logic in reset while ``spi_cs_n`` is high;
+       four-phase level handshake whose held command and data no frame reset clears
+     - ``spi``: a write and a read in the first frame after ``sys_rst_n``, back-to-back frames at
+       10 MHz with no duplicate access
+   * - 2
+     - ``A_BIST_EN`` switched with traffic in flight; the macro allows no access in the cycle
+       before or after the change, and the receive path would run on March data
+     - serious
+     - ``mbist_ctrl`` sequences entry and exit with idle cycles; read-data registers and gates
+       forced on in MBIST; no records; one gated clock net for ``A_CLK`` and ``A_BIST_CLK``
+     - ``mbist_traffic``: MBIST entered with every bank busy, all macros pass, stacking resumes
+   * - 3
+     - No SRAM word has a defined start value after power-up, MBIST or an abandoned group
+     - serious
+     - the first window of a group writes the sample; per-station valid bits with defaults held
+       in registers
+     - ``mbist_traffic`` (MBIST then groups and passes against the model), gate simulation from
+       all-ones memories (sign-off gatesim), the four-state reset simulation
+   * - 4
+     - Read-and-clear costs two bank cycles per point, so the pass goal fails at 5 or 6 multipliers
+     - serious
+     - the engine only reads; the pass figure is the start-to-start interval of back-to-back passes
+     - ``workload``: ``FIGURE station_pass_cycles`` with all 16 stations queued
+   * - 5
+     - The engine's read races the next group of the same station while it waits in the queue
+     - serious
+     - ``sched`` opens no window for a station that is queued or in its pass, and counts the
+       skipped group
+     - ``queue_race``
+   * - 6
+     - Shift paths are timed in func and mbist, and a synchronizer's first stage can feed another
+       flop's scan input
+     - serious
+     - ``tst_scan_en`` held at 0 in func and mbist by case analysis; a synchronizer's first stage
+       shifts into its own second stage
+     - sign-off early run (constraints, crossings inputs) in all three modes; chain order in the
+       scan flow
+   * - 7
+     - SRAM input hold at the slow corner needs about 0.8 ns on some 2,000 pins
+     - serious
+     - macro clock pins about 1 ns ahead of their channel registers, built after the tree
+     - hold at the slow and fast corners after the tree (flow after placement is not yet built)
+   * - 8
+     - Output port launched from sys_clk sees 7.5 ns against an 8 ns setup
+     - minor
+     - boundary registers on the divided ``out_clk``, launching on its falling edge
+     - sign-off timing of ``out_d`` against ``out_stb``
+   * - 9
+     - Pulse spacing alone cannot make a short test group
+     - minor
+     - a pulses-per-group register; the shortest group is one window
+     - every model case uses short groups; bench time within 40 s
+   * - 10
+     - A ninth overlapping window was undefined
+     - minor
+     - not stacked, group invalid, counted, interrupt
+     - ``overlap9``
+   * - 11
+     - A receive-path reset cut a record on the port
+     - minor
+     - ``out_port`` finishes the record in flight
+     - ``resets``: ``RX_RESET`` during a record
+   * - 12
+     - At 2.5 ppm a pulse leaves a fixed window in about a minute
+     - minor
+     - ``track`` moves the window offset by whole samples through the shadow
+     - ``drift``
+   * - 13
+     - The read-path margin, die height and column height were misstated
+     - minor
+     - corrected in the specification (1.44 ns, column at least 1,580 um)
+     - floorplan log and the floorplan check
+   * - 14
+     - ``steer`` may take 10,000 cells or more with four multipliers
+     - minor
+     - none in the plan; the multiplier count follows the first synthesis
+     - first synthesis cell count by unit
+   * - 15
+     - MBIST current is not in the sign-off IR check
+     - minor
+     - an own estimate of the drop during MBIST in the specification
+     - not yet run: needs the power grid and the routed database
+   * - 16
+     - The cell limit of 60,000 looks loose
+     - minor
+     - none: it is a ceiling at twice the estimate; the planned size is held by the project's count
+     - first synthesis cell count
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A configuration write clears the valid bit at once, so the pass of the old group starts
+       from defaults and the first group of the new configuration keeps the old weights
+     - serious
+     - the host-written flag travels with the group that starts at the next boundary
+       (``cfg_new``); valid bits are not touched at the write; offset moves by ``track`` set no flag
+     - ``cfg_midgroup``
+   * - 2
+     - A tracked offset crossing the GRI boundary swaps the phase code set, and the stack cancels
+     - serious
+     - the offset is defined modulo two GRIs; set A opens at the offset and set B one GRI later;
+       moves wrap at 2*GRI
+     - ``drift`` and the model's wrap test
+   * - 3
+     - The SPI request cannot fall after SCLK stops, so a reset repeats the last write, and a frame
+       sent during reset is executed afterwards
+     - serious
+     - the request flop clears asynchronously on the registered acknowledge (not in test mode) or
+       the sys_clk domain reset
+     - ``resets``: a write frame then ``sys_rst_n``, checked for no repeated access; a frame during
+       reset is not executed
+   * - 4
+     - MBIST between two pulses of a group leaves March data in that group's stack
+     - serious
+     - MBIST entry abandons every group in progress or queued; stations resume at a later group
+     - ``mbist_traffic``
+   * - 5
+     - Unequal read-bus latency mixes the points of two back-to-back passes
+     - serious
+     - the first read of a pass waits until all read data of the previous pass has arrived
+     - ``workload`` with stations of different banks queued back to back
+   * - 6
+     - A master's ninth window opens 1 ms before the ninth pulse
+     - serious
+     - a ninth-pulse spacing register with reset value 800 samples
+     - ``ninth_pulse``
