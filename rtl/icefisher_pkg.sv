@@ -2,7 +2,7 @@
 package icefisher_pkg;
 
   // SIZING
-  localparam int STEER_MULTIPLIERS = 4;
+  localparam int STEER_MULTIPLIERS = 2;
   localparam int STEER_LMS_DELAY = 2;
 
   // RECEIVE PATH

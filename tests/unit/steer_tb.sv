@@ -1,0 +1,630 @@
+// Unit testbench of the steering engine against a literal integer model of the pass.
+`timescale 1ns / 1ps
+
+module steer_tb;
+  import icefisher_pkg::*;
+
+  parameter int MULTIPLIERS = STEER_MULTIPLIERS;
+
+  // Six multipliers lengthen the loop by one point, see the engine's slot layout.
+  localparam int LMS_DELAY = (MULTIPLIERS == 6) ? 3 : 2;
+
+  // BENCH SETTINGS
+  int unsigned seed;
+  string       test;
+  int          ack_percent;        // chance that the stack takes a read in a cycle
+  int          extra_latency;      // added to the bus delay of every bank
+  int          ready_percent;      // chance that the tracker is ready again in a cycle
+  int          errors;
+  int          passes_done;
+  longint      cycle;
+
+  // DUT PORTS
+  logic          clk;
+  logic          rst_n;
+  logic          rx_clear;
+  logic          mb_clear_valid;
+  logic [3:0]    stack_shift;
+  logic [3:0]    mu_shift;
+  logic [1023:0] constraint_flat;
+  logic          q_valid;
+  logic [3:0]    q_station;
+  logic          q_set;
+  logic          q_cfg_new;
+  logic [1:0]    q_moved;
+  logic [16:0]   q_offset;
+  logic          q_ready;
+  logic          rd_req;
+  logic [3:0]    rd_station;
+  logic [6:0]    rd_point;
+  logic          rd_ack;
+  logic          rd_data_valid;
+  logic [63:0]   rd_data;
+  logic          wmem_req;
+  logic          wmem_write;
+  logic [5:0]    wmem_addr;
+  logic [63:0]   wmem_wdata;
+  logic [63:0]   wmem_rdata;
+  logic          wmem_rdata_valid;
+  logic          y_ready;
+  logic          y_valid;
+  logic [15:0]   y;
+  logic [6:0]    y_point;
+  logic [3:0]    y_station;
+  logic          y_set;
+  logic          y_cfg_new;
+  logic [1:0]    y_moved;
+  logic [16:0]   y_offset;
+  logic          steer_idle;
+  logic [15:0]   station_valid;
+
+  steer #(
+    .MULTIPLIERS (MULTIPLIERS)
+  ) dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .test_enable      (1'b0),
+    .rx_clear         (rx_clear),
+    .mb_clear_valid   (mb_clear_valid),
+    .stack_shift      (stack_shift),
+    .mu_shift         (mu_shift),
+    .constraint_flat  (constraint_flat),
+    .q_valid          (q_valid),
+    .q_station        (q_station),
+    .q_set            (q_set),
+    .q_cfg_new        (q_cfg_new),
+    .q_moved          (q_moved),
+    .q_offset         (q_offset),
+    .q_ready          (q_ready),
+    .rd_req           (rd_req),
+    .rd_station       (rd_station),
+    .rd_point         (rd_point),
+    .rd_ack           (rd_ack),
+    .rd_data_valid    (rd_data_valid),
+    .rd_data          (rd_data),
+    .wmem_req         (wmem_req),
+    .wmem_write       (wmem_write),
+    .wmem_addr        (wmem_addr),
+    .wmem_wdata       (wmem_wdata),
+    .wmem_rdata       (wmem_rdata),
+    .wmem_rdata_valid (wmem_rdata_valid),
+    .y_ready          (y_ready),
+    .y_valid          (y_valid),
+    .y                (y),
+    .y_point          (y_point),
+    .y_station        (y_station),
+    .y_set            (y_set),
+    .y_cfg_new        (y_cfg_new),
+    .y_moved          (y_moved),
+    .y_offset         (y_offset),
+    .steer_idle       (steer_idle),
+    .station_valid    (station_valid)
+  );
+
+  // CLOCK
+  real period_ns;
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 7.5;
+    end
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // REFERENCE MODEL
+  // The pass as the specification writes it, in 64-bit integers, one point after the other.
+  int          stack_ns [16][128];
+  int          stack_ew [16][128];
+  int          constraint_reg [16][4];
+
+  int          state_w [16][4];      // what wmem should hold after each station's last pass
+  int          state_c [16][4];
+  longint      state_out [16];
+  longint      state_ref [16];
+  bit          model_valid [16];
+
+  int          expect_y [16][128];
+  int          expect_w [16][4];
+  int          expect_c [16][4];
+  longint      expect_out [16];
+  longint      expect_ref [16];
+  bit          expect_set [16];
+  bit          expect_cfg_new [16];
+  bit [1:0]    expect_moved [16];
+  bit [16:0]   expect_offset [16];
+  bit          in_pass [16];
+  int          next_point [16];
+  int          words_written [16];
+
+  function automatic int sat16(input longint value);
+    if (value > 32767) begin
+      return 32767;
+    end
+    if (value < -32768) begin
+      return -32768;
+    end
+    return int'(value);
+  endfunction
+
+  function automatic longint sat32u(input longint value);
+    return (value > 64'hFFFF_FFFF) ? 64'hFFFF_FFFF : value;
+  endfunction
+
+  function automatic longint magnitude(input int value);
+    return (value < 0) ? -longint'(value) : longint'(value);
+  endfunction
+
+  task automatic model_pass(input int s, input bit defaults, input int shift, input int mu);
+    int a_ns [-1:127];
+    int a_ew [-1:127];
+    int w [4];
+    int history [128][4];      // weights after the update of each late point
+    int c [4];
+    longint out_energy;
+    longint ref_energy;
+    a_ns[-1] = 0;
+    a_ew[-1] = 0;
+    for (int n = 0; n < 128; n++) begin
+      a_ns[n] = sat16(longint'(stack_ns[s][n] >>> shift));
+      a_ew[n] = sat16(longint'(stack_ew[s][n] >>> shift));
+    end
+    for (int i = 0; i < 4; i++) begin
+      w[i] = defaults ? constraint_reg[s][i] : state_w[s][i];
+      c[i] = defaults ? constraint_reg[s][i] : state_c[s][i];
+    end
+    out_energy = defaults ? 0 : state_out[s];
+    ref_energy = defaults ? 0 : state_ref[s];
+    for (int n = 0; n < 128; n++) begin
+      int x [4];
+      int used [4];
+      longint sum;
+      int y_n;
+      x[0] = a_ns[n];
+      x[1] = a_ns[n-1];
+      x[2] = a_ew[n];
+      x[3] = a_ew[n-1];
+      // delayed LMS: the initial weights plus the updates of late points j <= n - delay
+      for (int i = 0; i < 4; i++) begin
+        used[i] = (n - LMS_DELAY >= LATE_START) ? history[n-LMS_DELAY][i] : w[i];
+      end
+      sum = 0;
+      for (int i = 0; i < 4; i++) begin
+        sum += longint'(used[i]) * longint'(x[i]);
+      end
+      y_n = sat16(sum >>> 14);
+      expect_y[s][n] = y_n;
+      if (n >= LATE_START) begin
+        int p_n;
+        int now [4];
+        sum = 0;
+        for (int i = 0; i < 4; i++) begin
+          sum += longint'(c[i]) * longint'(x[i]);
+        end
+        p_n = sat16(sum >>> 14);
+        for (int i = 0; i < 4; i++) begin
+          int v;
+          longint d;
+          now[i] = (n - 1 >= LATE_START) ? history[n-1][i] : w[i];
+          v = sat16(longint'(x[i]) - ((longint'(p_n) * longint'(c[i])) >>> 14));
+          d = (longint'(y_n) * longint'(v)) >>> (14 + mu);
+          history[n][i] = sat16(longint'(now[i]) - d);
+        end
+        out_energy = sat32u(out_energy + magnitude(y_n));
+        ref_energy = sat32u(ref_energy + magnitude(p_n));
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      expect_w[s][i] = history[127][i];
+      expect_c[s][i] = c[i];
+    end
+    expect_out[s] = out_energy;
+    expect_ref[s] = ref_energy;
+  endtask
+
+  function automatic logic [63:0] pack4(input int value [4]);
+    return {16'(value[3]), 16'(value[2]), 16'(value[1]), 16'(value[0])};
+  endfunction
+
+  // QUEUE MODEL
+  typedef struct {
+    int       station;
+    bit       set;
+    bit       cfg_new;
+    bit [1:0] moved;
+    bit [16:0] offset;
+  } entry_t;
+
+  entry_t queue [$];
+
+  // The head is registered, so the engine and the bench see one value at every edge.
+  always @(posedge clk) begin
+    if (rst_n && !rx_clear && q_valid && q_ready) begin
+      take_head();
+    end
+    if (rx_clear) begin
+      queue.delete();
+    end
+    q_valid <= (queue.size() != 0) && !rx_clear;
+    if (queue.size() != 0) begin
+      q_station <= 4'(queue[0].station);
+      q_set <= queue[0].set;
+      q_cfg_new <= queue[0].cfg_new;
+      q_moved <= queue[0].moved;
+      q_offset <= queue[0].offset;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      for (int i = 0; i < 4; i++) begin
+        constraint_flat[64*s + 16*i +: 16] = 16'(constraint_reg[s][i]);
+      end
+    end
+  end
+
+  // The model runs at the pop with the shifts and constraint registers the engine sees there.
+  task automatic take_head();
+    entry_t e;
+    bit defaults;
+    e = queue.pop_front();
+    defaults = !model_valid[e.station] || e.cfg_new;
+    if (e.cfg_new) begin
+      model_valid[e.station] = 1'b0;
+    end
+    model_pass(e.station, defaults, int'(stack_shift), int'(mu_shift));
+    expect_set[e.station] = e.set;
+    expect_cfg_new[e.station] = e.cfg_new;
+    expect_moved[e.station] = e.moved;
+    expect_offset[e.station] = e.offset;
+    next_point[e.station] = 0;
+    words_written[e.station] = 0;
+    in_pass[e.station] = 1'b1;
+  endtask
+
+  // STACK READ PORT
+  // Reads are taken at random, and each bank answers after its own bus delay, in request order.
+  longint      return_due [$];
+  logic [63:0] return_data [$];
+  bit          ack_enable;
+
+  assign rd_ack = rd_req && ack_enable;
+
+  always @(posedge clk) begin
+    ack_enable <= ($urandom_range(99) < ack_percent);
+    rd_data_valid <= 1'b0;
+    if (rx_clear) begin
+      return_due.delete();
+      return_data.delete();
+    end else begin
+      if (rd_req && rd_ack) begin
+        int bank;
+        bank = int'(rd_station) % 8;
+        return_due.push_back(cycle + 3 + (8 - bank) + extra_latency);
+        return_data.push_back({32'(stack_ns[rd_station][rd_point]), 32'(stack_ew[rd_station][rd_point])});
+        if (!in_pass[rd_station]) begin
+          $display("BENCH FAIL read of station %0d outside its pass", rd_station);
+          errors++;
+        end
+      end
+      if (return_due.size() != 0 && return_due[0] <= cycle) begin
+        void'(return_due.pop_front());
+        rd_data_valid <= 1'b1;
+        rd_data <= return_data.pop_front();
+      end
+    end
+  end
+
+  // WMEM
+  // Same timing as the memory slice: a request in cycle t answers in cycle t+2.
+  logic [63:0] wmem [64];
+  bit          written [64];
+  logic        read_stage_valid;
+  logic [63:0] read_stage_data;
+
+  always @(posedge clk) begin
+    read_stage_valid <= 1'b0;
+    wmem_rdata_valid <= read_stage_valid;
+    wmem_rdata <= read_stage_data;
+    if (wmem_req) begin
+      if (wmem_write) begin
+        wmem[wmem_addr] <= wmem_wdata;
+        written[wmem_addr] <= 1'b1;
+        check_write(int'(wmem_addr[5:2]), int'(wmem_addr[1:0]), wmem_wdata);
+      end else begin
+        read_stage_valid <= 1'b1;
+        read_stage_data <= wmem[wmem_addr];
+        if (!written[wmem_addr]) begin
+          $display("BENCH FAIL wmem word %0d read before it was written", wmem_addr);
+          errors++;
+        end
+      end
+    end
+  end
+
+  task automatic check_write(input int s, input int word, input logic [63:0] data);
+    logic [63:0] want;
+    case (word)
+      0: want = pack4(expect_w[s]);
+      1: want = pack4(expect_c[s]);
+      2: want = {32'(expect_out[s]), 32'(expect_ref[s])};
+      default: want = '0;
+    endcase
+    if (!in_pass[s] || next_point[s] != 128 || words_written[s] != word) begin
+      $display("BENCH FAIL wmem write of station %0d word %0d out of turn", s, word);
+      errors++;
+    end else if (data !== want) begin
+      $display("BENCH FAIL station %0d word %0d: %h, model %h", s, word, data, want);
+      errors++;
+    end
+    words_written[s]++;
+    if (word == 3) begin
+      in_pass[s] = 1'b0;
+      model_valid[s] = 1'b1;
+      for (int i = 0; i < 4; i++) begin
+        state_w[s][i] = expect_w[s][i];
+        state_c[s][i] = expect_c[s][i];
+      end
+      state_out[s] = expect_out[s];
+      state_ref[s] = expect_ref[s];
+      passes_done++;
+    end
+  endtask
+
+  // TRACKER
+  // Ready while idle; after taking y[0] it is busy for a while, as the tracker is.
+  longint first_y_cycle [$];
+
+  always @(posedge clk) begin
+    if (!rst_n || rx_clear) begin
+      y_ready <= 1'b1;
+    end else if (y_valid && y_point == 7'd0) begin
+      y_ready <= 1'b0;
+    end else if (!y_ready && $urandom_range(99) < ready_percent) begin
+      y_ready <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && !rx_clear && y_valid) begin
+      int s;
+      s = int'(y_station);
+      if (y_point == 7'd0) begin
+        first_y_cycle.push_back(cycle);
+      end
+      if (!in_pass[s] || int'(y_point) != next_point[s]) begin
+        $display("BENCH FAIL y of station %0d point %0d out of order", s, y_point);
+        errors++;
+      end else if ($signed(y) != 16'(expect_y[s][y_point]) || y_set != expect_set[s] || y_cfg_new != expect_cfg_new[s]
+                   || y_moved != expect_moved[s] || y_offset != expect_offset[s]) begin
+        $display("BENCH FAIL station %0d y[%0d] = %0d, model %0d", s, y_point, $signed(y), expect_y[s][y_point]);
+        errors++;
+      end
+      next_point[s] = int'(y_point) + 1;
+    end
+  end
+
+  // STIMULUS
+  task automatic fill_station(input int s);
+    int scale;
+    scale = $urandom_range(3);
+    for (int n = 0; n < 128; n++) begin
+      case (scale)
+        0: begin
+          stack_ns[s][n] = int'($urandom_range(4000)) - 2000;
+          stack_ew[s][n] = int'($urandom_range(4000)) - 2000;
+        end
+        1: begin
+          stack_ns[s][n] = int'($urandom_range(400000)) - 200000;
+          stack_ew[s][n] = int'($urandom_range(400000)) - 200000;
+        end
+        2: begin
+          stack_ns[s][n] = $urandom;
+          stack_ew[s][n] = $urandom;
+        end
+        default: begin
+          // a tone at a quarter of the sample rate, the loops 60 degrees apart
+          int phase;
+          phase = n % 4;
+          stack_ns[s][n] = (phase == 0) ? 150000 : (phase == 2) ? -150000 : 0;
+          stack_ew[s][n] = (phase == 1) ? 75000 : (phase == 3) ? -75000 : ((phase == 0) ? 130000 : -130000);
+          stack_ns[s][n] += int'($urandom_range(20000)) - 10000;
+          stack_ew[s][n] += int'($urandom_range(20000)) - 10000;
+        end
+      endcase
+    end
+  endtask
+
+  task automatic pick_constraint(input int s);
+    case ($urandom_range(3))
+      0: begin
+        constraint_reg[s] = '{16384, 0, 0, 0};
+      end
+      1: begin
+        // unit norm in Q1.14: 0.6 and 0.8
+        constraint_reg[s] = '{9830, 0, 13107, 0};
+      end
+      2: begin
+        constraint_reg[s] = '{11585, 0, 0, 11585};
+      end
+      default: begin
+        for (int i = 0; i < 4; i++) begin
+          constraint_reg[s][i] = int'($urandom_range(65535)) - 32768;
+        end
+      end
+    endcase
+  endtask
+
+  task automatic enqueue(input int s, input bit cfg_new);
+    entry_t e;
+    e.station = s;
+    e.set = 1'($urandom_range(1));
+    e.cfg_new = cfg_new;
+    e.moved = 2'($urandom_range(3));
+    e.offset = 17'($urandom);
+    queue.push_back(e);
+  endtask
+
+  // Stimulus changes on the falling edge, away from the engine's edges.
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_idle(input int limit);
+    int waited;
+    waited = 0;
+    while ((queue.size() != 0 || !steer_idle) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      $display("BENCH FAIL engine did not finish within %0d cycles", limit);
+      errors++;
+    end
+  endtask
+
+  task automatic check_valid_bits();
+    for (int s = 0; s < 16; s++) begin
+      if (station_valid[s] != model_valid[s]) begin
+        $display("BENCH FAIL station_valid[%0d] = %0d, model %0d", s, station_valid[s], model_valid[s]);
+        errors++;
+      end
+    end
+  endtask
+
+  // One round: every station queued at once, the pass interval measured between y[0] of passes.
+  task automatic round(input int first_station, input int stations, input bit random_cfg_new, output longint interval);
+    int start_count;
+    for (int k = 0; k < stations; k++) begin
+      int s;
+      s = (first_station + k) % 16;
+      fill_station(s);
+      if (random_cfg_new && $urandom_range(3) == 0) begin
+        pick_constraint(s);
+        enqueue(s, 1'b1);
+      end else begin
+        enqueue(s, 1'b0);
+      end
+    end
+    start_count = first_y_cycle.size();
+    wait_idle(2000 * stations);
+    interval = 0;
+    if (first_y_cycle.size() - start_count >= 2) begin
+      interval = (first_y_cycle[first_y_cycle.size() - 1] - first_y_cycle[start_count]) / (first_y_cycle.size() - start_count - 1);
+    end
+  endtask
+
+  // SEQUENCE
+  initial begin
+    longint interval;
+    errors = 0;
+    cycle = 0;
+    passes_done = 0;
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "throughput";
+    end
+    void'($urandom(seed));
+    ack_percent = 100;
+    extra_latency = 0;
+    ready_percent = 100;
+    rst_n = 1'b0;
+    rx_clear = 1'b0;
+    mb_clear_valid = 1'b0;
+    stack_shift = 4'd3;
+    mu_shift = 4'd6;
+    for (int s = 0; s < 16; s++) begin
+      pick_constraint(s);
+      model_valid[s] = 1'b0;
+      in_pass[s] = 1'b0;
+    end
+    for (int a = 0; a < 64; a++) begin
+      written[a] = 1'b0;
+    end
+    wait_cycles(5);
+    rst_n <= 1'b1;
+    wait_cycles(5);
+
+    if (test == "throughput") begin
+      // all sixteen stations back to back, first from defaults, then from the words in wmem
+      round(0, 16, 1'b0, interval);
+      $display("FIGURE multipliers %0d", MULTIPLIERS);
+      $display("pass interval from defaults: %0d cycles", interval);
+      check_valid_bits();
+      round(0, 16, 1'b0, interval);
+      $display("FIGURE station_pass_cycles %0d", interval);
+      check_valid_bits();
+    end else if (test == "stalls") begin
+      // slow and late reads, a slow tracker, shifts changing between passes
+      extra_latency = 6;
+      ready_percent = 5;
+      for (int r = 0; r < 3; r++) begin
+        ack_percent = (r == 0) ? 12 : (r == 1) ? 35 : 70;
+        stack_shift <= 4'($urandom_range(6));
+        mu_shift <= 4'($urandom_range(2, 9));
+        round($urandom_range(15), 6, 1'b1, interval);
+        check_valid_bits();
+      end
+      $display("pass interval with stalls: %0d cycles", interval);
+    end else if (test == "clear") begin
+      // receive-path clear in the middle of a pass, then the valid bits clear as after MBIST
+      round(0, 4, 1'b0, interval);
+      check_valid_bits();
+      fill_station(5);
+      fill_station(6);
+      enqueue(5, 1'b0);
+      enqueue(6, 1'b0);
+      wait_cycles(200 + $urandom_range(300));
+      rx_clear <= 1'b1;
+      wait_cycles(1);
+      rx_clear <= 1'b0;
+      for (int s = 0; s < 16; s++) begin
+        model_valid[s] = 1'b0;
+        in_pass[s] = 1'b0;
+      end
+      wait_cycles(30);
+      if (!steer_idle || station_valid != 16'd0) begin
+        $display("BENCH FAIL engine not idle and clear after rx_clear");
+        errors++;
+      end
+      round(0, 4, 1'b0, interval);
+      check_valid_bits();
+      mb_clear_valid <= 1'b1;
+      wait_cycles(1);
+      mb_clear_valid <= 1'b0;
+      for (int s = 0; s < 16; s++) begin
+        model_valid[s] = 1'b0;
+      end
+      wait_cycles(2);
+      check_valid_bits();
+      round(2, 4, 1'b0, interval);
+      check_valid_bits();
+    end else begin
+      $display("BENCH FAIL unknown test %s", test);
+      errors++;
+    end
+
+    wait_cycles(10);
+    if (errors == 0 && passes_done > 0) begin
+      $display("%0d passes checked", passes_done);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors, %0d passes", errors, passes_done);
+    end
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    #(period_ns * 400000.0);
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
