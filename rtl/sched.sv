@@ -69,27 +69,21 @@ module sched
     logic        valid;
   } station_t;
 
-  localparam config_t CONFIG_RESET = '{
-    enable:  1'b0,
-    master:  1'b0,
-    pulses:  RESET_PULSES,
-    gri:     RESET_GRI,
-    offset:  17'd0,
-    spacing: RESET_SPACING,
-    ninth:   RESET_NINTH_SPACING
+  localparam logic RESET_ENABLE = 1'b0;
+  localparam logic [16:0] RESET_OFFSET = 17'd0;
+
+  // Positional, in the field order of config_t.
+  localparam config_t CONFIG_RESET = {
+    RESET_ENABLE,
+    1'b0,
+    4'(RESET_PULSES),
+    16'(RESET_GRI),
+    RESET_OFFSET,
+    16'(RESET_SPACING),
+    16'(RESET_NINTH_SPACING)
   };
 
-  localparam station_t STATION_RESET = '{
-    active:  '0,
-    shadow:  '0,
-    written: 1'b0,
-    phase:   17'd0,
-    elapsed: 16'd0,
-    window:  4'd0,
-    open:    1'b0,
-    set:     1'b0,
-    valid:   1'b0
-  };
+  localparam station_t STATION_RESET = '0;
 
   localparam logic [1:0] MOVE_UP = 2'b01;
   localparam logic [1:0] MOVE_DOWN = 2'b11;
@@ -110,7 +104,7 @@ module sched
     endcase
   endfunction
 
-  station_t   ring_q [STATIONS];
+  station_t [STATIONS-1:0] ring_q;
   logic [3:0] turn_q;               // station at position 0
 
   // RECEIVE PATH CLEAR
@@ -425,8 +419,8 @@ module sched
         next_record.written = 1'b0;
       end
       if (apply_move) begin
-        next_record.active.offset = decide_offset_q ^ CONFIG_RESET.offset;
-        next_record.shadow.offset = decide_offset_q ^ CONFIG_RESET.offset;
+        next_record.active.offset = decide_offset_q ^ RESET_OFFSET;
+        next_record.shadow.offset = decide_offset_q ^ RESET_OFFSET;
       end
       next_active = next_record.active ^ CONFIG_RESET;
       start = start_ok & next_active.enable;
@@ -476,13 +470,15 @@ module sched
 
   // RING
   // MBIST hold abandons every open group wherever its record is on the ring.
-  station_t shifted [STATIONS];
+  station_t [STATIONS-1:0] shifted;
+  station_t shift_one;
 
   always_comb begin
     shifted[0] = next_record;
     for (int position = 1; position < STATIONS; position++) begin
-      shifted[position] = (position == int'(WRITE_POSITION) + 1) ? written_record : ring_q[position-1];
-      shifted[position].open = shifted[position].open & ~mb_hold;
+      shift_one = (position == int'(WRITE_POSITION) + 1) ? written_record : ring_q[position-1];
+      shift_one.open = shift_one.open & ~mb_hold;
+      shifted[position] = shift_one;
     end
   end
 
@@ -499,7 +495,7 @@ module sched
     if (!rst_n)
       station_enable <= '0;
     else
-      station_enable[decide_station] <= next_record.active.enable ^ CONFIG_RESET.enable;
+      station_enable[decide_station] <= next_record.active.enable ^ RESET_ENABLE;
 
   // UPDATE REQUEST AND EVENTS
   always_ff @(posedge clk or negedge rst_n)
@@ -534,7 +530,7 @@ module sched
   assign pop = q_valid & q_ready;
   assign head_record = ring_q[turn_q - q_station];
   assign q_set = head_record.set;
-  assign q_offset = head_record.active.offset ^ CONFIG_RESET.offset;
+  assign q_offset = head_record.active.offset ^ RESET_OFFSET;
   assign q_cfg_new = fresh_q[q_station];
   assign q_moved = moved_q[q_station];
 

@@ -1,0 +1,46 @@
+# Icefisher-ELR build: synthesis, layout, simulation and sign-off.
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := help
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/icefisher.toml
+THREADS ?= 4
+export THREADS
+
+include flow/synth.mk
+include flow/flow.mk
+include flow/scan.mk
+include tests/reset/reset.mk
+
+# GENERATED SOURCES
+rtl/icefisher_decim_coef.svh: model/decim_coefficients.py
+	$(PYTHON) model/decim_coefficients.py > $@
+
+.PHONY: cases
+cases:
+	$(PYTHON) model/make_cases.py
+
+# CHECKS
+.PHONY: model-test bench early floorplan-check ci signoff help
+
+model-test:
+	$(PYTHON) -m pytest -q model/test_model.py
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+
+early: build/flow/5_place.odb
+	$(SIGNOFF) run $(CONFIG) --early build/flow/5_place.odb
+
+floorplan-check: build/flow/5_place.odb
+	$(PYTHON) scripts/check_floorplan.py build/flow/5_place.odb
+
+ci: model-test bench place early floorplan-check
+
+signoff:
+	$(SIGNOFF) run $(CONFIG)
+
+help:
+	@echo "targets: synth floorplan place picture bench early floorplan-check ci signoff cases"
