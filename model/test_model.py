@@ -34,7 +34,8 @@ def events(receiver, kind):
 # DECIMATOR
 def test_decim_impulse_response_is_the_coefficient_list():
     text = (ROOT / "rtl" / "icefisher_decim_coef.svh").read_text()
-    generated = [int(sign + digits) for sign, digits in re.findall(r"(-?)16'sd(\d+)", text)]
+    listed = [int(sign + digits) for sign, digits in re.findall(r"(-?)16'sd(\d+)", text)]
+    generated = listed[::-1]
     assert len(generated) == 40
     response = [None] * 40
     for position in range(10):
