@@ -45,7 +45,8 @@ First review
      - Read-and-clear costs two bank cycles per point, so the pass goal fails at 5 or 6 multipliers
      - serious
      - the engine only reads; the pass figure is the start-to-start interval of back-to-back passes
-     - ``workload``: ``FIGURE station_pass_cycles`` with all 16 stations queued
+     - ``workload``: ``FIGURE station_pass_cycles`` over eight passes queued back to back; more
+       than eight cannot be queued at once, because their windows would all be open together
    * - 5
      - The engine's read races the next group of the same station while it waits in the queue
      - serious

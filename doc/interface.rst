@@ -137,7 +137,8 @@ bits 7:0 are the register address.
      - header, 8 dummy cycles, then 32 data bits on MISO; the first data bit is on MISO after the
        falling edge that follows the 24th rising edge; the read is requested at the 16th rising edge
 
-A frame that ends before its last bit does nothing. Frames may follow each other with ``spi_cs_n``
+A write frame that ends before its last bit does nothing. A read frame that ends after the 16th
+rising edge has made its read, which has no side effect. Frames may follow each other with ``spi_cs_n``
 high for one SCLK period.
 
 Register map
@@ -165,8 +166,8 @@ address that is not listed reads 0.
    * - 0x02
      - ``STATUS``
      - RO
-     - [0] MBIST_BUSY, [1] MBIST_DONE, [2] MBIST_PASS, [3] LOCK, [4] RX_ACTIVE,
-       [31:16] STATION_VALID
+     - [0] MBIST_BUSY, [1] MBIST_DONE, [2] MBIST_PASS, [3] LOCK, [4] RX_ACTIVE (receive path
+       neither in reset nor held by MBIST), [31:16] STATION_VALID
    * - 0x03
      - ``MBIST_CTRL``
      - RW
@@ -283,7 +284,7 @@ Write ``MBIST_CTRL.START`` = 1 to run the March test on all ten macros. ``STATUS
 during entry, March and exit; ``MBIST_DONE`` sets at the end and ``IRQ_STATUS.MBIST_DONE`` with it.
 ``MBIST_FAIL`` holds a sticky fail bit per macro, cleared at the start of a run, and
 ``STATUS.MBIST_PASS`` is 1 when a finished run found no fail. ``MBIST_CTRL.INJECT`` with
-``MBIST_SEL`` = k (0 to 9) inverts bit 0 of the expected word of macro k, which must then report a
+``MBIST_SEL`` = k (0 to 9; 10 to 15 select no macro) inverts bit 0 of the expected word of macro k, which must then report a
 fail; it checks the compare path of each collar. A run takes at most 4,000 sys_clk cycles from the
 end of the START frame to ``MBIST_DONE``.
 
