@@ -518,12 +518,15 @@ class Receiver:
             for j, start in enumerate(group.windows):
                 if start <= sample < start + WINDOW_POINTS:
                     point = sample - start
+                    # an invalid group stacks nothing more and takes no slot
+                    if not group.valid:
+                        continue
                     open_windows += 1
                     if open_windows > MAX_WINDOWS:
-                        if group.valid:
-                            group.valid = False
-                            self.overflow_count += 1
-                            self.log(sample, station.number, "overflow", window=j, point=point)
+                        open_windows -= 1
+                        group.valid = False
+                        self.overflow_count += 1
+                        self.log(sample, station.number, "overflow", window=j, point=point)
                     else:
                         sign = phase_sign(group.master, group.code_set, j)
                         first = j == 0

@@ -168,6 +168,20 @@ def test_ninth_window_goes_by_station_number():
     assert receiver.overflow_count == 1
 
 
+def test_invalid_group_takes_no_slot():
+    # station 8 is ninth at sample 20 and its group turns invalid; its window is still open when
+    # station 9 opens at sample 130 beside seven valid windows, and station 9 is stacked
+    offsets = {0: 20, 1: 0, 8: 5, 9: 130}
+    writes = []
+    for s in range(10):
+        writes += station_writes(s, 0x11, 1000, offsets.get(s, 5))
+    receiver = model.Receiver(writes + [ENABLE_RX])
+    receiver.run_decimated([0] * 300, [0] * 300)
+    assert [s for m, s, d in events(receiver, "invalid")] == [8]
+    assert sorted(s for m, s, d in events(receiver, "record")) == [0, 1, 2, 3, 4, 5, 6, 7, 9]
+    assert receiver.overflow_count == 1
+
+
 def test_busy_station_skips_its_group():
     # eight stations end on one sample; station 7 waits behind seven passes
     # when its set B group is due three samples later
