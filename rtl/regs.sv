@@ -57,6 +57,7 @@ module regs
   localparam int IRQ_LOCK_CHANGE = 4;
 
   logic        command_q;         // held SPI command copied, access in this cycle
+  logic        answer_q;          // read data sampled, acknowledge in the next cycle
   logic        command_wr_q;
   logic [7:0]  command_addr_q;
   logic [31:0] command_data_q;
@@ -82,13 +83,17 @@ module regs
   // SPI HANDSHAKE
   // The held command is copied once the synchronized request is seen, answered in the next cycle,
   // and the acknowledge stays up until the request has fallen.
+  // A read is answered one cycle later than a write, because sched's configuration read port
+  // gives its data from the second cycle of the command.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       command_q <= 1'b0;
+      answer_q <= 1'b0;
       spi_ack <= 1'b0;
     end else begin
-      command_q <= spi_req && !spi_ack && !command_q;
-      if (command_q)
+      command_q <= spi_req && !spi_ack && !command_q && !answer_q;
+      answer_q <= command_q;
+      if (answer_q)
         spi_ack <= 1'b1;
       else if (!spi_req)
         spi_ack <= 1'b0;
@@ -96,7 +101,7 @@ module regs
   end
 
   always_ff @(posedge clk) begin
-    if (spi_req && !spi_ack && !command_q) begin
+    if (spi_req && !spi_ack && !command_q && !answer_q) begin
       command_wr_q <= spi_wr;
       command_addr_q <= spi_addr;
       command_data_q <= spi_wdata;
@@ -257,7 +262,7 @@ module regs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       spi_rdata <= 32'd0;
-    else if (command_q && !command_wr_q)
+    else if (answer_q && !command_wr_q)
       spi_rdata <= read_data;
   end
 

@@ -622,8 +622,17 @@ module sched
   config_t  read_active;
   config_t  read_shadow;
   logic     read_pending;
+  logic [3:0] read_position_q;
 
-  assign read_record = ring_q[turn_q - cfg_rd_station];
+  // The station's ring position is computed a cycle ahead, so the read data is valid from the
+  // second cycle of a read; regs samples it there.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      read_position_q <= 4'd0;
+    else
+      read_position_q <= turn_q + 4'd1 - cfg_rd_station;
+
+  assign read_record = ring_q[read_position_q];
   assign read_active = read_record.active ^ CONFIG_RESET;
   assign read_shadow = read_record.shadow ^ CONFIG_RESET;
   assign read_pending = write_pending_q && write_station_q == cfg_rd_station && write_index_q == cfg_rd_index
