@@ -1,0 +1,61 @@
+# PHYSICAL FLOW
+# Stages share build/flow; each writes its database and a log with its run time and memory.
+FLOW_DIR ?= build/flow
+NETLIST ?= build/synth/icefisher.v
+SDC_DIR ?= constraints
+SDC_MODES ?= func mbist scan
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+GPL_TIMING_DRIVEN ?= 1
+export FLOW_DIR NETLIST SDC_DIR GPL_TIMING_DRIVEN
+
+FLOW_LOGS := $(FLOW_DIR)/logs
+
+# $(call flow_run,NAME,COMMAND) runs one step with its log and resource record.
+define flow_run
+	@mkdir -p $(FLOW_LOGS)
+	@echo "flow: $(1)"
+	@/usr/bin/time -f '$(1) %e s %M kB' -o $(FLOW_LOGS)/$(1).time $(2) > $(FLOW_LOGS)/$(1).log 2>&1 \
+	  || { tail -n 40 $(FLOW_LOGS)/$(1).log; cat $(FLOW_LOGS)/$(1).time; exit 1; }
+	@cat $(FLOW_LOGS)/$(1).time
+endef
+
+.PHONY: floorplan scan pdn gpl place picture check_floorplan flow_clean
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+scan: $(FLOW_DIR)/2_scan.odb
+pdn: $(FLOW_DIR)/3_pdn.odb
+gpl: $(FLOW_DIR)/4_gpl.odb
+place: $(FLOW_DIR)/5_place.odb
+picture: $(FLOW_DIR)/reports/placed.png
+
+# Each mode's SDC is read on the netlist with the checks of read_constraints.
+$(FLOW_DIR)/0_sdc_%.ok: $(SDC_DIR)/%.sdc $(NETLIST) flow/setup.tcl flow/check_sdc.tcl
+	$(call flow_run,0_sdc_$*,env MODE=$* $(OPENROAD) -no_init -exit flow/check_sdc.tcl)
+	@touch $@
+
+$(FLOW_DIR)/1_floorplan.odb: $(SDC_MODES:%=$(FLOW_DIR)/0_sdc_%.ok) flow/floorplan.tcl flow/pads.py flow/macros.py
+	$(call flow_run,1_1_die,$(OPENROAD) -no_init -exit flow/floorplan.tcl)
+	$(call flow_run,1_2_pads,$(OPENROAD) -python -no_init -exit flow/pads.py $(FLOW_DIR)/1_1_die.odb $(FLOW_DIR)/1_2_pads.odb)
+	$(call flow_run,1_3_macros,$(OPENROAD) -python -no_init -exit flow/macros.py $(FLOW_DIR)/1_2_pads.odb $@)
+
+$(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_floorplan.odb flow/scan.tcl
+	$(call flow_run,2_scan,$(OPENROAD) -no_init -exit flow/scan.tcl)
+
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_scan.odb flow/pdn.tcl
+	$(call flow_run,3_pdn,$(OPENROAD) -no_init -exit flow/pdn.tcl)
+
+$(FLOW_DIR)/4_gpl.odb: $(FLOW_DIR)/3_pdn.odb flow/gpl.tcl
+	$(call flow_run,4_gpl,$(OPENROAD) -no_init -exit flow/gpl.tcl)
+
+$(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/4_gpl.odb flow/place.tcl
+	$(call flow_run,5_place,$(OPENROAD) -no_init -exit flow/place.tcl)
+
+$(FLOW_DIR)/reports/placed.png: $(FLOW_DIR)/5_place.odb flow/picture.py
+	$(call flow_run,6_picture,$(KLAYOUT) -zz -r flow/picture.py -rd def=$(FLOW_DIR)/5_place.def -rd png=$@)
+
+check_floorplan: $(FLOW_DIR)/5_place.odb
+	$(OPENROAD) -python -no_init -exit scripts/check_floorplan.py $(FLOW_DIR)
+
+flow_clean:
+	rm -rf $(FLOW_DIR)

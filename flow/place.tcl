@@ -1,0 +1,36 @@
+source flow/setup.tcl
+load_stage 4_gpl
+read_constraints $sdc_dir/func.sdc
+
+# REPAIR
+# The clock gates, the size-2 flop and the pads are instantiated on purpose only; repair must not
+# take a pad cell as a buffer.
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad* sg13g2_antennanp}
+# Synthesis ties every unused flop reset and the SRAMs' A_BM and A_DLY to a few tie cells; each
+# load gets a tie cell of its own beside it.
+repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+estimate_parasitics -placement
+
+# The functional SDC holds the test inputs constant, and repair_design leaves constant nets alone;
+# they switch in scan mode, so they are repaired without the case analysis.
+unset_case_analysis [get_ports {tst_mode tst_scan_en}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {tst_mode tst_scan_en}]
+repair_timing -setup -max_passes 5 -max_utilization 70
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $flow_dir/reports/placement.rpt
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/place_electrical.rpt
+
+save_stage 5_place
+write_def $flow_dir/5_place.def

@@ -1,0 +1,27 @@
+# SCAN CHAINS
+# The chains are stitched on the globally placed database, ahead of repair and detailed placement.
+THREADS ?= 4
+SCAN_PLACED ?= build/flow/4_gpl.odb
+SCAN_STITCHED ?= build/flow/4_scan.odb
+SCAN_NETLIST ?= $(SCAN_STITCHED:.odb=.v)
+SCAN_REPORTS ?= build/flow/reports
+SCAN_CHAINS_JSON := $(SCAN_REPORTS)/scan_chains.json
+SCAN_DB ?= $(SCAN_STITCHED)
+SCAN_SIM_DIR ?= build/scan/sim
+OPENROAD_PYTHON := openroad -python -no_splash -no_init -threads $(THREADS) -exit
+
+.PHONY: scan-stitch scan-check scan-sim
+
+scan-stitch: $(SCAN_STITCHED)
+
+$(SCAN_STITCHED) $(SCAN_NETLIST) $(SCAN_CHAINS_JSON) &: $(SCAN_PLACED) flow/scan_stitch.py
+	mkdir -p $(dir $(SCAN_STITCHED)) $(SCAN_REPORTS)
+	$(OPENROAD_PYTHON) flow/scan_stitch.py $(SCAN_PLACED) $(SCAN_STITCHED) \
+	  --report $(SCAN_REPORTS)/scan_chains.rpt --json $(SCAN_CHAINS_JSON) --netlist $(SCAN_NETLIST)
+
+# Any later database can be checked too: make scan-check SCAN_DB=build/flow/5_place.odb
+scan-check: $(SCAN_DB)
+	$(OPENROAD_PYTHON) scripts/scan_chains.py $(SCAN_DB)
+
+scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS_JSON)
+	THREADS=$(THREADS) scripts/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS_JSON) $(SCAN_SIM_DIR)
