@@ -23,7 +23,7 @@ cases:
 	$(PYTHON) model/make_cases.py
 
 # CHECKS
-.PHONY: model-test bench early floorplan-check ci signoff help
+.PHONY: model-test bench early ci signoff help
 
 model-test:
 	$(PYTHON) -m pytest -q model/test_model.py
@@ -34,13 +34,10 @@ bench:
 early: build/flow/5_place.odb
 	$(SIGNOFF) run $(CONFIG) --early build/flow/5_place.odb
 
-floorplan-check: build/flow/5_place.odb
-	$(PYTHON) scripts/check_floorplan.py build/flow/5_place.odb
-
-ci: model-test bench place early floorplan-check
+ci: model-test bench reset-x place early check_floorplan
 
 signoff:
 	$(SIGNOFF) run $(CONFIG)
 
 help:
-	@echo "targets: synth floorplan place picture bench early floorplan-check ci signoff cases"
+	@echo "targets: synth floorplan place picture bench early check_floorplan reset-x scan-stitch scan-check scan-sim ci signoff cases"

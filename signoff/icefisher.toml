@@ -65,3 +65,14 @@ name = "sts_*"
 modes = ["func", "mbist"]
 output_ns = [0.0, 2.5]
 load_ff = 10000
+
+[[timing.port]]
+name = "*"
+modes = ["scan"]
+input_ns = [10.0, 30.0]
+output_ns = [0.0, 10.0]
+load_ff = 10000
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
