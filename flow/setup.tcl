@@ -56,7 +56,8 @@ proc save_stage {name} {
 # CONSTRAINTS
 # Reads one mode's SDC and stops on any warning (an object that matches nothing), and on any
 # unconstrained endpoint, unclocked register, clash of clocks, loop or bad generated clock. Scan
-# data and enable pins left open until the chains are stitched are the only endpoints let through.
+# data and enable pins left open until the chains are stitched, and ports that carry a forwarded
+# clock, are the only endpoints let through.
 # Missing port delays are left to the sign-off's port budgets.
 proc read_constraints {sdc} {
   if {![file exists $sdc]} {
@@ -67,11 +68,21 @@ proc read_constraints {sdc} {
     utl::error FLW 2 "reading $sdc gave warnings"
   }
   tee -quiet -variable findings {check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks}
+  set clock_sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_sources [get_full_name $source]
+    }
+  }
   set open_scan_pins 0
   set problems {}
   foreach line [split $findings "\n"] {
     set item [string trim $line]
     if {$item eq "" || [regexp {^Warning: There (is|are) [0-9]+ unconstrained endpoints?[.]$} $item]} {
+      continue
+    }
+    # a forwarded clock's port is timed against its own generated clock
+    if {$item in $clock_sources} {
       continue
     }
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $item]]

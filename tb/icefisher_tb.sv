@@ -254,15 +254,6 @@ module icefisher_tb;
       error($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h", what, address, data, expected));
   endtask
 
-  task automatic expect_register_masked(input logic [7:0] address, input logic [31:0] mask,
-                                        input logic [31:0] expected, input string what);
-    logic [31:0] data;
-    u_spi.read(address, data);
-    if ((data & mask) !== (expected & mask))
-      error($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h under mask 0x%08h", what, address, data,
-                      expected, mask));
-  endtask
-
   // LOCK TRACKING
   // sts_lock follows from the locked bits of the records seen so far and LOCK_MASK.
   bit lock_checking = 1'b0;
