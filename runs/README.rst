@@ -45,14 +45,29 @@ otherwise. Records of the deciding runs follow the table.
      - not routed
      - 2,087,514 (design area)
    * - ``place-2``
-     - detailed placement
-     - func
-     - see record
-     - see record
-     - see record
+     - timing-driven global placement, repair, detailed placement
+     - func and mbist
+     - +0.041
+     - 0.000
+     - -0.742 (SRAM inputs, before the macro clock offset)
      - not routed
      - not routed
      - 2,108,359 (design area)
 
 Figures that rest on placement with ideal clocks are estimates. No run has reached clock tree
 synthesis or routing yet.
+
+``place-1`` and ``place-2`` placed the netlist of the first synthesis (four multipliers). In
+``place-1`` the worst path ran from ``sched``'s ring turn through the station read mux into
+``regs``' SPI read data (-1.569 ns), with unbuffered fanout on the read mux select. The RTL now
+registers the ring position a cycle ahead and answers SPI reads a cycle later. ``place-2`` used
+timing-driven global placement (866 s against 51 s) and reached +0.041 ns in func and mbist.
+
+.. code-block:: text
+
+   mode func, slow corner, build/flow/5_place.odb, wires estimated from placement
+   setup WNS 0.041 ns, TNS 0.000 ns
+   hold WNS -0.742 ns, TNS -455.857 ns
+
+Hold misses are at the SRAM data inputs, which the plan meets by clocking the macro pins about
+1 ns early after the clock tree; the tree is not built yet.
