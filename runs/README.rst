@@ -54,6 +54,16 @@ otherwise. Records of the deciding runs follow the table.
      - not routed
      - 2,108,359 (design area)
 
+   * - ``place-3``
+     - ``make ci`` from a clean checkout, two multipliers
+     - func (flow's own report)
+     - +0.17
+     - 0.00
+     - not read
+     - not routed
+     - not routed
+     - 1,994,791 (design area)
+
 Figures that rest on placement with ideal clocks are estimates. No run has reached clock tree
 synthesis or routing yet.
 

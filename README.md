@@ -22,7 +22,7 @@ the first synthesis at four multipliers; the committed RTL uses two and is place
 |---|---|---|---|
 | MBIST March of all ten macros | at most 4,000 cycles | 2,584 cycles | bench `+test=mbist` |
 | per-macro MBIST pass and fail over SPI | each macro | inject on each of the 10 macros sets exactly its fail bit | bench `+test=mbist` |
-| MBIST mode at 133 MHz | closes | +0.041 ns setup at placement (ideal clocks) | `place-2` |
+| MBIST mode at 133 MHz | closes | +0.041 ns setup at placement (ideal clocks, four multipliers) | `place-2` |
 | functional SRAM inputs and read-data registers | at least 0.5 ns setup slack | 1.69 ns worst read-data register before placement; not yet measured after the tree | `synth-1` |
 | scan chain lengths | within 2% | 0.04% on a development placement; not yet stitched in the main flow | scan stitch run |
 | engine pass, scaled to four multipliers | at most 352 cycles | 648 x 2 / 4 = 324 | bench `+test=workload` |
@@ -31,10 +31,11 @@ the first synthesis at four multipliers; the committed RTL uses two and is place
 | static IR drop | 2.5% per rail | not run | |
 | DRC and LVS | clean | not run | |
 
-Die 2,250 x 3,042 um, core 1,549.92 x 2,339.82 um, 51.99% starting utilization
-(standard cells 1,039,134 um2 plus macros 846,423 um2 over the core rows), from the floorplan log of
-`place-2`. Synthesis gives 53,509 cells at two multipliers (the planned size was 30,000; see
-`runs/synthesis-multipliers.rst`).
+Die 2,250 x 2,928 um, core 1,549.92 x 2,226.42 um, 51.96% starting utilization
+(standard cells 946,513 um2 plus macros 846,423 um2 over the core rows), from the floorplan log of
+`place-3`, the clean-checkout run of `make ci` on the committed RTL at two multipliers; its
+placement ended with +0.17 ns worst setup slack by the flow's own estimate. Synthesis gives
+53,576 cells there (the planned size was 30,000; see `runs/synthesis-multipliers.rst`).
 
 ## Tools
 
