@@ -13,6 +13,7 @@ include flow/synth.mk
 include flow/flow.mk
 include flow/scan.mk
 include tests/reset/reset.mk
+include flow/gds.mk
 
 # GENERATED SOURCES
 rtl/icefisher_decim_coef.svh: model/decim_coefficients.py
@@ -23,21 +24,122 @@ cases:
 	$(PYTHON) model/make_cases.py
 
 # CHECKS
-.PHONY: model-test bench early ci signoff help
+.PHONY: model-test bench early ci signoff script-tests help
 
 model-test:
 	$(PYTHON) -m pytest -q model/test_model.py
 
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 early: build/flow/5_place.odb
 	$(SIGNOFF) run $(CONFIG) --early build/flow/5_place.odb
 
-ci: model-test bench reset-x place early check_floorplan
+ci: model-test bench script-tests reset-x place early check_floorplan
 
-signoff:
-	$(SIGNOFF) run $(CONFIG)
+# SIGN-OFF
+# The full sign-off run, then the project's checks of what it does not measure. Every step runs
+# whatever the steps before it gave, and the target fails unless all of them passed.
+SIGNOFF_OUT := build/signoff/icefisher
+OWN_DIR := build/own-checks
+
+# $(call own_step,NAME,COMMAND) keeps the step's log and adds its line to the summary.
+define own_step
+	@echo "signoff: $(1)"
+	@status=0; $(2) > $(OWN_DIR)/$(1).log 2>&1 || status=$$?; tail -n 4 $(OWN_DIR)/$(1).log; \
+	  if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
+	  detail=$$(grep -v -e '^[[:space:]]*$$' -e 'swig/python' -e '$$finish' -e ' PASS$$' -e ' FAIL$$' $(OWN_DIR)/$(1).log | tail -n 1 || true); \
+	  printf '%-14s %s  %s\n' $(1) $$verdict "$$detail" >> $(OWN_DIR)/summary
+endef
+
+signoff: $(SYNTH_DIR)/icefisher.v $(SYNTH_DIR)/stat.txt $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
+	@rm -rf $(OWN_DIR)
+	@mkdir -p $(OWN_DIR)
+	@status=0; $(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(OWN_DIR)/signoff.log || status=$$?; \
+	  verdict=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(SIGNOFF_OUT)/report.json 2>/dev/null || echo none); \
+	  if [ "$$verdict" = PASS ] && [ $$status -eq 0 ]; then result=PASS; else result=FAIL; fi; \
+	  printf '%-14s %s  %s\n' signoff $$result "verdict $$verdict, exit status $$status" >> $(OWN_DIR)/summary
+	$(call own_step,scan-chains,$(OPENROAD_PYTHON) scripts/scan_chains.py $(FLOW_DIR)/final.odb)
+	$(call own_step,scan-shift,THREADS=$(THREADS) scripts/scan_shift.sh $(FLOW_DIR)/final.v $(SCAN_CHAINS_JSON) build/scan/final)
+	$(call own_step,reset-x,bash scripts/reset_x_check.sh rtl $(RESET_X_DIR))
+	$(call own_step,sram-slack,$(PYTHON) scripts/sram_slack.py $(SIGNOFF_OUT))
+	$(call own_step,utilization,$(OPENROAD_PYTHON) scripts/utilization.py $(SYNTH_DIR)/stat.txt $(FLOW_DIR)/final.odb)
+	$(call own_step,em,$(OPENROAD_PYTHON) scripts/em_check.py $(SIGNOFF_OUT) $(FLOW_DIR)/final.odb)
+	$(call own_step,mbist,$(PYTHON) scripts/mbist_record.py --work build/mbist --record runs/mbist.rst --threads $(THREADS))
+	@echo "SUMMARY"
+	@cat $(OWN_DIR)/summary
+	@awk '$$2 != "PASS" { failed++ } END { if (failed) { print failed " of " NR " steps failed"; exit 1 } }' $(OWN_DIR)/summary
+
+# SCRIPT TESTS
+# Each own script on a good sample, which must pass, and on bad ones, which must fail with the
+# expected message.
+SCRIPT_TESTS := build/script-tests
+SCRIPT_FIXTURES := tests/scripts
+
+# $(call script_test,NAME,pass or fail,TEXT,COMMAND) notes whether the script ended as expected.
+define script_test
+	@status=0; $(4) > $(SCRIPT_TESTS)/$(1).log 2>&1 || status=$$?; \
+	  case "$(2):$$status" in pass:0|fail:[1-9]*) outcome=expected ;; *) outcome=WRONG ;; esac; \
+	  grep -qF -- '$(3)' $(SCRIPT_TESTS)/$(1).log || outcome=WRONG; \
+	  echo "$(1): should $(2), status $$status, $$outcome" | tee -a $(SCRIPT_TESTS)/results
+endef
+
+$(SCRIPT_TESTS)/chains_balanced.odb: tests/scripts/make_chain_db.py
+	@mkdir -p $(SCRIPT_TESTS)
+	$(OPENROAD_PYTHON) tests/scripts/make_chain_db.py 50,50,50,51 $@ > $@.log 2>&1
+
+$(SCRIPT_TESTS)/chains_unbalanced.odb: tests/scripts/make_chain_db.py
+	@mkdir -p $(SCRIPT_TESTS)
+	$(OPENROAD_PYTHON) tests/scripts/make_chain_db.py 50,50,50,52 $@ > $@.log 2>&1
+
+$(SCRIPT_TESTS)/rows.odb: tests/scripts/make_rows_db.py
+	@mkdir -p $(SCRIPT_TESTS)
+	$(OPENROAD_PYTHON) tests/scripts/make_rows_db.py $@ > $@.log 2>&1
+
+$(SCRIPT_TESTS)/grid.odb: tests/scripts/make_grid_db.py
+	@mkdir -p $(SCRIPT_TESTS)
+	$(OPENROAD_PYTHON) tests/scripts/make_grid_db.py $@ > $@.log 2>&1
+
+script-tests: $(SCRIPT_TESTS)/chains_balanced.odb $(SCRIPT_TESTS)/chains_unbalanced.odb $(SCRIPT_TESTS)/rows.odb \
+  $(SCRIPT_TESTS)/grid.odb
+	@rm -f $(SCRIPT_TESTS)/results
+	$(call script_test,sram-good,pass,SRAM SLACK PASS,$(PYTHON) scripts/sram_slack.py $(SCRIPT_FIXTURES)/sram_slack/good)
+	$(call script_test,sram-low-read,fail,rdata_q[0]$$_DFF_P_/D: 0.412 ns,$(PYTHON) scripts/sram_slack.py $(SCRIPT_FIXTURES)/sram_slack/low_read)
+	$(call script_test,sram-untimed-input,fail,A_WEN is not timed,$(PYTHON) scripts/sram_slack.py $(SCRIPT_FIXTURES)/sram_slack/untimed_input)
+	$(call script_test,sram-missing-read,fail,tmem has 1 timed read-data registers from 1 of its 2,$(PYTHON) scripts/sram_slack.py $(SCRIPT_FIXTURES)/sram_slack/missing_read)
+	$(call script_test,sram-early,fail,an early run writes none,$(PYTHON) scripts/sram_slack.py $(SCRIPT_FIXTURES)/sram_slack/early)
+	$(call script_test,sram-cut,fail,cut short,$(PYTHON) scripts/sram_slack.py $(SCRIPT_FIXTURES)/sram_slack/cut)
+	$(call script_test,sram-garbled,fail,cannot read: slack,$(PYTHON) scripts/sram_slack.py $(SCRIPT_FIXTURES)/sram_slack/garbled)
+	$(call script_test,sram-no-run,fail,has 0 slow corners,$(PYTHON) scripts/sram_slack.py $(SCRIPT_TESTS)/no-such-run)
+	$(call script_test,chains-balanced,pass,within 2%,$(OPENROAD_PYTHON) scripts/scan_chains.py $(SCRIPT_TESTS)/chains_balanced.odb)
+	$(call script_test,chains-unbalanced,fail,differ by more than 2%,$(OPENROAD_PYTHON) scripts/scan_chains.py $(SCRIPT_TESTS)/chains_unbalanced.odb)
+	$(call script_test,chains-no-database,fail,cannot read,$(OPENROAD_PYTHON) scripts/scan_chains.py $(SCRIPT_TESTS)/none.odb)
+	$(call script_test,shift-no-netlist,fail,cannot read,scripts/scan_shift.sh $(SCRIPT_TESTS)/none.v $(SCRIPT_TESTS)/none.json $(SCRIPT_TESTS)/shift)
+	$(call script_test,reset-x-no-rtl,fail,cannot read,bash scripts/reset_x_check.sh $(SCRIPT_TESTS)/no-rtl $(SCRIPT_TESTS)/reset-x)
+	$(call script_test,utilization-good,pass,UTILIZATION PASS,$(OPENROAD_PYTHON) scripts/utilization.py $(SCRIPT_FIXTURES)/utilization/good_stat.txt $(SCRIPT_TESTS)/rows.odb)
+	$(call script_test,utilization-high,fail,56.41% is not 52.0%,$(OPENROAD_PYTHON) scripts/utilization.py $(SCRIPT_FIXTURES)/utilization/high_stat.txt $(SCRIPT_TESTS)/rows.odb)
+	$(call script_test,utilization-low,fail,44.81% is not 52.0%,$(OPENROAD_PYTHON) scripts/utilization.py $(SCRIPT_FIXTURES)/utilization/low_stat.txt $(SCRIPT_TESTS)/rows.odb)
+	$(call script_test,utilization-no-area,fail,no readable total line,$(OPENROAD_PYTHON) scripts/utilization.py $(SCRIPT_FIXTURES)/utilization/no_area_stat.txt $(SCRIPT_TESTS)/rows.odb)
+	$(call script_test,utilization-no-header,fail,does not start with the header,$(OPENROAD_PYTHON) scripts/utilization.py $(SCRIPT_FIXTURES)/utilization/no_header_stat.txt $(SCRIPT_TESTS)/rows.odb)
+	$(call script_test,utilization-no-database,fail,cannot read,$(OPENROAD_PYTHON) scripts/utilization.py $(SCRIPT_FIXTURES)/utilization/good_stat.txt $(SCRIPT_TESTS)/none.odb)
+	$(call script_test,em-good,pass,EM PASS,$(OPENROAD_PYTHON) scripts/em_check.py $(SCRIPT_FIXTURES)/em/good $(SCRIPT_TESTS)/grid.odb)
+	$(call script_test,em-rail-over,fail,Metal1 carries 1.0455 mA/um,$(OPENROAD_PYTHON) scripts/em_check.py $(SCRIPT_FIXTURES)/em/rail_over $(SCRIPT_TESTS)/grid.odb)
+	$(call script_test,em-via-over,fail,Via1 carries 0.4100 mA/cut,$(OPENROAD_PYTHON) scripts/em_check.py $(SCRIPT_FIXTURES)/em/via_over $(SCRIPT_TESTS)/grid.odb)
+	$(call script_test,em-off-grid,fail,no Metal2 shape of VDD holds the segment,$(OPENROAD_PYTHON) scripts/em_check.py $(SCRIPT_FIXTURES)/em/off_grid $(SCRIPT_TESTS)/grid.odb)
+	$(call script_test,em-garbled,fail,cannot read: Metal1,$(OPENROAD_PYTHON) scripts/em_check.py $(SCRIPT_FIXTURES)/em/garbled $(SCRIPT_TESTS)/grid.odb)
+	$(call script_test,em-other-header,fail,does not start with the header,$(OPENROAD_PYTHON) scripts/em_check.py $(SCRIPT_FIXTURES)/em/other_header $(SCRIPT_TESTS)/grid.odb)
+	$(call script_test,em-no-run,fail,holds no NET.current.csv,$(OPENROAD_PYTHON) scripts/em_check.py $(SCRIPT_TESTS)/no-such-run $(SCRIPT_TESTS)/grid.odb)
+	@cp $(SCRIPT_FIXTURES)/mbist/record.rst $(SCRIPT_TESTS)/mbist.rst
+	$(call script_test,mbist-good,pass,MBIST RECORD PASS,$(PYTHON) scripts/mbist_record.py --log $(SCRIPT_FIXTURES)/mbist/good.log --record $(SCRIPT_TESTS)/mbist.rst)
+	$(call script_test,mbist-missing-macro,fail,tmem has no run with an injected fault,$(PYTHON) scripts/mbist_record.py --log $(SCRIPT_FIXTURES)/mbist/missing_macro.log --record $(SCRIPT_TESTS)/mbist.rst)
+	$(call script_test,mbist-wrong-macro,fail,injected into bank4 was reported as 0x020,$(PYTHON) scripts/mbist_record.py --log $(SCRIPT_FIXTURES)/mbist/wrong_macro.log --record $(SCRIPT_TESTS)/mbist.rst)
+	$(call script_test,mbist-clean-fail,fail,bank2 fails in a clean run,$(PYTHON) scripts/mbist_record.py --log $(SCRIPT_FIXTURES)/mbist/clean_fail.log --record $(SCRIPT_TESTS)/mbist.rst)
+	$(call script_test,mbist-long,fail,took 4012 cycles,$(PYTHON) scripts/mbist_record.py --log $(SCRIPT_FIXTURES)/mbist/long.log --record $(SCRIPT_TESTS)/mbist.rst)
+	$(call script_test,mbist-bench-fail,fail,the bench failed,$(PYTHON) scripts/mbist_record.py --log $(SCRIPT_FIXTURES)/mbist/bench_fail.log --record $(SCRIPT_TESTS)/mbist.rst)
+	$(call script_test,mbist-no-pass,fail,no BENCH PASS line,$(PYTHON) scripts/mbist_record.py --log $(SCRIPT_FIXTURES)/mbist/no_pass.log --record $(SCRIPT_TESTS)/mbist.rst)
+	$(call script_test,mbist-garbled,fail,cannot read: MBIST READOUT,$(PYTHON) scripts/mbist_record.py --log $(SCRIPT_FIXTURES)/mbist/garbled.log --record $(SCRIPT_TESTS)/mbist.rst)
+	$(call script_test,mbist-no-block,fail,needs one,$(PYTHON) scripts/mbist_record.py --log $(SCRIPT_FIXTURES)/mbist/good.log --record $(SCRIPT_FIXTURES)/mbist/no_block.rst)
+	@awk '/WRONG$$/ { wrong++ } END { print NR " script tests, " wrong + 0 " not as expected"; exit wrong > 0 }' $(SCRIPT_TESTS)/results
 
 help:
-	@echo "targets: synth floorplan place picture bench early check_floorplan reset-x scan-stitch scan-check scan-sim ci signoff cases"
+	@echo "targets: synth floorplan place picture bench early check_floorplan reset-x scan-stitch scan-check scan-sim ci signoff script-tests cases"

@@ -55,6 +55,13 @@
     "active": "low",
     "sync": false
   },
+  "more_resets": [
+    {
+      "port": "spi_cs_n",
+      "active": "high",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "icefisher_tb",
     "files": [
@@ -82,7 +89,8 @@
       "+test=drift",
       "+test=ninth_pulse",
       "+test=queue_race",
-      "+test=cfg_midgroup"
+      "+test=cfg_midgroup",
+      "+test=quadrature"
     ]
   },
   "spec": "doc/plan.rst",

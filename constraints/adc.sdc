@@ -11,3 +11,12 @@ set_input_delay -clock adc_clk -clock_fall -max 95 -add_delay [get_ports {adc_d[
 # two-flop synchronizer, so one sys_clk period bounds the toggle and the held pair alike.
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks adc_clk] -to [get_clocks sys_clk]
 set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks sys_clk]
+
+# SHIFT PATHS
+# Shift paths also cross between adc_clk registers and the other clocks' registers where a chain
+# changes tree at a lockup latch. Nothing functional crosses there, and one sys_clk period bounds
+# them like the functional crossing above.
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks {sys_clk spi_sclk}] -to [get_clocks adc_clk]
+set_false_path -hold -from [get_clocks {sys_clk spi_sclk}] -to [get_clocks adc_clk]
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks adc_clk] -to [get_clocks out_clk]
+set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks out_clk]

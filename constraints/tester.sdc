@@ -1,9 +1,10 @@
 # TESTER INPUTS
-# The tester drives its inputs from 10 ns to 30 ns after the rising scan_clk edge, so falling-edge
-# flops at the head of a chain keep 10 ns, and hold at the rising edge needs no padding.
+# The tester drives its inputs from 5 ns to 12 ns after the rising scan_clk edge. Falling-edge flops
+# lead the chains and capture at 20 ns, so every input must settle well before the falling edge,
+# and 5 ns keeps the rising-edge flops' hold without padding.
 set scan_inputs [get_ports {adc_d[*] spi_cs_n spi_mosi sys_rst_n tst_scan_en}]
-set_input_delay -clock scan_clk -min 10 $scan_inputs
-set_input_delay -clock scan_clk -max 30 $scan_inputs
+set_input_delay -clock scan_clk -min 5 $scan_inputs
+set_input_delay -clock scan_clk -max 12 $scan_inputs
 
 # TESTER OUTPUTS
 # The tester strobes 10 ns before the next rising edge. out_stb carries scan_clk itself in this mode.

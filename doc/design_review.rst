@@ -59,18 +59,21 @@ First review
      - serious
      - ``tst_scan_en`` held at 0 in func and mbist by case analysis; a synchronizer's first stage
        shifts into its own second stage
-     - sign-off early run (constraints, crossings inputs) in all three modes; chain order in the
-       scan flow
+     - sign-off early run on ``place-4`` (lock, sdc, constrained, exceptions pass in all three
+       modes), with the scan-in pins reaching ``adc_clk`` flops first and the shift crossings
+       bounded; chain order in the scan flow; the crossings check on the routed database is open
    * - 7
      - SRAM input hold at the slow corner needs about 0.8 ns on some 2,000 pins
      - serious
      - macro clock pins about 1 ns ahead of their channel registers, built after the tree
-     - hold at the slow and fast corners after the tree (flow after placement is not yet built)
+     - ``cts-1``: worst SRAM input hold +0.11 ns (slow) and +0.05 ns (fast) with the macro clock
+       pins about 1 ns ahead of their registers; sign-off on the routed database is open
    * - 8
      - Output port launched from sys_clk sees 7.5 ns against an 8 ns setup
      - minor
      - boundary registers on the divided ``out_clk``, launching on its falling edge
-     - sign-off timing of ``out_d`` against ``out_stb``
+     - ``cts-1``: ``out_d`` against ``out_stb`` +3.88 ns setup at the slow corner with one corner
+       loaded; sign-off timing on the routed database is open
    * - 9
      - Pulse spacing alone cannot make a short test group
      - minor

@@ -20,13 +20,17 @@ define flow_run
 	@cat $(FLOW_LOGS)/$(1).time
 endef
 
-.PHONY: floorplan scan pdn gpl place picture check_floorplan flow_clean
+.PHONY: floorplan scan pdn gpl place cts grt route final picture check_floorplan flow_clean
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 scan: $(FLOW_DIR)/2_scan.odb
 pdn: $(FLOW_DIR)/3_pdn.odb
 gpl: $(FLOW_DIR)/4_gpl.odb
 place: $(FLOW_DIR)/5_place.odb
+cts: $(FLOW_DIR)/6_cts.odb
+grt: $(FLOW_DIR)/7_grt.odb
+route: $(FLOW_DIR)/8_route.odb
+final: $(FLOW_DIR)/final.odb
 picture: $(FLOW_DIR)/reports/placed.png
 
 # Each mode's SDC is read on the netlist with the checks of read_constraints.
@@ -48,8 +52,26 @@ $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_scan.odb flow/pdn.tcl
 $(FLOW_DIR)/4_gpl.odb: $(FLOW_DIR)/3_pdn.odb flow/gpl.tcl
 	$(call flow_run,4_gpl,$(OPENROAD) -no_init -exit flow/gpl.tcl)
 
-$(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/4_gpl.odb flow/place.tcl
+$(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/4_scan.odb flow/place.tcl
 	$(call flow_run,5_place,$(OPENROAD) -no_init -exit flow/place.tcl)
+
+$(FLOW_DIR)/6_1_cts.odb: $(FLOW_DIR)/5_place.odb flow/cts.tcl
+	$(call flow_run,6_1_cts,$(OPENROAD) -no_init -exit flow/cts.tcl)
+
+$(FLOW_DIR)/6_2_skew.odb: $(FLOW_DIR)/6_1_cts.odb flow/skew.tcl
+	$(call flow_run,6_2_skew,$(OPENROAD) -no_init -exit flow/skew.tcl)
+
+$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/6_2_skew.odb flow/cts_repair.tcl
+	$(call flow_run,6_3_repair,$(OPENROAD) -no_init -exit flow/cts_repair.tcl)
+
+$(FLOW_DIR)/7_grt.odb: $(FLOW_DIR)/6_cts.odb flow/grt.tcl
+	$(call flow_run,7_grt,$(OPENROAD) -no_init -exit flow/grt.tcl)
+
+$(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/7_grt.odb flow/route.tcl
+	$(call flow_run,8_route,$(OPENROAD) -no_init -exit flow/route.tcl)
+
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/8_route.odb flow/final.tcl
+	$(call flow_run,9_final,$(OPENROAD) -no_init -exit flow/final.tcl)
 
 $(FLOW_DIR)/reports/placed.png: $(FLOW_DIR)/5_place.odb flow/picture.py
 	$(call flow_run,6_picture,$(KLAYOUT) -zz -r flow/picture.py -rd def=$(FLOW_DIR)/5_place.def -rd png=$@)

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-load_stage 4_gpl
+load_stage 4_scan
 read_constraints $sdc_dir/func.sdc
 
 # REPAIR

@@ -1,10 +1,10 @@
 # SCAN CHAINS
 # The chains are stitched on the globally placed database, ahead of repair and detailed placement.
 THREADS ?= 4
-SCAN_PLACED ?= build/flow/4_gpl.odb
-SCAN_STITCHED ?= build/flow/4_scan.odb
+SCAN_PLACED ?= $(FLOW_DIR)/4_gpl.odb
+SCAN_STITCHED ?= $(FLOW_DIR)/4_scan.odb
 SCAN_NETLIST ?= $(SCAN_STITCHED:.odb=.v)
-SCAN_REPORTS ?= build/flow/reports
+SCAN_REPORTS ?= $(FLOW_DIR)/reports
 SCAN_CHAINS_JSON := $(SCAN_REPORTS)/scan_chains.json
 SCAN_DB ?= $(SCAN_STITCHED)
 SCAN_SIM_DIR ?= build/scan/sim

@@ -308,11 +308,21 @@ for inst in flops:
     units.append([inst, second_stage[inst]] if inst in second_stage else [inst])
 units.sort(key=lambda unit: key[unit[0]])
 
+# CHAIN HEADS
+# Every chain starts on an adc_clk falling-edge flop, so that the scan input on adc_d reaches an
+# adc_clk register first. In func and mbist the ADC input budget then times that path like the
+# functional one, with no exception.
+heads = [unit for unit in units if len(unit) == 1 and falling[unit[0]] and "adc_clk" in tree[unit[0]]]
+if len(heads) < CHAINS:
+    fail(f"only {len(heads)} adc_clk falling-edge flops for {CHAINS} chain heads")
+heads = heads[:CHAINS]
+units = [unit for unit in units if unit not in heads]
+
 # PARTITION
 # Contiguous stretches of the curve with equal flop counts become the chains.
 total = len(flops)
-partitions = [[] for _ in range(CHAINS)]
-taken = 0
+partitions = [[head] for head in heads]
+taken = CHAINS
 for unit in units:
     chain = min(CHAINS - 1, taken * CHAINS // total)
     partitions[chain].append(unit)
@@ -331,9 +341,11 @@ def order(partition):
     groups = {}
     for unit in partition:
         groups.setdefault((falling[unit[0]], tree[unit[0]]), []).append(unit)
-    leading = sorted((group for (edge, _), group in groups.items() if edge), key=block_key)
+    head = partition[0]
+    groups[(falling[head[0]], tree[head[0]])].remove(head)
+    leading = sorted((group for (edge, _), group in groups.items() if edge and group), key=block_key)
     rising = [group for (edge, _), group in groups.items() if not edge]
-    sequence = [unit for group in leading for unit in group]
+    sequence = [head] + [unit for group in leading for unit in group]
     if rising:
         spine = max(rising, key=lambda group: sum(len(unit) for unit in group))
         pieces = [(key[unit[0]], 0, [unit]) for unit in spine]

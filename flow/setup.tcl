@@ -1,4 +1,4 @@
-set_thread_count 4
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # KIT
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2

@@ -5,7 +5,7 @@ TIMING_MODES := func mbist scan
 THREADS ?= 4
 PYTHON ?= python3
 
-.PHONY: synth timing-synth timing-place sram-slack
+.PHONY: synth timing-synth timing-place
 
 synth: $(SYNTH_DIR)/icefisher.v
 
@@ -31,6 +31,3 @@ timing-place: build/flow/5_place.odb
 	    openroad -exit -no_init -no_splash -threads $(THREADS) flow/report_timing.tcl > build/flow/reports/timing_$$mode.log; \
 	  head -3 build/flow/reports/timing_$$mode.rpt; \
 	done
-
-sram-slack: timing-place
-	$(PYTHON) scripts/sram_slack.py build/flow/reports/timing_func.rpt

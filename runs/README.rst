@@ -64,8 +64,38 @@ otherwise. Records of the deciding runs follow the table.
      - not routed
      - 1,994,791 (design area)
 
-Figures that rest on placement with ideal clocks are estimates. No run has reached clock tree
-synthesis or routing yet.
+   * - ``place-4``
+     - scan chains stitched into the main flow, chain heads on ``adc_clk`` flops
+     - func (flow's own report)
+     - +0.17
+     - 0.00
+     - not read
+     - not routed
+     - not routed
+     - 2,007,907 (design area)
+
+   * - ``cts-1``
+     - clock tree, macro offset and branch balance, repair
+     - func and mbist, one corner per session
+     - +0.05 (slow)
+     - 0.00
+     - +0.11 (slow), +0.03 (fast); scan mode -0.44
+     - not routed
+     - not routed
+     - 2,085,623 (design area)
+
+   * - ``grt-1`` to ``grt-4``
+     - global routing of ``cts-1``
+     - n/a
+     - not read
+     - n/a
+     - n/a
+     - 3,951 to 6,119
+     - not routed
+     - n/a
+
+Figures that rest on placement are estimates. No run has reached detailed routing yet. The records
+of ``cts-1`` and the global routing runs are in ``clock-tree-and-routing.rst``.
 
 ``place-1`` and ``place-2`` placed the netlist of the first synthesis (four multipliers). In
 ``place-1`` the worst path ran from ``sched``'s ring turn through the station read mux into

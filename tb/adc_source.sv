@@ -52,6 +52,19 @@ module adc_source (
     note($sformatf("%s: %0d ADC pairs (%0d decimated samples)", file, count, count / 10));
   endtask
 
+  // STREAM MADE BY A TEST
+  function automatic void clear_stream(input int pairs);
+    samples[0] = 32'h0;
+    for (int i = 1; i <= pairs; i++)
+      samples[i] = 32'h0;
+    samples[pairs + 1] = EMPTY;
+    count = pairs;
+  endfunction
+
+  function automatic void set_pair(input int index, input logic [11:0] ns, input logic [11:0] ew);
+    samples[index + 1] = {8'h00, ns, ew};
+  endfunction
+
   // CONTROL
   task automatic start_stream(input int pairs);
     next_pair = 0;

@@ -1,6 +1,8 @@
 module icefisher_tb;
   import icefisher_tb_pkg::*;
   import icefisher_pkg::STEER_MULTIPLIERS;
+  import icefisher_pkg::DECIM_TAPS;
+  import icefisher_pkg::decim_coef;
 
   // REGISTER MAP
   localparam logic [7:0] REG_ID = 8'h00;
@@ -618,6 +620,7 @@ module icefisher_tb;
       "ninth_pulse": test_model_case("ninth_pulse");
       "queue_race": test_queue_race();
       "cfg_midgroup": test_model_case("cfg_midgroup");
+      "quadrature": test_quadrature();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

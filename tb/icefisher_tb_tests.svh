@@ -826,3 +826,241 @@
     play_case(1'b1, short_pairs);
     finish_case({short_case, " after RX_RESET"});
   endtask
+
+  // QUADRATURE TAPS
+  // Constraints that use the delayed samples (C1, C3), which the model cases leave at 0. The bench
+  // makes the stream itself and predicts the records from the arithmetic of the specification:
+  // decimator, one-pulse stack, constrained LMS pass and tracker, for three groups of each station.
+  localparam int TAP_GRI = 140;
+  localparam int TAP_GROUPS = 3;
+  localparam int TAP_STACK_SHIFT = 0;
+  localparam int TAP_MU_SHIFT = 2;
+  localparam int TAP_TRACK_POINT = 12;
+
+  int tap_stations [2] = '{5, 10};
+  int tap_offsets [2] = '{8, 30};
+  int tap_constraints [2][4] = '{'{8192, 8192, 8192, 8192}, '{6000, 13000, -5000, -6000}};
+
+  function automatic longint sat16(input longint value);
+    if (value > 32767)
+      return 32767;
+    if (value < -32768)
+      return -32768;
+    return value;
+  endfunction
+
+  // One 12-bit channel: the 100 kHz carrier, an interferer at 127 kHz and noise.
+  function automatic int tap_adc(input int pair, input real carrier, input real carrier_phase, input real other,
+                                 input real other_phase);
+    real angle;
+    int value;
+    angle = 2.0 * 3.14159265358979 * pair / 40.0;
+    value = int'(carrier * $sin(angle + carrier_phase) + other * $sin(1.27 * angle + other_phase))
+          + int'(random_range(0, 16)) - 8;
+    return value > 2047 ? 2047 : (value < -2048 ? -2048 : value);
+  endfunction
+
+  function automatic longint decimated(input int stream [], input int m);
+    longint total;
+    total = 0;
+    for (int k = 0; k < DECIM_TAPS; k++)
+      if (10 * m + 9 - k >= 0)
+        total += longint'(decim_coef(k)) * longint'(stream[10 * m + 9 - k]);
+    return sat16(total >>> 15);
+  endfunction
+
+  // y[0..127] of one pass; weights in, adapted weights out.
+  function automatic void tap_pass(input longint stack_ns [128], input longint stack_ew [128], inout longint w [4],
+                                   input longint c [4], output longint y [128]);
+    longint a_ns [128];
+    longint a_ew [128];
+    longint d [128][4];
+    longint x [4];
+    longint total;
+    longint p;
+    longint v;
+    for (int n = 0; n < 128; n++) begin
+      a_ns[n] = sat16(stack_ns[n] >>> TAP_STACK_SHIFT);
+      a_ew[n] = sat16(stack_ew[n] >>> TAP_STACK_SHIFT);
+    end
+    for (int n = 0; n < 128; n++) begin
+      if (n - 2 >= 64)
+        for (int i = 0; i < 4; i++)
+          w[i] = sat16(w[i] - d[n - 2][i]);
+      x[0] = a_ns[n];
+      x[1] = n > 0 ? a_ns[n - 1] : 0;
+      x[2] = a_ew[n];
+      x[3] = n > 0 ? a_ew[n - 1] : 0;
+      total = 0;
+      for (int i = 0; i < 4; i++)
+        total += w[i] * x[i];
+      y[n] = sat16(total >>> 14);
+      if (n >= 64) begin
+        total = 0;
+        for (int i = 0; i < 4; i++)
+          total += c[i] * x[i];
+        p = sat16(total >>> 14);
+        for (int i = 0; i < 4; i++) begin
+          v = sat16(x[i] - ((p * c[i]) >>> 14));
+          d[n][i] = (y[n] * v) >>> (14 + TAP_MU_SHIFT);
+        end
+      end
+    end
+    for (int n = 126; n < 128; n++)
+      for (int i = 0; i < 4; i++)
+        w[i] = sat16(w[i] - d[n][i]);
+  endfunction
+
+  // Tracker state: pos, rate, lock count, group count.
+  function automatic logic [63:0] tap_track(inout longint state [4], input longint y [128], input int station,
+                                            input int code_set, input int moved, input int offset,
+                                            output int move);
+    longint pos;
+    longint rate;
+    longint pred;
+    longint k;
+    longint deviation;
+    longint quality;
+    int crossing;
+    bit locked;
+    pos = state[0] - moved * 128;
+    rate = state[1];
+    pred = pos + rate;
+    k = pred >>> 7;
+    crossing = -1;
+    for (longint n = k - 1; n <= k + 2; n++)
+      if (crossing < 0 && n >= 1 && n <= 127 && y[n - 1] < 0 && y[n] >= 0)
+        crossing = int'(n);
+    if (crossing >= 0) begin
+      longint q;
+      q = (128 * -y[crossing - 1]) / (y[crossing] - y[crossing - 1]);
+      q = q > 127 ? 127 : q;
+      deviation = (crossing - 1) * 128 + q - pred;
+      pos = pred + (deviation >>> 2);
+      rate = rate + (deviation >>> 4);
+      state[2] = (deviation < 64 && deviation > -64) ? (state[2] < 255 ? state[2] + 1 : 255) : 0;
+      quality = (y[crossing - 1] < 0 ? -y[crossing - 1] : y[crossing - 1]) + y[crossing];
+      quality = quality > 65535 ? 65535 : quality;
+    end else begin
+      pos = pred;
+      state[2] = 0;
+      quality = 0;
+    end
+    locked = crossing >= 0 && state[2] >= 4;
+    state[0] = sat16(pos);
+    state[1] = sat16(rate);
+    state[3] = (state[3] + 1) % 65536;
+    move = state[0] - TAP_TRACK_POINT * 128 >= 128 ? 1 : (state[0] - TAP_TRACK_POINT * 128 <= -128 ? -1 : 0);
+    return {4'(station), 1'(code_set), locked, crossing >= 0, 1'b0, 16'(state[3]),
+            24'(longint'(offset) * 128 + state[0]), 16'(quality)};
+  endfunction
+
+  // Case structures as load_case fills them, with the expected records in output order.
+  task automatic build_tap_case();
+    int last_end;
+    int pairs;
+    int ns_stream [];
+    int ew_stream [];
+    int ends [$];
+    int found_later;
+    logic [63:0] records [$];
+    regs_count = 0;
+    for (int t = 0; t < 2; t++) begin
+      logic [7:0] base;
+      base = REG_STATION + 8'(8 * tap_stations[t]);
+      regs_list[regs_count++] = {base, 32'h0000_0011};
+      regs_list[regs_count++] = {base + 8'd1, 32'(TAP_GRI)};
+      regs_list[regs_count++] = {base + 8'd2, 32'(tap_offsets[t])};
+      regs_list[regs_count++] = {base + 8'd4, 16'(tap_constraints[t][1]), 16'(tap_constraints[t][0])};
+      regs_list[regs_count++] = {base + 8'd5, 16'(tap_constraints[t][3]), 16'(tap_constraints[t][2])};
+    end
+    regs_list[regs_count++] = {REG_CTRL, 32'(1 | TAP_STACK_SHIFT << 4 | TAP_MU_SHIFT << 8 | TAP_TRACK_POINT << 16)};
+    initial_count = regs_count;
+    regs_list[regs_count] = 40'hFF_FFFF_FFFF;
+    case_stations = '0;
+    foreach (tap_stations[t])
+      case_stations[tap_stations[t]] = 1'b1;
+    cache_configuration();
+
+    // Stream, with room for a move of one sample per group
+    last_end = tap_offsets[1] + (TAP_GROUPS - 1) * (TAP_GRI + 1) + 127;
+    pairs = (last_end + 4) * 10;
+    ns_stream = new[pairs];
+    ew_stream = new[pairs];
+    u_adc.clear_stream(pairs);
+    for (int i = 0; i < pairs; i++) begin
+      ns_stream[i] = tap_adc(i, 380.0, 0.0, 150.0, 0.4);
+      ew_stream[i] = tap_adc(i, 260.0, 0.9, -170.0, 1.1);
+      u_adc.set_pair(i, 12'(ns_stream[i]), 12'(ew_stream[i]));
+    end
+
+    // Groups A, B, A of each station; a requested move shifts the next start
+    expected_records.delete();
+    found_later = 0;
+    for (int t = 0; t < 2; t++) begin
+      longint w [4];
+      longint c [4];
+      longint state [4];
+      int start;
+      int offset;
+      int moved;
+      start = tap_offsets[t];
+      offset = tap_offsets[t];
+      moved = 0;
+      for (int i = 0; i < 4; i++) begin
+        c[i] = tap_constraints[t][i];
+        w[i] = c[i];
+      end
+      state = '{TAP_TRACK_POINT * 128, 0, 0, 0};
+      for (int g = 0; g < TAP_GROUPS; g++) begin
+        longint stack_ns [128];
+        longint stack_ew [128];
+        longint y [128];
+        logic [63:0] record;
+        int move;
+        for (int n = 0; n < 128; n++) begin
+          stack_ns[n] = decimated(ns_stream, start + n);
+          stack_ew[n] = decimated(ew_stream, start + n);
+        end
+        tap_pass(stack_ns, stack_ew, w, c, y);
+        record = tap_track(state, y, tap_stations[t], g % 2, moved, offset, move);
+        if (g > 0 && record[57])
+          found_later++;
+        records.push_back(record);
+        ends.push_back(start + 127);
+        start = start + TAP_GRI + move;
+        offset = offset + move;
+        moved = move;
+      end
+    end
+
+    // Output order: group end, then station number
+    while (records.size() > 0) begin
+      int first;
+      first = 0;
+      foreach (records[i])
+        if (ends[i] < ends[first])
+          first = i;
+      expected_records.push_back(records[first]);
+      records.delete(first);
+      ends.delete(first);
+    end
+    if (found_later < 2)
+      error($sformatf("quadrature stream: only %0d adapted groups find a crossing, so the records hardly depend on the weights",
+                      found_later));
+    note($sformatf("quadrature case: %0d ADC pairs, %0d expected records", pairs, expected_records.size()));
+  endtask
+
+  task automatic test_quadrature();
+    logic [31:0] overflow_count;
+    logic [31:0] skip_count;
+    build_tap_case();
+    start_chip();
+    lock_checking = 1'b1;
+    play_case(1'b1, 0);
+    finish_case("quadrature");
+    case_register_checks("quadrature", overflow_count, skip_count);
+    check_station_valid("quadrature");
+    check("quadrature OVERFLOW_COUNT", overflow_count, 0);
+    check("quadrature SKIP_COUNT", skip_count, 0);
+  endtask

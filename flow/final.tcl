@@ -1,0 +1,32 @@
+source flow/setup.tcl
+load_stage 8_route
+set ::clock_tree_built 1
+read_constraints $sdc_dir/func.sdc
+set_propagated_clock [all_clocks]
+
+# CHECKS
+set block [ord::get_db_block]
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+if {$unrouted > 0} {
+  utl::error FLW 80 "$unrouted nets have no wires"
+}
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+
+# OUTPUTS
+save_stage final
+write_def $flow_dir/final.def
+write_verilog $flow_dir/final.v
+write_verilog -include_pwr_gnd $flow_dir/final_pg.v

@@ -7,14 +7,20 @@ steers the two loops onto one signal per station by constrained LMS, tracks the 
 crossing and sends a time-of-arrival record per station and group on a 4-bit port. The core runs
 at 133 MHz. The chip is one flat level with 56 pads and ten single-port SRAMs.
 
-**Status: not signed off.** The design is placed; clock tree, routing, GDS and the full sign-off
-run are not done yet. Open items are in `signoff/pending`.
+**Status: not signed off.** The design is placed with its scan chains, and the clock tree is built
+with the planned macro clock offset. Global routing overflows in the macro column, so detailed
+routing, the GDS and the full sign-off run are not done yet. Open items are in `signoff/pending`
+and in the run records under `runs/`.
+
+RTL freeze: the RTL of commit bede74c is frozen. Later RTL changes need a reason from a report, a
+review or a failing test.
 
 ![Placed layout](doc/img/placed.png)
 
-The picture is the placed database of the run `place-2` (see `runs/`), with the bank column and
-`tmem` on the west, `wmem` in the north-east corner and the pad ring. That run placed the netlist of
-the first synthesis at four multipliers; the committed RTL uses two and is placed by `make place`.
+The picture is the placed database of the run `place-4` (see `runs/`), with the bank column and
+`tmem` on the west, `wmem` in the north-east corner and the pad ring. The channels below the
+macros also hold logic of other units (`mbist_ctrl` and stack control among them), whose nets
+cross the macros; that is where global routing overflows.
 
 ## Targets and results
 
@@ -22,20 +28,21 @@ the first synthesis at four multipliers; the committed RTL uses two and is place
 |---|---|---|---|
 | MBIST March of all ten macros | at most 4,000 cycles | 2,584 cycles | bench `+test=mbist` |
 | per-macro MBIST pass and fail over SPI | each macro | inject on each of the 10 macros sets exactly its fail bit | bench `+test=mbist` |
-| MBIST mode at 133 MHz | closes | +0.041 ns setup at placement (ideal clocks, four multipliers) | `place-2` |
-| functional SRAM inputs and read-data registers | at least 0.5 ns setup slack | 1.69 ns worst read-data register before placement; not yet measured after the tree | `synth-1` |
-| scan chain lengths | within 2% | 0.04% on a development placement; not yet stitched in the main flow | scan stitch run |
+| MBIST mode at 133 MHz | closes | +0.05 ns setup after the clock tree, slow corner, wires estimated | `cts-1` |
+| functional SRAM inputs and read-data registers | at least 0.5 ns setup slack | not measured by the sign-off yet (needs the routed database; own script `scripts/sram_slack.py`) | |
+| SRAM input hold with the macro clock offset | met at slow and fast, no padding at the pins | +0.11 ns slow, +0.05 ns fast, wires estimated | `cts-1` |
+| scan chain lengths | within 2% | 2,448 to 2,451 flops (0.12%) | `place-4` |
 | engine pass, scaled to four multipliers | at most 352 cycles | 648 x 2 / 4 = 324 | bench `+test=workload` |
 | stack updates of one sample | at most 333 cycles | 38 | bench `+test=workload` |
-| setup and hold in every mode, slow and fast corners | no violation | not run (needs the clock tree and routing) | |
+| setup and hold in every mode, slow and fast corners | no violation | func and mbist setup +0.05 ns, hold +0.03 ns; scan mode setup -0.20 ns, hold -0.44 ns; wires estimated, sign-off not run | `cts-1` |
+| global routing | no overflow | 3,951 to 6,119 overflowed cells in the macro column | `grt-1` to `grt-4` |
 | static IR drop | 2.5% per rail | not run | |
 | DRC and LVS | clean | not run | |
 
 Die 2,250 x 2,928 um, core 1,549.92 x 2,226.42 um, 51.96% starting utilization
 (standard cells 946,513 um2 plus macros 846,423 um2 over the core rows), from the floorplan log of
-`place-3`, the clean-checkout run of `make ci` on the committed RTL at two multipliers; its
-placement ended with +0.17 ns worst setup slack by the flow's own estimate. Synthesis gives
-53,576 cells there (the planned size was 30,000; see `runs/synthesis-multipliers.rst`).
+`place-4`; its placement ended with +0.17 ns worst setup slack by the flow's own estimate.
+Synthesis gives 53,576 cells (the planned size was 30,000; see `runs/synthesis-multipliers.rst`).
 
 ## Tools
 
@@ -49,14 +56,16 @@ platform folder only supplies the kit's views.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants`, the four-state reset check, synthesis and the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the own scripts' tests on good and bad inputs, the four-state reset check, synthesis and the flow through placement with scan chains, `signoff run --early` on the placed database, and the floorplan check |
 | `make synth` | synthesis to `build/synth/icefisher.v` |
-| `make place picture` | floorplan, scan replacement, power grid, placement and the layout picture under `build/flow/` |
-| `make scan-stitch scan-check scan-sim` | four scan chains, their trace check and a shift simulation |
+| `make place picture` | floorplan, scan replacement, power grid, placement, scan stitching and the layout picture under `build/flow/` |
+| `make cts grt route final` | clock tree with the macro offset and repair, global routing, fill cells and detailed routing, the final database |
+| `make build/flow/final.gds` | the GDS with seal ring and fill |
+| `make scan-check scan-sim` | the chain trace check and a shift simulation through every chain |
 | `make reset-x` | Icarus four-state simulation: no control output unknown after reset |
-| `make timing-place sram-slack` | placed timing per mode and the SRAM slack check |
+| `make script-tests` | each own sign-off script on a good sample and on bad inputs |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make signoff` | the whole sign-off run |
+| `make signoff` | rebuilds everything, runs the whole `signoff run` and then the own scripts (scan chains and shift, reset-x, SRAM slack, utilization, current density, MBIST record) |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the committed files.
 
@@ -69,10 +78,13 @@ platform folder only supplies the kit's views.
 
 ## Checks that stand open or in for sign-off
 
-- Mutants: 24 of 30 general mutants are caught by the bench, against a bar of 26; the survivors are
-  listed in `signoff/pending`.
+- Mutants: 25 of 30 general mutants are caught by the bench, against a bar of 26; the survivors
+  and the reasons they cannot reach an output are listed in `signoff/pending`.
 - The status outputs carry a three-cycle path that expresses their 20 ns budget to an asynchronous
   board input; sign-off notes it as needing the project's own argument, which is in the
-  specification's port timing.
-- Scan shift through every chain, chain balance, the four-state reset run and the SRAM slack
-  target are project scripts, because sign-off does not measure them.
+  specification's section on status outputs.
+- Scan shift through every chain, chain balance, the four-state reset run, the SRAM slack target,
+  utilization, DC current density and the MBIST record are project scripts (`make signoff`),
+  because sign-off does not measure them. Each is run on bad inputs by `make script-tests`.
+- The SRAM pins have no antenna values in their abstract, so sign-off's antenna check cannot see
+  nets into them; no diodes are placed beside them yet.
