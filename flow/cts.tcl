@@ -57,6 +57,7 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 # LEGALIZATION
+join_fences
 detailed_placement
 check_placement -verbose -report_file_name $flow_dir/reports/cts_placement.rpt
 

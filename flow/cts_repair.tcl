@@ -12,6 +12,7 @@ report_worst_slack -max
 report_worst_slack -min
 repair_timing -setup -max_passes 5 -max_utilization 70
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
+join_fences
 detailed_placement
 check_placement -verbose -report_file_name $flow_dir/reports/cts_repair_placement.rpt
 
@@ -23,4 +24,4 @@ report_worst_slack -min
 report_tns
 report_design_area
 
-save_stage 6_cts
+save_stage 6_3_repair

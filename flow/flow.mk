@@ -61,8 +61,11 @@ $(FLOW_DIR)/6_1_cts.odb: $(FLOW_DIR)/5_place.odb flow/cts.tcl
 $(FLOW_DIR)/6_2_skew.odb: $(FLOW_DIR)/6_1_cts.odb flow/skew.tcl
 	$(call flow_run,6_2_skew,$(OPENROAD) -no_init -exit flow/skew.tcl)
 
-$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/6_2_skew.odb flow/cts_repair.tcl
+$(FLOW_DIR)/6_3_repair.odb: $(FLOW_DIR)/6_2_skew.odb flow/cts_repair.tcl
 	$(call flow_run,6_3_repair,$(OPENROAD) -no_init -exit flow/cts_repair.tcl)
+
+$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/6_3_repair.odb flow/scan_hold.tcl
+	$(call flow_run,6_4_scan_hold,$(OPENROAD) -no_init -exit flow/scan_hold.tcl)
 
 $(FLOW_DIR)/7_grt.odb: $(FLOW_DIR)/6_cts.odb flow/grt.tcl
 	$(call flow_run,7_grt,$(OPENROAD) -no_init -exit flow/grt.tcl)

@@ -11,11 +11,18 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-global_route -congestion_iterations 100 -verbose \
+# GRT_ALLOW_CONGESTION=1 lets a congested result through to detailed routing, for a first look at
+# every later check; the overflow stays in the log and in the congestion report.
+set congestion_args {}
+if {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION)} {
+  set congestion_args {-allow_congestion}
+}
+global_route -congestion_iterations 15 -verbose {*}$congestion_args \
   -congestion_report_file $flow_dir/reports/congestion.rpt
 
 # ANTENNAS
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+# Repair waits for detailed routing: here every round of diodes reran the congested incremental
+# routing for about 15 minutes.
 check_antennas -report_file $flow_dir/reports/grt_antennas.rpt
 
 # REPORTS

@@ -20,6 +20,7 @@ set_case_analysis 0 [get_ports {tst_mode tst_scan_en}]
 repair_timing -setup -max_passes 5 -max_utilization 70
 
 # LEGALIZATION
+join_fences
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $flow_dir/reports/placement.rpt

@@ -98,3 +98,37 @@ proc read_constraints {sdc} {
     utl::error FLW 3 "check_setup found problems in $sdc"
   }
 }
+
+# FENCES
+# Cells added after global placement (tree, repair and tie cells) join no group, so those that stand
+# inside a channel fence join its group before each legalization; otherwise the legalizer would
+# push them out of the channel, away from the registers they serve.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set fences {}
+  foreach region [$block getRegions] {
+    set groups [$region getGroups]
+    if {[llength $groups] == 0} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex $groups 0]]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![[$inst getMaster] isCore]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach fence $fences {
+      lassign $fence x0 y0 x1 y1 group
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "FENCES $joined added cells joined their channel's group"
+}

@@ -303,6 +303,7 @@ foreach root $roots {
 }
 puts "SKEW macro offsets [format %.3f [tcl::mathfunc::min {*}$offsets]] to [format %.3f [tcl::mathfunc::max {*}$offsets]] ns"
 
+join_fences
 detailed_placement
 check_placement -verbose -report_file_name $flow_dir/reports/skew_placement.rpt
 save_stage 6_2_skew

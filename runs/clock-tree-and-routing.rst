@@ -128,6 +128,48 @@ registers stand in bank 4's channel at x 690 um, y 1,285 um, and their nets run 
 the column to the collars of bank 0 (y 401 um) and bank 7 (y 2,000 um). Stack control cells at
 y 1,334 um drive operand registers of bank 7 the same way.
 
-The next run keeps each channel to its own slice: a fence region per channel for that bank's slice
-and collar, and the read bus and MBIST nets leaving each channel at its east end. Detailed routing,
-the GDS and the full sign-off run wait for global routing without overflow.
+Keeping each channel to its own slice
+-------------------------------------
+
+Four ways of keeping foreign logic out of the channels were tried on the same netlist, each judged
+by a short global route (5 iterations, same adjustments as ``grt-2``) of the legalized placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placement
+     - Result
+   * - ``gpl-fence``
+     - exclusive fence regions over the channels in global placement
+     - diverged both times (``GPL-0305`` at density 0.60, ``GPL-0307`` at 0.78); the fenced regions'
+       overflow stayed at 0.98 to 1.09 from the first iteration
+   * - ``gpl-soft``, ``gpl-band``
+     - soft blockages over the channels, or hard blockages leaving a 40 um band at the macro pins
+       (placement not timing driven, density 0.70)
+     - 11,845 and 9,678 overflowed cells; slices pushed out of their channels
+   * - ``dpl-fence``
+     - fences added after placement, legalization with 1,200 um of displacement
+     - the legalizer had not finished after 20 minutes and was stopped
+   * - ``gpl-clean``
+     - after placement, each slice's stray cells (65 to 109 per slice) moved into their own
+       channel and held, the channels blocked, incremental placement, blockages removed, legalization
+     - 966 overflowed cells (Metal4 575), 58 nets in cells of zero capacity, most of them stack
+       nets with loads in every channel
+
+``gpl-clean`` is now the last step of the global placement stage. The incremental placement did
+not empty the channels, though: after it, each channel still held 1,150 to 1,510 cells of other
+modules (15,000 to 22,000 um2, about the slice's own area), 9,094 of them in ``u_stack`` (the read
+bus stages and command logic of each bank, which sit outside the slice module) and 177 in
+``mbist_ctrl``, whose inject registers stayed in bank 4's channel.
+
+grt-5
+-----
+
+The full flow with ``gpl-clean`` (``make final`` with congestion allowed) overflowed on 775 cells
+after 30 extra iterations, a further 30 with the clock nets' non-default rules dropped, against
+6,119 in ``grt-2``: Metal2 94, Metal3 217, Metal4 346, Metal5 118. The overflow lies around banks
+0 and 1 (y 500 to 700 um) and on nets of ``u_stack``, ``mbist_ctrl`` and hold buffers that join the
+first two channels. Antenna repair then reran the congested incremental routing for about 15
+minutes a round and was stopped in its second round; repair now waits for detailed routing, and
+the global routing stage runs 15 iterations.

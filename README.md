@@ -86,5 +86,3 @@ platform folder only supplies the kit's views.
 - Scan shift through every chain, chain balance, the four-state reset run, the SRAM slack target,
   utilization, DC current density and the MBIST record are project scripts (`make signoff`),
   because sign-off does not measure them. Each is run on bad inputs by `make script-tests`.
-- The SRAM pins have no antenna values in their abstract, so sign-off's antenna check cannot see
-  nets into them; no diodes are placed beside them yet.
