@@ -11,7 +11,14 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
     continue
   }
-  if {[$net getWire] eq "NULL"} {
+  # a pad's bond pad lands on the pad pin itself
+  set on_pads 1
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isPad] && ![string match COVER* [[[$iterm getInst] getMaster] getType]]} {
+      set on_pads 0
+    }
+  }
+  if {[$net getWire] eq "NULL" && !$on_pads} {
     incr unrouted
   }
 }
@@ -28,5 +35,13 @@ report_worst_slack -min
 # OUTPUTS
 save_stage final
 write_def $flow_dir/final.def
-write_verilog $flow_dir/final.v
+# Bond pads, pad-ring fillers, corners and fill cells carry no logic, so the netlist leaves them out.
+set physical {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^(COVER|PAD_SPACER|CORE_SPACER|ENDCAP)} [$master getType]] && [$master getName] ni $physical} {
+    lappend physical [$master getName]
+  }
+}
+write_verilog -remove_cells $physical $flow_dir/final.v
 write_verilog -include_pwr_gnd $flow_dir/final_pg.v

@@ -94,8 +94,29 @@ otherwise. Records of the deciding runs follow the table.
      - not routed
      - n/a
 
-Figures that rest on placement are estimates. No run has reached detailed routing yet. The records
-of ``cts-1`` and the global routing runs are in ``clock-tree-and-routing.rst``.
+   * - ``grt-5``
+     - global routing with the channel cleanup, 30 + 30 iterations
+     - n/a
+     - not read
+     - n/a
+     - n/a
+     - 775
+     - not routed
+     - n/a
+
+   * - ``route-1``
+     - global routing (15 iterations), detailed routing stopped after 8 iterations
+     - func, sign-off (``signoff-1``)
+     - -13.29
+     - -688.4
+     - -0.90 (slow), -0.70 (fast)
+     - 498
+     - 721 (router)
+     - 2,094,969 (design area)
+
+Figures that rest on placement are estimates. The records of ``cts-1``, the global routing runs and
+``route-1`` are in ``clock-tree-and-routing.rst``; the first whole sign-off run is in
+``signoff-1.rst``.
 
 ``place-1`` and ``place-2`` placed the netlist of the first synthesis (four multipliers). In
 ``place-1`` the worst path ran from ``sched``'s ring turn through the station read mux into

@@ -170,6 +170,26 @@ The full flow with ``gpl-clean`` (``make final`` with congestion allowed) overfl
 after 30 extra iterations, a further 30 with the clock nets' non-default rules dropped, against
 6,119 in ``grt-2``: Metal2 94, Metal3 217, Metal4 346, Metal5 118. The overflow lies around banks
 0 and 1 (y 500 to 700 um) and on nets of ``u_stack``, ``mbist_ctrl`` and hold buffers that join the
-first two channels. Antenna repair then reran the congested incremental routing for about 15
+first two channels. (The figures above come from the stage's own log.) Antenna repair then reran the congested incremental routing for about 15
 minutes a round and was stopped in its second round; repair now waits for detailed routing, and
 the global routing stage runs 15 iterations.
+
+route-1 and signoff-1
+---------------------
+
+With 15 iterations global routing ended at 498 overflowed cells. Detailed routing was stopped after
+8 iterations for this first pass (``DRT_END_ITER=8 ANTENNA_ROUNDS=0``), which took 36 minutes on 14
+threads and left 721 violations, all on Metal4, Via4 and Metal5 around banks 0 and 1.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 721.
+   Viol/Layer      Metal4   Via4 Metal5
+   Cut Spacing          0     26      0
+   Metal Spacing       74      0     36
+   Short              571      0     14
+
+The shorts are signal wires of ``u_stack`` (the read bus stages between bank 0 and bank 1) against
+the macros' Metal4 supply pins and the Metal5 straps over them: these nets still cross a macro,
+because their cells sit in the neighbouring channel. The GDS (seal ring, own fill) was written from
+this database and the whole sign-off was run on it; its summary is in ``signoff-1.rst``.

@@ -122,3 +122,9 @@ reason = "the acknowledge and the sys_clk reset clear the request flop through i
 [[timing.macro_pin]]
 name = ["u_pad_out_d_*/pad", "u_pad_out_stb/pad", "u_pad_spi_miso/pad", "u_pad_sts_*/pad"]
 reason = "every output pad drives the 10 pF board load, above the pad cells' Liberty max_capacitance of 2.1 to 2.6 pF but inside their delay tables, which reach 30 pF (IOPadOut30mA), 15 pF (IOPadOut16mA) and 10 pF (IOPadTriOut16mA)"
+
+# LOCKUP LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the scan flow places where a chain passes from one clock tree to another; transparent while their clock is low, they hold shift data for half a cycle and carry no functional data"

@@ -7,20 +7,20 @@ steers the two loops onto one signal per station by constrained LMS, tracks the 
 crossing and sends a time-of-arrival record per station and group on a 4-bit port. The core runs
 at 133 MHz. The chip is one flat level with 56 pads and ten single-port SRAMs.
 
-**Status: not signed off.** The design is placed with its scan chains, and the clock tree is built
-with the planned macro clock offset. Global routing overflows in the macro column, so detailed
-routing, the GDS and the full sign-off run are not done yet. Open items are in `signoff/pending`
-and in the run records under `runs/`.
+**Status: not signed off.** The chip has been taken once through the whole flow to a routed, filled
+GDS with seal ring, and the whole sign-off has run on it (`signoff-1` in `runs/`). That first pass
+is dirty: the detailed routing was stopped with 721 violations, and timing, electrical, antenna,
+routing, LVS and RTL-match checks fail. Every failing item stands in `signoff/pending` with its
+figure and cause.
 
 RTL freeze: the RTL of commit bede74c is frozen. Later RTL changes need a reason from a report, a
 review or a failing test.
 
-![Placed layout](doc/img/placed.png)
+![Routed layout](doc/img/routed.png)
 
-The picture is the placed database of the run `place-4` (see `runs/`), with the bank column and
-`tmem` on the west, `wmem` in the north-east corner and the pad ring. The channels below the
-macros also hold logic of other units (`mbist_ctrl` and stack control among them), whose nets
-cross the macros; that is where global routing overflows.
+The picture is the routed database of `route-1`: the bank column and `tmem` on the west, `wmem` in
+the north-east corner, the pad ring, and the channel wiring (Metal3 and Metal5, in yellow) running
+east from each macro's pins. The placed database of `place-4` is in `doc/img/placed.png`.
 
 ## Targets and results
 
@@ -29,15 +29,17 @@ cross the macros; that is where global routing overflows.
 | MBIST March of all ten macros | at most 4,000 cycles | 2,584 cycles | bench `+test=mbist` |
 | per-macro MBIST pass and fail over SPI | each macro | inject on each of the 10 macros sets exactly its fail bit | bench `+test=mbist` |
 | MBIST mode at 133 MHz | closes | +0.05 ns setup after the clock tree, slow corner, wires estimated | `cts-1` |
-| functional SRAM inputs and read-data registers | at least 0.5 ns setup slack | not measured by the sign-off yet (needs the routed database; own script `scripts/sram_slack.py`) | |
+| functional SRAM inputs and read-data registers | at least 0.5 ns setup slack | read-data registers 2.27 ns or more; inputs down to -0.982 ns (bank 7 A_WEN) | `signoff-1`, `scripts/sram_slack.py` |
 | SRAM input hold with the macro clock offset | met at slow and fast, no padding at the pins | +0.11 ns slow, +0.05 ns fast, wires estimated | `cts-1` |
 | scan chain lengths | within 2% | 2,448 to 2,451 flops (0.12%) | `place-4` |
 | engine pass, scaled to four multipliers | at most 352 cycles | 648 x 2 / 4 = 324 | bench `+test=workload` |
 | stack updates of one sample | at most 333 cycles | 38 | bench `+test=workload` |
-| setup and hold in every mode, slow and fast corners | no violation | func and mbist setup +0.05 ns, hold +0.03 ns; scan mode setup -0.20 ns, hold -0.44 ns; wires estimated, sign-off not run | `cts-1` |
-| global routing | no overflow | 3,951 to 6,119 overflowed cells in the macro column | `grt-1` to `grt-4` |
-| static IR drop | 2.5% per rail | not run | |
-| DRC and LVS | clean | not run | |
+| setup and hold in every mode, slow and fast corners | no violation | sign-off on `route-1`: setup -13.29 ns, hold -0.90 ns (slow) and -0.70 ns (fast) in func and mbist | `signoff-1` |
+| global routing | no overflow | 498 overflowed cells | `route-1` |
+| static IR drop | 2.5% per rail | within the limit (sign-off `ir` passes) | `signoff-1` |
+| DRC and LVS | clean | LVS: one supply short, 25 of 26 items pass; router: 721 violations | `signoff-1` |
+| scan shift through every chain | every bit out as shifted in | 0 mismatches on 4 chains of the final netlist | `signoff-1` |
+| DC current density | within the LEF limits | 53.4% of the limit at most | `signoff-1` |
 
 Die 2,250 x 2,928 um, core 1,549.92 x 2,226.42 um, 51.96% starting utilization
 (standard cells 946,513 um2 plus macros 846,423 um2 over the core rows), from the floorplan log of
