@@ -44,8 +44,8 @@ Every failing item stands in ``signoff/pending`` with its figure.
      - fail
      - one supply short from the routing shorts; 25 of 26 items pass
    * - drc
-     - see below
-     -
+     - no verdict yet
+     - the DRC run had not ended after 60 minutes when this record was written
 
 .. code-block:: text
 

@@ -8,7 +8,8 @@ crossing and sends a time-of-arrival record per station and group on a 4-bit por
 at 133 MHz. The chip is one flat level with 56 pads and ten single-port SRAMs.
 
 **Status: not signed off.** The chip has been taken once through the whole flow to a routed, filled
-GDS with seal ring, and the whole sign-off has run on it (`signoff-1` in `runs/`). That first pass
+GDS with seal ring, and the whole sign-off run was started on it (`signoff-1` in `runs/`); every
+check but DRC had its verdict when this was written. That first pass
 is dirty: the detailed routing was stopped with 721 violations, and timing, electrical, antenna,
 routing, LVS and RTL-match checks fail. Every failing item stands in `signoff/pending` with its
 figure and cause.
