@@ -33,8 +33,16 @@ foreach module [tee -q -s result.string select -list-mod =A:blackbox %n] {
   }
 }
 
+# REGISTER ARRAYS
+# Arrays become flops word by word before synth can widen them. A widened array names its flops by
+# the wide word (u_engine.v_q[1][15:0] then holds word 2), so the RTL equivalence check pairs
+# them with the wrong RTL bits.
+yosys proc
+memory -nowiden -nordff
+
 # COARSE
-synth -top icefisher -flatten -booth -run :fine
+# No FSM recoding, for the same reason: a one-hot mbist_ctrl.state_q reuses the binary bits' names.
+synth -top icefisher -flatten -booth -nofsm -run :fine
 
 # FINE
 # Adders get a Kogge-Stone carry tree, which is faster than a ripple chain at the slow corner.
