@@ -75,6 +75,11 @@ signoff: $(SYNTH_DIR)/icefisher.v $(SYNTH_DIR)/stat.txt $(FLOW_DIR)/final.odb $(
 # expected message.
 SCRIPT_TESTS := build/script-tests
 SCRIPT_FIXTURES := tests/scripts
+SRAM_CASES := $(SCRIPT_FIXTURES)/sram_slack
+comma := ,
+# The sign-off folders of the cases hold no layout, so every run names its netlist.
+SRAM_SLACK = $(PYTHON) scripts/sram_slack.py
+SRAM_NETLIST = --netlist $(SRAM_CASES)/final.v
 
 # $(call script_test,NAME,pass or fail,TEXT,COMMAND) notes whether the script ended as expected.
 define script_test
@@ -103,14 +108,31 @@ $(SCRIPT_TESTS)/grid.odb: tests/scripts/make_grid_db.py
 script-tests: $(SCRIPT_TESTS)/chains_balanced.odb $(SCRIPT_TESTS)/chains_unbalanced.odb $(SCRIPT_TESTS)/rows.odb \
   $(SCRIPT_TESTS)/grid.odb
 	@rm -f $(SCRIPT_TESTS)/results
-	$(call script_test,sram-good,pass,SRAM SLACK PASS,$(PYTHON) scripts/sram_slack.py $(SCRIPT_FIXTURES)/sram_slack/good)
-	$(call script_test,sram-low-read,fail,rdata_q[0]$$_DFF_P_/D: 0.412 ns,$(PYTHON) scripts/sram_slack.py $(SCRIPT_FIXTURES)/sram_slack/low_read)
-	$(call script_test,sram-untimed-input,fail,A_WEN is not timed,$(PYTHON) scripts/sram_slack.py $(SCRIPT_FIXTURES)/sram_slack/untimed_input)
-	$(call script_test,sram-missing-read,fail,tmem has 1 timed read-data registers from 1 of its 2,$(PYTHON) scripts/sram_slack.py $(SCRIPT_FIXTURES)/sram_slack/missing_read)
-	$(call script_test,sram-early,fail,an early run writes none,$(PYTHON) scripts/sram_slack.py $(SCRIPT_FIXTURES)/sram_slack/early)
-	$(call script_test,sram-cut,fail,cut short,$(PYTHON) scripts/sram_slack.py $(SCRIPT_FIXTURES)/sram_slack/cut)
-	$(call script_test,sram-garbled,fail,cannot read: slack,$(PYTHON) scripts/sram_slack.py $(SCRIPT_FIXTURES)/sram_slack/garbled)
-	$(call script_test,sram-no-run,fail,has 0 slow corners,$(PYTHON) scripts/sram_slack.py $(SCRIPT_TESTS)/no-such-run)
+	$(call script_test,sram-good,pass,SRAM SLACK PASS,$(SRAM_SLACK) $(SRAM_NETLIST) $(SRAM_CASES)/good)
+	$(call script_test,sram-tied,pass,tied in tmem: A_BM[1:0]=1 (tie cell)$(comma) A_DIN[1]=0 (tie cell$(comma) 2 stages),$(SRAM_SLACK) $(SRAM_NETLIST) $(SRAM_CASES)/good)
+	$(call script_test,sram-tied-case,pass,tied in bank2: A_BM[1:0]=1 (tie cell)$(comma) A_DIN[1]=1 (case analysis),$(SRAM_SLACK) $(SRAM_NETLIST) $(SRAM_CASES)/good)
+	$(call script_test,sram-low-read,fail,rdata_q[0]$$_DFF_P_/D: 0.412 ns,$(SRAM_SLACK) $(SRAM_NETLIST) $(SRAM_CASES)/low_read)
+	$(call script_test,sram-untimed-input,fail,A_WEN is not timed and not tied: driven by sg13g2_sdfrbp_1,$(SRAM_SLACK) $(SRAM_NETLIST) $(SRAM_CASES)/untimed_input)
+	$(call script_test,sram-missing-read,fail,tmem has 1 timed read-data registers from 1 of its 2,$(SRAM_SLACK) $(SRAM_NETLIST) $(SRAM_CASES)/missing_read)
+	$(call script_test,sram-early,fail,an early run writes none,$(SRAM_SLACK) $(SRAM_NETLIST) $(SRAM_CASES)/early)
+	$(call script_test,sram-cut,fail,cut short,$(SRAM_SLACK) $(SRAM_NETLIST) $(SRAM_CASES)/cut)
+	$(call script_test,sram-garbled,fail,cannot read: slack,$(SRAM_SLACK) $(SRAM_NETLIST) $(SRAM_CASES)/garbled)
+	$(call script_test,sram-no-run,fail,has 0 slow corners,$(SRAM_SLACK) $(SRAM_NETLIST) $(SCRIPT_TESTS)/no-such-run)
+	$(call script_test,sram-tie-driven,fail,tmem_slice.u_sram.u_macro/A_DIN[1] is not timed and not tied: driven by sg13g2_sdfrbp_1,$(SRAM_SLACK) --netlist $(SRAM_CASES)/driven.v $(SRAM_CASES)/good)
+	$(call script_test,sram-constant-driven,fail,g_bank[7].u_bank_slice.u_sram.u_macro/A_ADDR[1] is not timed and not tied: driven by sg13g2_nand2_1,$(SRAM_SLACK) --netlist $(SRAM_CASES)/driven.v $(SRAM_CASES)/good)
+	$(call script_test,sram-assign-driven,fail,tmem_slice.u_sram.u_macro/A_DLY is not timed and not tied: driven by sg13g2_sdfrbp_1,$(SRAM_SLACK) --netlist $(SRAM_CASES)/driven.v $(SRAM_CASES)/good)
+	$(call script_test,sram-undriven,fail,A_BM[1] is not timed and not tied: 0 drivers on net net15002,$(SRAM_SLACK) --netlist $(SRAM_CASES)/driven.v $(SRAM_CASES)/good)
+	$(call script_test,sram-open-pin,fail,wmem_slice.u_sram.u_macro/A_DLY is not timed and not tied: not connected,$(SRAM_SLACK) --netlist $(SRAM_CASES)/driven.v $(SRAM_CASES)/good)
+	$(call script_test,sram-whole-bus,fail,A_BM to one net name,$(SRAM_SLACK) --netlist $(SRAM_CASES)/driven.v $(SRAM_CASES)/good)
+	$(call script_test,sram-buffer-loop,fail,A_BM[0] is not timed and not tied: more than 100 buffers,$(SRAM_SLACK) --netlist $(SRAM_CASES)/driven.v $(SRAM_CASES)/good)
+	$(call script_test,sram-no-case-pin,fail,g_bank[2].u_bank_slice.u_sram.u_macro/A_DIN[1] is not timed and not tied: driven by sg13g2_sdfrbp_1,$(SRAM_SLACK) $(SRAM_NETLIST) $(SRAM_CASES)/no_case)
+	$(call script_test,sram-no-case-port,fail,A_DIN[0] is not timed and not tied: 0 drivers on net tst_mode,$(SRAM_SLACK) $(SRAM_NETLIST) $(SRAM_CASES)/no_case)
+	$(call script_test,sram-garbled-case,fail,cannot read: sdc,$(SRAM_SLACK) $(SRAM_NETLIST) $(SRAM_CASES)/garbled_case)
+	$(call script_test,sram-no-netlist,fail,cannot read $(SCRIPT_TESTS)/none.v,$(SRAM_SLACK) --netlist $(SCRIPT_TESTS)/none.v $(SRAM_CASES)/good)
+	$(call script_test,sram-no-layout,fail,cannot read $(SRAM_CASES)/good/layout/final.v,$(SRAM_SLACK) $(SRAM_CASES)/good)
+	$(call script_test,sram-garbled-netlist,fail,cannot read: sg13g2_buf_4,$(SRAM_SLACK) --netlist $(SRAM_CASES)/garbled.v $(SRAM_CASES)/good)
+	$(call script_test,sram-hierarchical,fail,only a flat netlist,$(SRAM_SLACK) --netlist $(SRAM_CASES)/hierarchical.v $(SRAM_CASES)/good)
+	$(call script_test,sram-other-netlist,fail,has no instance,$(SRAM_SLACK) --netlist $(SRAM_CASES)/other.v $(SRAM_CASES)/good)
 	$(call script_test,chains-balanced,pass,within 2%,$(OPENROAD_PYTHON) scripts/scan_chains.py $(SCRIPT_TESTS)/chains_balanced.odb)
 	$(call script_test,chains-unbalanced,fail,differ by more than 2%,$(OPENROAD_PYTHON) scripts/scan_chains.py $(SCRIPT_TESTS)/chains_unbalanced.odb)
 	$(call script_test,chains-no-database,fail,cannot read,$(OPENROAD_PYTHON) scripts/scan_chains.py $(SCRIPT_TESTS)/none.odb)
