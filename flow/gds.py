@@ -152,11 +152,11 @@ if seal.is_empty():
 note(f"seal ring {die_width:.1f} x {die_height:.1f} um")
 
 # FILL
-# Sizes and spacings follow the SG13G2 Layout Rules: fillers at most 5 um wide (AFil.a, GFil.a,
-# M1Fil.a2), TopMetal fillers 5 to 10 um (TM1Fil.a, TM1Fil.a1), GatPoly filler over Activ filler by
-# at least 0.18 um (GFil.j), and spacings above those of AFil.c, AFil.d and GFil.d (1.1 um), M1Fil.c
-# (0.42 um) and TM1Fil.c (3 um). The patterns are sized for the densities of AFil.g to AFil.g3,
-# GFil.g, M1.j, M1.k, M1Fil.h, M1Fil.k, TM1.c and TM1.d, and the same rules of the other metals.
+# Sizes and spacings follow the SG13G2 Layout Rules: fillers 1 to 5 um wide (AFil.a, GFil.a,
+# MFil.a1, MFil.a2), TopMetal fillers 5 to 10 um (TM1Fil.a, TM1Fil.a1), GatPoly filler over Activ
+# filler by at least 0.18 um (GFil.j), and spacings above those of AFil.c, AFil.d and GFil.d
+# (1.1 um), MFil.b and MFil.c (0.42 um), MFil.d (1 um), TM1Fil.b and TM1Fil.c (3 um) and TM1Fil.d
+# (4.9 um). Every shape is Manhattan and on the 5 nm grid.
 dbu = output.dbu
 
 
@@ -182,47 +182,47 @@ for instance in top.each_inst():
 for cell in output.each_cell():
     if cell.name in library_of:
         cells_of[library_of[cell.name]].append(cell.cell_index())
-
-# Each pattern is (name, shapes, step x, step y). Activ and GatPoly filler are drawn together,
-# with the bar crossing the square.
-device = ("device", {(1, 22): [box(0.2, 0.0, 4.8, 4.6)], (5, 22): [box(0.0, 0.2, 5.0, 4.4)]}, 6.0, 5.8)
-device_small = ("device_small", {(1, 22): [box(0.2, 0.0, 1.8, 1.6)], (5, 22): [box(0.0, 0.2, 2.0, 1.4)]}, 3.0, 2.8)
-specs = [
-    # layer, spacing to drawn shapes, spacing between fillers, patterns
-    ((1, 22), 1.2, 1.0, [device, device_small]),
-]
-for layer in (8, 10, 30, 50, 67):
-    size = 4.0 if layer == 8 else 3.0
-    big = (f"metal{layer}", {(layer, 22): [box(0.0, 0.0, size, size)]}, size + 1.2, size + 1.2)
-    small = (f"metal{layer}_small", {(layer, 22): [box(0.0, 0.0, 1.2, 1.2)]}, 2.4, 2.4)
-    specs.append(((layer, 22), 1.0, 1.2, [big, small]))
-specs.append(((126, 22), 3.5, 3.1, [("topmetal126", {(126, 22): [box(0.0, 0.0, 10.0, 5.0)]}, 13.1, 8.1)]))
-specs.append(((134, 22), 3.5, 3.1, [("topmetal134", {(134, 22): [box(0.0, 0.0, 5.0, 10.0)]}, 8.1, 13.1)]))
-
-origin = pya.Point(die.left, die.bottom)
-fill = output.create_cell("FILL")
 instance_boxes = pya.Region()
 for instance in top.each_inst():
     instance_boxes.insert(instance.bbox())
-for (layer, datatype), spacing, gap, patterns in specs:
 
-    # Keep-outs: device filler avoids every instance, metal filler the drawn metal. Pads are kept
-    # clear on every layer, macros below Metal5 and standard cells on Metal1, where a filler would
-    # not fit between their shapes anyway.
+
+# Keep-outs: device filler avoids every instance, metal filler the drawn metal. Pads are kept clear
+# on every layer, macros below Metal5 and standard cells on Metal1, where a filler would not fit
+# between their shapes anyway.
+def keep_out(layer, spacing, trans_spacing):
     if layer == 1:
-        keep_out = instance_boxes.sized(units(spacing))
-    else:
-        drawn = [output.layer(layer, 0), output.layer(layer, 2), output.layer(layer, 23),
-                 output.layer(layer, 24), output.layer(26, 0), output.layer(160, 0)]
-        shapes = pya.RecursiveShapeIterator(output, top, drawn)
-        blocked = ["pad"] + (["macro"] if layer < 67 else []) + (["stdcell"] if layer == 8 else [])
-        shapes.unselect_cells(sum((cells_of[library] for library in blocked), []))
-        keep_out = pya.Region(shapes)
-        for library in blocked:
-            keep_out += boxes_of[library]
-        keep_out = keep_out.sized(units(spacing))
-    free = inside - keep_out
-    keep_out = None
+        return instance_boxes.sized(units(spacing))
+    blocked = ["pad"] + (["macro"] if layer < 67 else []) + (["stdcell"] if layer == 8 else [])
+    drawn = [output.layer(layer, datatype) for datatype in (0, 2, 23, 24)] + [output.layer(160, 0)]
+    shapes = pya.RecursiveShapeIterator(output, top, drawn)
+    shapes.unselect_cells(sum((cells_of[library] for library in blocked), []))
+    region = pya.Region(shapes)
+    for library in blocked:
+        region += boxes_of[library]
+    trans = pya.Region(pya.RecursiveShapeIterator(output, top, output.layer(26, 0)))
+    return region.sized(units(spacing)) + trans.sized(units(trans_spacing))
+
+
+die_area = die_width * die_height
+
+# DEVICE AND TOPMETAL FILL
+# Each pattern is (name, shapes, step x, step y). Activ and GatPoly filler are drawn together,
+# with the bar crossing the square. The patterns are sized for AFil.g to AFil.g3, GFil.g and the
+# TopMetal densities of TM1.c and TM1.d.
+device = ("device", {(1, 22): [box(0.2, 0.0, 4.8, 4.6)], (5, 22): [box(0.0, 0.2, 5.0, 4.4)]}, 6.0, 5.8)
+device_small = ("device_small", {(1, 22): [box(0.2, 0.0, 1.8, 1.6)], (5, 22): [box(0.0, 0.2, 2.0, 1.4)]}, 3.0, 2.8)
+specs = [
+    # layer, spacing to drawn shapes, spacing to TRANS, spacing between fillers, patterns
+    (1, 1.2, 1.2, 1.0, [device, device_small]),
+    (126, 3.5, 5.0, 3.1, [("topmetal126", {(126, 22): [box(0.0, 0.0, 10.0, 5.0)]}, 13.1, 8.1)]),
+    (134, 3.5, 5.0, 3.1, [("topmetal134", {(134, 22): [box(0.0, 0.0, 5.0, 10.0)]}, 8.1, 13.1)]),
+]
+
+origin = pya.Point(die.left, die.bottom)
+fill = output.create_cell("FILL")
+for layer, spacing, trans_spacing, gap, patterns in specs:
+    free = inside - keep_out(layer, spacing, trans_spacing)
 
     # The second pattern of a layer goes where the first one leaves gaps.
     for name, shapes, step_x, step_y in patterns:
@@ -235,10 +235,9 @@ for (layer, datatype), spacing, gap, patterns in specs:
                          pya.Vector(0, units(step_y)), origin, remaining, pya.Vector(units(gap), units(gap)),
                          None, pya.Box())
         free = remaining
-    note(f"filled {layer}/{datatype}")
+    note(f"filled {layer}/22")
 
 # Fill instances become plain shapes of the top cell.
-die_area = die_width * die_height
 for unit in fill.each_child_cell():
     unit = output.cell(unit)
     count = sum(instance.size() for instance in fill.each_inst() if instance.cell_index == unit.cell_index())
@@ -250,6 +249,44 @@ for unit in fill.each_child_cell():
 fill.flatten(-1, True)
 top.move_shapes(fill)
 output.delete_cell(fill.cell_index())
+
+# METAL FILL
+# Metal1 to Metal5 filler is the free area cut into pieces on a fixed grid, less whatever is
+# narrower than MFil.a1. A fixed pattern of squares would leave most of a routed area empty,
+# because the gaps between wires seldom line up with its pitch. Piece size and cut width set the
+# density of open areas (MFil.k) and of the whole chip (Mn.j, Mn.k). Metal2 gets the densest cut,
+# because the pads and macros carry little Metal2, and Metal4 and Metal5 the sparsest, because
+# their pad ring is nearly solid metal.
+metal_pieces = {8: (4.0, 1.0), 10: (4.5, 0.6), 30: (4.0, 1.0), 50: (3.0, 1.5), 67: (3.0, 1.5)}  # size, cut
+fill_spacing = 0.45
+half_width = units(0.5)
+grid = units(0.005)
+for layer, (size, cut) in metal_pieces.items():
+    free = inside - keep_out(layer, fill_spacing, 1.05)
+    pitch = units(size + cut)
+    lines = pya.Region()
+    for x in range(die.left, die.right, pitch):
+        lines.insert(pya.Box(x, die.bottom, x + units(cut), die.top))
+    for y in range(die.bottom, die.top, pitch):
+        lines.insert(pya.Box(die.left, y, die.right, y + units(cut)))
+    pieces = (free - lines).sized(-half_width).sized(half_width)
+    free = None
+
+    # Two wires that leave a diagonal neck or a corner gap can give a piece below MFil.a1 or two
+    # pieces below MFil.b. Each such spot is cut out with the fill spacing around it and the
+    # pieces are opened again, until none is left.
+    for attempt in range(8):
+        faults = pieces.width_check(units(1.0)).polygons(1) + pieces.space_check(units(fill_spacing)).polygons(1)
+        faults += pieces.non_rectilinear()
+        if faults.is_empty():
+            break
+        cuts = faults.extents().sized(units(fill_spacing)).snapped(grid, grid)
+        pieces = (pieces - cuts).sized(-half_width).sized(half_width)
+    else:
+        fail(f"metal fill on {layer}/22 still breaks MFil.a1 or MFil.b after {attempt + 1} passes")
+    top.shapes(output.layer(layer, 22)).insert(pieces)
+    area = pieces.area() * dbu * dbu
+    note(f"filled {layer}/22: {pieces.count()} shapes, {100 * area / die_area:.1f}% of the die")
 
 # OUTPUT
 save = pya.SaveLayoutOptions()
