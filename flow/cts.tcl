@@ -56,6 +56,11 @@ clock_tree_synthesis \
   -distance_between_buffers 100 \
   -repair_clock_nets
 
+# CLOCK FANOUT
+# The root buffer of a small tree can drive more branches than the kit's fanout of 8 (16 on the
+# SPI clock).
+split_clock_fanout cts
+
 # LEGALIZATION
 join_fences
 detailed_placement

@@ -49,7 +49,10 @@ $(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_floorplan.odb flow/scan.tcl
 $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_scan.odb flow/pdn.tcl
 	$(call flow_run,3_pdn,$(OPENROAD) -no_init -exit flow/pdn.tcl)
 
-$(FLOW_DIR)/4_gpl.odb: $(FLOW_DIR)/3_pdn.odb flow/gpl.tcl
+$(FLOW_DIR)/3_fences.odb: $(FLOW_DIR)/3_pdn.odb flow/fences.py
+	$(call flow_run,3_fences,$(OPENROAD) -python -no_init -exit flow/fences.py $< $@)
+
+$(FLOW_DIR)/4_gpl.odb: $(FLOW_DIR)/3_fences.odb flow/gpl.tcl
 	$(call flow_run,4_gpl,$(OPENROAD) -no_init -exit flow/gpl.tcl)
 
 $(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/4_scan.odb flow/place.tcl

@@ -1,25 +1,11 @@
 source flow/setup.tcl
-load_stage 3_pdn
+load_stage 3_fences
 
-# GLOBAL PLACEMENT
-# Timing-driven placement works here with the scan pins still open: after the placement repair it
-# left 0.01 ns of setup slack where the plain placer left -1.57 ns. Its one round of repair_design
-# takes about 14 of its 15 minutes on the full chip, so GPL_TIMING_DRIVEN=0 gives a quick run.
-set placement_args {-density 0.60 -pad_left 1 -pad_right 1}
-if {![info exists ::env(GPL_TIMING_DRIVEN)] || $::env(GPL_TIMING_DRIVEN)} {
-  read_constraints $sdc_dir/func.sdc
-  lappend placement_args -timing_driven -timing_driven_net_reweight_overflow {30}
-}
-global_placement {*}$placement_args
-
-# CHANNEL CLEANUP
-# The channel below each macro belongs to that macro's slice (request and read-data registers,
-# adder, collar), because its pins are on the macro's bottom edge. Left to itself, the placer puts
-# a few slice cells in the wrong channel and fills the rest of each channel with logic of other
-# units, whose nets must then cross the macros, where Metal2 to Metal4 are blocked: global routing
-# overflowed on 6,119 cells. Slice cells are pulled into their own channel and held there, the
-# channels are blocked, and an incremental placement moves everything else out; with that the
-# same placement overflowed on 966.
+# CHANNELS
+# Each bank macro of the west column has a channel below it, which holds the bank's group from the
+# previous step (its slice and the logic of u_stack that serves only that bank). A channel's
+# nets can leave it only at its east end, since Metal2 to Metal4 are blocked over the macros, so
+# every other cell is kept out of the channels.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set column {}
@@ -28,43 +14,177 @@ foreach inst [$block getInsts] {
     lappend column [list [[$inst getBBox] yMin] $inst]
   }
 }
+set channels {}
 set floor [$core yMin]
-set margin 6000
-set slice_cells {}
-set blockages {}
+set index 0
 foreach entry [lsort -integer -index 0 $column] {
-  set macro [lindex $entry 1]
-  set box [$macro getBBox]
-  set slice [string range [$macro getName] 0 end-[string length ".u_sram.u_macro"]]
-  set x0 [$box xMin]
-  set x1 [$box xMax]
-  set y0 $floor
-  set y1 [$box yMin]
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {[string first "$slice." [$inst getName]] != 0 || [[$inst getMaster] isBlock]} {
+  set box [[lindex $entry 1] getBBox]
+  set group [$block findGroup channel_$index]
+  if {$group ne "NULL"} {
+    set names {}
+    foreach inst [$group getInsts] {
+      lappend names [$inst getName]
+    }
+    lappend channels [list $names [$box xMin] $floor [$box xMax] [$box yMin]]
+    # the placer takes grouped cells for members of a region, so the groups wait for legalization
+    odb::dbGroup_destroy $group
+    set column_top [$box yMax]
+  }
+  set floor [$box yMax]
+  incr index
+}
+if {[llength $channels] != 8} {
+  utl::error FLW 41 "expected 8 bank channel groups, found [llength $channels]"
+}
+
+# GLOBAL PLACEMENT
+# Timing-driven placement works here with the scan pins still open: after the placement repair it
+# left 0.01 ns of setup slack where the plain placer left -1.57 ns. Its one round of repair_design
+# takes most of the stage's time on the full chip, so GPL_TIMING_DRIVEN=0 gives a quick run.
+# Placing the channels as fence regions, or with the grouped cells held and the channels blocked,
+# made the placer diverge (GPL-0305), so the whole chip is placed at once and then sorted.
+set placement_args {-density 0.60 -pad_left 1 -pad_right 1}
+if {![info exists ::env(GPL_TIMING_DRIVEN)] || $::env(GPL_TIMING_DRIVEN)} {
+  read_constraints $sdc_dir/func.sdc
+  lappend placement_args -timing_driven -timing_driven_net_reweight_overflow {30}
+}
+global_placement {*}$placement_args
+
+# SORTING
+# Grouped cells outside their channel go to its nearest point. Other cells inside a channel or over
+# a macro of the column leave by the channel's east end, the only way their nets could take: each
+# goes east of the mouth by a sixth of its depth, which keeps their order and spreads them over
+# the next 130 um.
+# Timing-driven placement replaces buffers, so the groups are found again by name, and a new cell
+# in a channel whose narrow nets reach that channel's group alone joins it.
+set margin 2000
+set grouped {}
+set members {}
+set index 0
+foreach channel $channels {
+  set cells {}
+  foreach name [lindex $channel 0] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      lappend cells $inst
+      dict set grouped $inst $index
+    }
+  }
+  lappend members $cells
+  incr index
+}
+
+proc channel_of {x y} {
+  set index 0
+  foreach channel $::channels {
+    lassign $channel names x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      return $index
+    }
+    incr index
+  }
+  return -1
+}
+
+proc group_neighbours {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 16} {
       continue
     }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour ne $inst && [dict exists $::grouped $neighbour]} {
+        dict set found [dict get $::grouped $neighbour] 1
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+set joined 0
+for {set round 0} {$round < 3} {incr round} {
+  foreach inst [$block getInsts] {
+    if {[dict exists $grouped $inst] || [$inst isFixed] || ![[$inst getMaster] isCore]} {
+      continue
+    }
+    set index [channel_of {*}[$inst getLocation]]
+    if {$index >= 0 && [group_neighbours $inst] eq [list $index]} {
+      dict set grouped $inst $index
+      lset members $index [concat [lindex $members $index] [list $inst]]
+      incr joined
+    }
+  }
+}
+puts "CHANNEL $joined new cells joined the group of their channel"
+
+set index 0
+foreach channel $channels {
+  lassign $channel names x0 y0 x1 y1
+  set cells [lindex $members $index]
+  set moved 0
+  foreach inst $cells {
     lassign [$inst getLocation] x y
-    if {$y < $y0 + $margin || $y > $y1 - $margin - 3780 || $x > $x1 - 20000} {
-      set x [expr {min(max($x, $x0 + 2000), $x1 - 20000)}]
-      set y [expr {min(max($y, $y0 + $margin), $y1 - $margin - 3780)}]
-      $inst setLocation $x $y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set inside_x [expr {min(max($x, $x0 + $margin), $x1 - $margin - $width)}]
+    set inside_y [expr {min(max($y, $y0 + $margin), $y1 - $margin - $height)}]
+    if {$inside_x != $x || $inside_y != $y} {
+      $inst setLocation $inside_x $inside_y
       incr moved
     }
-    $inst setPlacementStatus FIRM
-    lappend slice_cells $inst
   }
-  puts "CHANNEL $slice: $moved of its cells moved into the channel"
-  lappend blockages [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
-  set floor [$box yMax]
+  puts "CHANNEL channel_$index: $moved of [llength $cells] grouped cells moved into the channel"
+  incr index
 }
-global_placement -incremental -density 0.60 -pad_left 1 -pad_right 1
-foreach blockage $blockages {
-  odb::dbBlockage_destroy $blockage
+set column_east [lindex $channels end 3]
+set evicted 0
+foreach inst [$block getInsts] {
+  if {[dict exists $grouped $inst] || [$inst isFixed] || ![[$inst getMaster] isCore]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$x < $column_east && $y < $column_top} {
+    $inst setLocation [expr {$column_east + $margin + ($column_east - $x) / 6}] $y
+    incr evicted
+  }
 }
-foreach inst $slice_cells {
-  $inst setPlacementStatus PLACED
+puts "CHANNEL $evicted other cells moved east of the column"
+
+# FENCES
+# Legalization keeps each group inside its channel and every other cell out of the channels.
+set strays 0
+set index 0
+foreach channel $channels {
+  lassign $channel names x0 y0 x1 y1
+  set cells [lindex $members $index]
+  set region [odb::dbRegion_create $block channel_$index]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region channel_$index]
+  foreach inst $cells {
+    $group addInst $inst
+    lassign [$inst getLocation] x y
+    if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1} {
+      incr strays
+    }
+  }
+  incr index
 }
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[dict exists $grouped $inst] || [$inst isFixed] || ![[$inst getMaster] isCore]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach channel $channels {
+    lassign $channel cells x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      incr intruders
+    }
+  }
+}
+puts "FENCES $strays group cells outside their channel, $intruders other cells inside a channel"
 
 save_stage 4_gpl

@@ -6,11 +6,14 @@ set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTING
 # Metal2 carries most pin access, so it keeps the most spare capacity; the detailed router then
-# needs far fewer passes.
+# needs far fewer passes. Every net of a bank channel leaves it at its east end, and with 0.5 on
+# Metal3 the strip in front of the channel mouths overflowed on 210 cells, 196 of them horizontal,
+# so Metal3 and Metal5 keep more. (Region adjustments only reduce capacity further, and over the
+# macros' zero-capacity cells they wrapped round to huge figures.)
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal5 0.10
 # GRT_ALLOW_CONGESTION=1 lets a congested result through to detailed routing, for a first look at
 # every later check; the overflow stays in the log and in the congestion report.
 set congestion_args {}
@@ -20,9 +23,72 @@ if {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION)} {
 global_route -congestion_iterations 15 -verbose {*}$congestion_args \
   -congestion_report_file $flow_dir/reports/congestion.rpt
 
+# WEST GAP
+# Nets between neighbouring channels run round the west end of a macro, through the gap between
+# the core and the west supply pads. Repair would drop buffers on them there or over the macros,
+# where no row outside the fences is within the legalizer's reach, and its legalization failed.
+# Closing the gap instead left global routing overflowed after 77 extra iterations. Such nets are
+# found from their guides and kept out of the design repair; they are short, one channel and one
+# macro apart.
+set guides $flow_dir/reports/grt_guides.txt
+write_guides $guides
+set gap_east [expr {[[[ord::get_db_block] getCoreArea] xMin] / 1000.0}]
+set gap_nets {}
+set stream [open $guides]
+set net ""
+while {[gets $stream line] >= 0} {
+  set fields [split [string trim $line]]
+  if {[llength $fields] == 1 && $fields ne "(" && $fields ne ")"} {
+    set net [lindex $fields 0]
+  } elseif {[llength $fields] == 5 && [string is double -strict [lindex $fields 2]]} {
+    if {[lindex $fields 2] / 1000.0 < $gap_east && ![dict exists $gap_nets $net]} {
+      dict set gap_nets $net 1
+    }
+  }
+}
+close $stream
+set gap_nets [dict keys $gap_nets]
+puts "WEST GAP [llength $gap_nets] nets routed through the gap are kept out of the design repair"
+foreach name $gap_nets {
+  set gap_net [[ord::get_db_block] findNet $name]
+  if {$gap_net eq "NULL"} {
+    utl::error FLW 71 "net $name of the guides not found"
+  }
+  $gap_net setDoNotTouch 1
+}
+
+# REPAIR ON GLOBAL ROUTES
+# Routed wires are longer than the placement's estimate, and the tree's real skew is known now.
+# The functional SDC holds the test inputs constant, and repair_design leaves constant nets alone;
+# they switch in scan mode, so they are repaired without the case analysis.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+unset_case_analysis [get_ports {tst_mode tst_scan_en}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {tst_mode tst_scan_en}]
+global_route -start_incremental
+join_fences
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_design.rpt
+# Timing repair stops on a pin of a dont-touch net (ODB-0372), and its buffers stand beside their
+# driver or loads, not along the route.
+foreach name $gap_nets {
+  [[ord::get_db_block] findNet $name] setDoNotTouch 0
+}
+
+estimate_parasitics -global_routing
+repair_timing -setup -max_passes 5 -max_utilization 70
+repair_timing -hold -hold_margin 0.05 -max_utilization 70
+global_route -start_incremental
+join_fences
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_timing.rpt
+
 # ANTENNAS
-# Repair waits for detailed routing: here every round of diodes reran the congested incremental
-# routing for about 15 minutes.
+# Diodes go in on the global routes, so that detailed routing starts with them in place.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement -verbose -report_file_name $flow_dir/reports/grt_placement.rpt
 check_antennas -report_file $flow_dir/reports/grt_antennas.rpt
 
 # REPORTS
@@ -30,6 +96,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_clock_skew -setup
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/grt_electrical.rpt
 report_design_area
 

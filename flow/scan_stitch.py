@@ -10,7 +10,7 @@ from openroad import Design, Tech
 
 CHAINS = 4
 BALANCE = 0.02          # longest chain over shortest, less one
-CURVE_ORDER = 10        # Hilbert curve of 1024 x 1024 cells over the core
+COLUMN_WIDTH = 20000    # dbu, columns of a band lane
 LOCKUP_MASTER = "sg13g2_dllrq_1"
 TIE_HIGH_MASTER = "sg13g2_tiehi"
 SCAN_CLOCK_PORT = "sys_clk"
@@ -260,27 +260,22 @@ for inst in flops:
         second_stage[inst] = follower
 
 
-# CURVE
-# Flops are ordered along a Hilbert curve stretched over the core, which starts at its south-west
-# corner and ends at its south-east corner, next to the scan-in and scan-out pads.
-def hilbert(x, y):
-    side = 1 << CURVE_ORDER
-    distance = 0
-    step = side >> 1
-    while step > 0:
-        right = 1 if x & step else 0
-        up = 1 if y & step else 0
-        distance += step * step * ((3 * right) ^ up)
-        if up == 0:
-            if right == 1:
-                x = side - 1 - x
-                y = side - 1 - y
-            x, y = y, x
-        step >>= 1
-    return distance
-
-
+# BANDS
+# Flops are ordered band by band from the south of the core, each band being one macro of the
+# west column and the channel below it. Metal2 to Metal4 are blocked over the macros, so a chain
+# enters and leaves a band at the east edge of the core: it runs west along the lower half of the
+# band, through the lower half of the channel, and back east along the upper halves.
 core = block.getCoreArea()
+column = sorted((inst for inst in block.getInsts()
+                 if inst.getMaster().isBlock() and inst.getBBox().xMin() == core.xMin()),
+                key=lambda inst: inst.getBBox().yMin())
+bands = []
+floor = core.yMin()
+for macro in column:
+    box = macro.getBBox()
+    bands.append((floor, box.yMin(), box.yMax(), box.xMax()))
+    floor = box.yMax()
+bands.append((floor, (floor + core.yMax()) // 2, core.yMax(), core.xMin()))
 
 
 def center(inst):
@@ -288,15 +283,21 @@ def center(inst):
     return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
 
 
-def curve_key(inst):
+def band_key(inst):
     x, y = center(inst)
-    side = 1 << CURVE_ORDER
-    column = min(side - 1, max(0, (x - core.xMin()) * side // max(1, core.dx())))
-    row = min(side - 1, max(0, (y - core.yMin()) * side // max(1, core.dy())))
-    return hilbert(column, row)
+    index = next((number for number, band in enumerate(bands) if y < band[2]), len(bands) - 1)
+    bottom, channel_top, top, channel_east = bands[index]
+    middle = (bottom + channel_top) // 2 if x < channel_east else channel_top
+    upper = y >= middle
+    column = (x - core.xMin()) // COLUMN_WIDTH
+    lane_column = column if upper else -column
+    # snake along y inside each column of the lane
+    lane_row = y if lane_column % 2 == 0 else -y
+    return (index, upper, lane_column, lane_row, inst.getName())
 
 
-key = {inst: curve_key(inst) for inst in flops}
+order_of = sorted(flops, key=band_key)
+key = {inst: rank for rank, inst in enumerate(order_of)}
 
 # UNITS
 # A synchronizer pair moves as one unit so that its first stage shifts straight into its second.
@@ -319,7 +320,7 @@ heads = heads[:CHAINS]
 units = [unit for unit in units if unit not in heads]
 
 # PARTITION
-# Contiguous stretches of the curve with equal flop counts become the chains.
+# Contiguous stretches of the order with equal flop counts become the chains.
 total = len(flops)
 partitions = [[head] for head in heads]
 taken = CHAINS
@@ -330,8 +331,8 @@ for unit in units:
 
 
 # ORDER
-# Falling-edge flops lead their chain, one clock tree after another. Rising-edge flops follow along
-# the curve; the largest tree forms the spine, and each smaller tree is visited as one block where
+# Falling-edge flops lead their chain, one clock tree after another. Rising-edge flops follow in
+# order; the largest tree forms the spine, and each smaller tree is visited as one block where
 # its flops lie along the spine, so that the chain changes trees as seldom as possible.
 def block_key(group):
     return statistics.median(key[unit[0]] for unit in group)

@@ -102,10 +102,16 @@ proc read_constraints {sdc} {
 # FENCES
 # Cells added after global placement (tree, repair and tie cells) join no group, so those that stand
 # inside a channel fence join its group before each legalization; otherwise the legalizer would
-# push them out of the channel, away from the registers they serve.
+# push them out of the channel, away from the registers they serve. Repair also drops buffers over
+# a bank macro or beside one in the west I/O gap, on nets that cross the column on Metal5. No row
+# within reach lies outside the fences there, so each goes to the nearest point of the nearest
+# channel and joins it.
 proc join_fences {} {
   set block [ord::get_db_block]
   set fences {}
+  set column_east 0
+  set bottom ""
+  set top_channel 0
   foreach region [$block getRegions] {
     set groups [$region getGroups]
     if {[llength $groups] == 0} {
@@ -113,22 +119,117 @@ proc join_fences {} {
     }
     foreach box [$region getBoundaries] {
       lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex $groups 0]]
+      set column_east [expr {max($column_east, [$box xMax])}]
+      set bottom [expr {$bottom eq "" ? [$box yMin] : min($bottom, [$box yMin])}]
+      set top_channel [expr {max($top_channel, [$box yMax])}]
+    }
+  }
+  if {[llength $fences] == 0} {
+    puts "FENCES none"
+    return
+  }
+  set top $top_channel
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] == $top_channel} {
+      set top [[$inst getBBox] yMax]
     }
   }
   set joined 0
+  set moved 0
   foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || ![[$inst getMaster] isCore]} {
+    if {[$inst getGroup] ne "NULL" || ![[$inst getMaster] isCore] || [$inst isFixed]} {
       continue
     }
     lassign [$inst getLocation] x y
+    set nearest ""
+    set distance 0
     foreach fence $fences {
       lassign $fence x0 y0 x1 y1 group
       if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-        $group addInst $inst
-        incr joined
+        set nearest $fence
+        set distance 0
         break
       }
+      if {$x < $column_east && $y >= $bottom && $y < $top} {
+        set dx [expr {$x < $x0 ? $x0 - $x : ($x >= $x1 ? $x - $x1 : 0)}]
+        set dy [expr {$y < $y0 ? $y0 - $y : ($y >= $y1 ? $y - $y1 : 0)}]
+        if {$nearest eq "" || $dx + $dy < $distance} {
+          set nearest $fence
+          set distance [expr {$dx + $dy}]
+        }
+      }
     }
+    if {$nearest eq ""} {
+      continue
+    }
+    lassign $nearest x0 y0 x1 y1 group
+    if {$distance > 0} {
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      $inst setLocation [expr {min(max($x, $x0 + 2000), $x1 - 2000 - $width)}] \
+        [expr {min(max($y, $y0 + 2000), $y1 - 2000 - $height)}]
+      incr moved
+    }
+    $group addInst $inst
+    incr joined
   }
-  puts "FENCES $joined added cells joined their channel's group"
+  puts "FENCES $joined added cells joined their channel's group, $moved of them moved in from beside it"
+}
+
+# CLOCK FANOUT
+# Loads of a clock net beyond the kit's fanout of 8 are split by place into groups of at most 8,
+# each behind a buffer of its own, so every load keeps the same depth.
+proc x_of {iterm} {
+  return [lindex [[$iterm getInst] getLocation] 0]
+}
+
+proc by_x {first second} {
+  return [expr {[x_of $first] - [x_of $second]}]
+}
+
+proc split_clock_fanout {prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] <= 8} {
+      continue
+    }
+    if {[llength $loads] > 64} {
+      utl::error FLW 50 "clock net [$net getName] has [llength $loads] loads"
+    }
+    set loads [lsort -command by_x $loads]
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set index [incr ::clock_splits]
+      set branch [odb::dbNet_create $block ${prefix}_split_net_$index]
+      $branch setSigType CLOCK
+      set sum_x 0
+      set sum_y 0
+      set members [lrange $loads $first [expr {$first + $size - 1}]]
+      foreach iterm $members {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      set buffer [odb::dbInst_create $block $master ${prefix}_split_$index]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+      $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+      $buffer setPlacementStatus PLACED
+    }
+    puts "CLOCK FANOUT [$net getName]: [llength $loads] loads split behind $groups buffers"
+  }
+  global_connect
 }

@@ -120,7 +120,14 @@ proc branch_net {root} {
   return [output_net $root]
 }
 
+# Every buffer added or clock pin moved changes wires, so parasitics are estimated afresh before
+# the next measurement. Measured without them, the gated registers came out 0.7 to 0.8 ns late.
+set stale 0
 proc mean_arrival {pins} {
+  if {$::stale} {
+    estimate_parasitics -placement
+    set ::stale 0
+  }
   set total 0.0
   foreach pin $pins {
     set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
@@ -130,6 +137,7 @@ proc mean_arrival {pins} {
 
 # A chain of buffers at the root's place between a net and the given loads.
 proc insert_chain {net loads count x y} {
+  set ::stale 1
   set downstream [odb::dbNet_create $::block skew_net_$::added]
   $downstream setSigType CLOCK
   foreach iterm $loads {
@@ -195,9 +203,6 @@ foreach root $roots {
   puts "SKEW [$root getName] macro [format %.3f $start] ns ahead of its registers, [format %.3f $offset] ns after $count buffers"
 }
 
-# The buffers stand at their roots with no wire, so parasitics are estimated once between phases.
-estimate_parasitics -placement
-
 # BRANCH BALANCE
 # The tree builder clocks the gates as a separate macro tree, and the divider as one more register,
 # so their registers come out far from the free-running ones. Each branch root gets buffers ahead
@@ -210,6 +215,7 @@ proc branch_late {root} {
   return [expr {$::reference + $edge - [mean_arrival $registers]}]
 }
 
+set divider_lead 0.9
 foreach root $roots {
   lassign [sinks_below [branch_net $root]] registers
   if {[llength $registers] == 0} {
@@ -238,10 +244,20 @@ foreach root $roots {
     if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
       break
     }
+    set previous $net
     set net [[[$driver getInst] findITerm A] getNet]
     $clock_pin disconnect
     $clock_pin connect $net
+    set stale 1
     incr steps
+    # In scan mode the divider is one more register on the tester's ports, so its own clock pin
+    # must stay within the port skew of the mean.
+    if {$root eq $divider && $reference - [mean_arrival [list "[$root getName]/CLK"]] > $divider_lead} {
+      $clock_pin disconnect
+      $clock_pin connect $previous
+      set stale 1
+      break
+    }
     set late [branch_late $root]
     if {abs($late) < abs($best)} {
       set best $late
@@ -254,6 +270,7 @@ foreach root $roots {
   if {[$clock_pin getNet] ne $best_net} {
     $clock_pin disconnect
     $clock_pin connect $best_net
+    set stale 1
   }
   puts "SKEW [$root getName] [llength $registers] registers [format %+.3f [expr {-$start}]] ns, [format %+.3f [expr {-[branch_late $root]}]] ns after $steps steps"
 }
@@ -302,6 +319,9 @@ foreach root $roots {
   puts $line
 }
 puts "SKEW macro offsets [format %.3f [tcl::mathfunc::min {*}$offsets]] to [format %.3f [tcl::mathfunc::max {*}$offsets]] ns"
+
+# Branch roots hung on an ancestor net can take it over the kit's fanout of 8.
+split_clock_fanout skew
 
 join_fences
 detailed_placement

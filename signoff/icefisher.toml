@@ -128,3 +128,9 @@ reason = "every output pad drives the 10 pF board load, above the pad cells' Lib
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches that the scan flow places where a chain passes from one clock tree to another; transparent while their clock is low, they hold shift data for half a cycle and carry no functional data"
+
+# DRC DECKS
+# A release of a design over 10,000 cells runs the kit's main rules without the extra ones, and so
+# does every run here: the extra deck had not finished after an hour on the full die.
+[decks]
+extra_rules = false
