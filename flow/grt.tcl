@@ -23,40 +23,6 @@ if {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION)} {
 global_route -congestion_iterations 15 -verbose {*}$congestion_args \
   -congestion_report_file $flow_dir/reports/congestion.rpt
 
-# WEST GAP
-# Nets between neighbouring channels run round the west end of a macro, through the gap between
-# the core and the west supply pads. Repair would drop buffers on them there or over the macros,
-# where no row outside the fences is within the legalizer's reach, and its legalization failed.
-# Closing the gap instead left global routing overflowed after 77 extra iterations. Such nets are
-# found from their guides and kept out of the design repair; they are short, one channel and one
-# macro apart.
-set guides $flow_dir/reports/grt_guides.txt
-write_guides $guides
-set gap_east [expr {[[[ord::get_db_block] getCoreArea] xMin] / 1000.0}]
-set gap_nets {}
-set stream [open $guides]
-set net ""
-while {[gets $stream line] >= 0} {
-  set fields [split [string trim $line]]
-  if {[llength $fields] == 1 && $fields ne "(" && $fields ne ")"} {
-    set net [lindex $fields 0]
-  } elseif {[llength $fields] == 5 && [string is double -strict [lindex $fields 2]]} {
-    if {[lindex $fields 2] / 1000.0 < $gap_east && ![dict exists $gap_nets $net]} {
-      dict set gap_nets $net 1
-    }
-  }
-}
-close $stream
-set gap_nets [dict keys $gap_nets]
-puts "WEST GAP [llength $gap_nets] nets routed through the gap are kept out of the design repair"
-foreach name $gap_nets {
-  set gap_net [[ord::get_db_block] findNet $name]
-  if {$gap_net eq "NULL"} {
-    utl::error FLW 71 "net $name of the guides not found"
-  }
-  $gap_net setDoNotTouch 1
-}
-
 # REPAIR ON GLOBAL ROUTES
 # Routed wires are longer than the placement's estimate, and the tree's real skew is known now.
 # The functional SDC holds the test inputs constant, and repair_design leaves constant nets alone;
@@ -64,24 +30,19 @@ foreach name $gap_nets {
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+set fences [lift_fences]
 unset_case_analysis [get_ports {tst_mode tst_scan_en}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {tst_mode tst_scan_en}]
 global_route -start_incremental
-join_fences
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_design.rpt
-# Timing repair stops on a pin of a dont-touch net (ODB-0372), and its buffers stand beside their
-# driver or loads, not along the route.
-foreach name $gap_nets {
-  [[ord::get_db_block] findNet $name] setDoNotTouch 0
-}
 
 estimate_parasitics -global_routing
 repair_timing -setup -max_passes 5 -max_utilization 70
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
 global_route -start_incremental
-join_fences
+restore_fences $fences
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_timing.rpt
 

@@ -176,6 +176,46 @@ proc join_fences {} {
   puts "FENCES $joined added cells joined their channel's group, $moved of them moved in from beside it"
 }
 
+# Repair on global routes legalizes its new cells at once, before join_fences can run, and a buffer
+# that it drops deep in a channel then has no row within reach (DPL-0036). The fences are lifted
+# around such repair and put back with the same members afterwards.
+proc lift_fences {} {
+  set block [ord::get_db_block]
+  set saved {}
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    set names {}
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        lappend names [$inst getName]
+      }
+      odb::dbGroup_destroy $group
+    }
+    lappend saved [list [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $names]
+    odb::dbRegion_destroy $region
+  }
+  puts "FENCES [llength $saved] lifted"
+  return $saved
+}
+
+proc restore_fences {saved} {
+  set block [ord::get_db_block]
+  foreach fence $saved {
+    lassign $fence name x0 y0 x1 y1 names
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region $name]
+    foreach member $names {
+      set inst [$block findInst $member]
+      if {$inst ne "NULL"} {
+        $group addInst $inst
+      }
+    }
+  }
+  join_fences
+}
+
 # CLOCK FANOUT
 # Loads of a clock net beyond the kit's fanout of 8 are split by place into groups of at most 8,
 # each behind a buffer of its own, so every load keeps the same depth.
