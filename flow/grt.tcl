@@ -38,17 +38,24 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_design.rpt
 
+# Hold stays with the repairs after the tree. Here its 1,427 endpoints, most of them output clock
+# captures that only a session with both corners loaded sees (the divided clock takes the slow
+# latency up to its divider at the fast corner too), crowded the incremental routing into
+# GRT-0232.
 estimate_parasitics -global_routing
 repair_timing -setup -max_passes 5 -max_utilization 70
-repair_timing -hold -hold_margin 0.05 -max_utilization 70
 global_route -start_incremental
-restore_fences $fences
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_timing.rpt
 
 # ANTENNAS
-# Diodes go in on the global routes, so that detailed routing starts with them in place.
+# Diodes go in on the global routes, so that detailed routing starts with them in place. The
+# repair legalizes its diodes itself too, so the fences come back only after it.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+global_route -start_incremental
+restore_fences $fences
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_antennas.rpt
 check_placement -verbose -report_file_name $flow_dir/reports/grt_placement.rpt
 check_antennas -report_file $flow_dir/reports/grt_antennas.rpt
 

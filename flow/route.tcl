@@ -14,7 +14,10 @@ detailed_route \
   -verbose 1
 
 # ANTENNAS
-# Each round of diodes reroutes the nets it touches.
+# Each round of diodes reroutes the nets it touches. The repair legalizes its diodes itself, and
+# one beside a gate deep in a fenced channel has no row within reach, so the fences are lifted
+# for it.
+set fences [lift_fences]
 set rounds 0
 while {[check_antennas] > 0 && $rounds < $antenna_rounds} {
   repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
@@ -25,6 +28,7 @@ while {[check_antennas] > 0 && $rounds < $antenna_rounds} {
   incr rounds
 }
 check_antennas -report_file $flow_dir/reports/route_antennas.rpt
+restore_fences $fences
 
 # FILL CELLS
 # Plain fillers only, after the antenna diodes have their places: the kit's decap cells break M1.b

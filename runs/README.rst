@@ -114,9 +114,19 @@ otherwise. Records of the deciding runs follow the table.
      - 721 (router)
      - 2,094,969 (design area)
 
+   * - ``route-2``
+     - bank channels fenced, repair on global routes, detailed routing to the end
+     - func (final stage's own estimate, both corners)
+     - -0.75
+     - not read
+     - -1.29 (includes output clock captures seen only with both corners loaded)
+     - 0
+     - 0 (router), sign-off not run
+     - 2,108,065 (design area)
+
 Figures that rest on placement are estimates. The records of ``cts-1``, the global routing runs and
 ``route-1`` are in ``clock-tree-and-routing.rst``; the first whole sign-off run is in
-``signoff-1.rst``.
+``signoff-1.rst``. The record of ``route-2`` is in ``channel-fences-and-route-2.rst``.
 
 ``place-1`` and ``place-2`` placed the netlist of the first synthesis (four multipliers). In
 ``place-1`` the worst path ran from ``sched``'s ring turn through the station read mux into

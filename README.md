@@ -7,19 +7,19 @@ steers the two loops onto one signal per station by constrained LMS, tracks the 
 crossing and sends a time-of-arrival record per station and group on a 4-bit port. The core runs
 at 133 MHz. The chip is one flat level with 56 pads and ten single-port SRAMs.
 
-**Status: not signed off.** The chip has been taken once through the whole flow to a routed, filled
-GDS with seal ring, and the whole sign-off run was started on it (`signoff-1` in `runs/`); every
-check but DRC had its verdict when this was written. That first pass
-is dirty: the detailed routing was stopped with 721 violations, and timing, electrical, antenna,
-routing, LVS and RTL-match checks fail. Every failing item stands in `signoff/pending` with its
-figure and cause.
+**Status: not signed off.** The last whole sign-off run is `signoff-1` on `route-1`. The chip has
+since been routed again (`route-2` in `runs/channel-fences-and-route-2.rst`). Each bank's logic is
+now fenced into the channel below its macro. Global routing has no overflow, and detailed routing
+ends with 0 violations and no antenna violation. Setup still misses, by -0.75 ns on the final
+stage's own estimate. The sign-off has not yet been run on `route-2`. Every item that failed in
+`signoff-1` stands in `signoff/pending` with its figure and cause.
 
 RTL freeze: the RTL of commit bede74c is frozen. Later RTL changes need a reason from a report, a
 review or a failing test.
 
 ![Routed layout](doc/img/routed.png)
 
-The picture is the routed database of `route-1`: the bank column and `tmem` on the west, `wmem` in
+The picture is the routed database of `route-2`: the bank column and `tmem` on the west, `wmem` in
 the north-east corner, the pad ring, and the channel wiring (Metal3 and Metal5, in yellow) running
 east from each macro's pins. The placed database of `place-4` is in `doc/img/placed.png`.
 
@@ -36,7 +36,7 @@ east from each macro's pins. The placed database of `place-4` is in `doc/img/pla
 | engine pass, scaled to four multipliers | at most 352 cycles | 648 x 2 / 4 = 324 | bench `+test=workload` |
 | stack updates of one sample | at most 333 cycles | 38 | bench `+test=workload` |
 | setup and hold in every mode, slow and fast corners | no violation | sign-off on `route-1`: setup -13.29 ns, hold -0.90 ns (slow) and -0.70 ns (fast) in func and mbist | `signoff-1` |
-| global routing | no overflow | 498 overflowed cells | `route-1` |
+| global routing | no overflow | 0 overflowed cells; detailed routing 0 violations | `route-2` |
 | static IR drop | 2.5% per rail | within the limit (sign-off `ir` passes) | `signoff-1` |
 | DRC and LVS | clean | LVS: one supply short, 25 of 26 items pass; router: 721 violations | `signoff-1` |
 | scan shift through every chain | every bit out as shifted in | 0 mismatches on 4 chains of the final netlist | `signoff-1` |
