@@ -60,6 +60,7 @@ clock_tree_synthesis \
 # The root buffer of a small tree can drive more branches than the kit's fanout of 8 (16 on the
 # SPI clock).
 split_clock_fanout cts
+buffer_long_clock_wires cts 300
 
 # LEGALIZATION
 join_fences

@@ -38,8 +38,11 @@ for macro in column:
 
 # MEMBERS
 # A channel holds its macro's slice and the logic of u_stack that serves only that bank. Such
-# logic is found by its nets: a cell joins a bank when every member it meets on narrow nets belongs
-# to that one bank, repeated for a few rounds outward from the slice.
+# logic is found by its nets: a cell joins a bank when the members it meets on narrow nets belong to
+# that one bank and make up at least half of its neighbours, repeated for a few rounds outward from
+# the slice. A cell with one member among many other neighbours is shared logic: route-2 took such
+# cells in on a single member, and its worst paths then ran from the column's mouth 500 um into a
+# channel and back.
 member = {}
 for inst in block.getInsts():
     if inst.getMaster().isBlock():
@@ -71,8 +74,11 @@ for _ in range(ROUNDS):
     for inst in candidates:
         if inst in member:
             continue
-        banks = {member[other] for other in neighbours(inst) if other in member}
-        if len(banks) == 1:
+        others = {other.getName(): other for other in neighbours(inst)}
+        others.pop(inst.getName(), None)
+        banks = {member[other] for other in others.values() if other in member}
+        inside = sum(1 for other in others.values() if other in member)
+        if len(banks) == 1 and 2 * inside >= len(others):
             joined[inst] = banks.pop()
     member.update(joined)
 

@@ -26,12 +26,6 @@ if {$unrouted > 0} {
   utl::error FLW 80 "$unrouted nets have no wires"
 }
 
-# REPORTS
-estimate_parasitics -placement
-report_design_area
-report_worst_slack -max
-report_worst_slack -min
-
 # OUTPUTS
 save_stage final
 write_def $flow_dir/final.def
@@ -45,3 +39,18 @@ foreach inst [$block getInsts] {
 }
 write_verilog -remove_cells $physical $flow_dir/final.v
 write_verilog -include_pwr_gnd $flow_dir/final_pg.v
+
+# REPORTS
+# Wires are extracted with the kit's rules, after the outputs are written, so that the figures
+# below are those of the routed database. Both corners are loaded, so hold into the output clock
+# domain reads worse than in a session with the fast corner alone.
+report_design_area
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $flow_dir/final.spef
+read_spef $flow_dir/final.spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -format end -group_path_count 5
+report_checks -path_delay min -format end -group_path_count 5

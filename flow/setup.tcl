@@ -273,3 +273,222 @@ proc split_clock_fanout {prefix} {
   }
   global_connect
 }
+
+# LONG CLOCK WIRES
+# The tree builder takes the clock gates as sinks and drove them over wires of 2 to 5 mm in
+# route-2: one buffer fed the gates of banks 3 to 7, each deep in its own channel, whose only way
+# out is its east end, and the root fed the wmem gate 1.8 mm away. Those gated branches came 1.2 to
+# 2.5 ns late at the slow corner. Here, on the nets above the gates, a tree buffer that stands in a
+# channel and drives anything outside it moves to the channel's mouth; the loads in a channel get a
+# buffer of their own at its mouth; and a chain of buffers, one each max_length um, brings every load
+# nearer than that to its driver.
+proc channel_of {fences x y} {
+  foreach fence $fences {
+    lassign $fence x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1 + $::channel_pin_reach} {
+      return $fence
+    }
+  }
+  return ""
+}
+
+# A macro's pins stand on its bottom edge, the top edge of the channel below.
+set ::channel_pin_reach 5000
+
+proc centre_of {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Whether a clock net reaches a clock gate through buffers and inverters: only the tree above the
+# gates is treated, since the register trees below them were built whole by the tree builder.
+proc feeds_clock_gate {net} {
+  set name [$net getName]
+  if {[dict exists $::clock_gate_nets $name]} {
+    return [dict get $::clock_gate_nets $name]
+  }
+  dict set ::clock_gate_nets $name 0
+  set result 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match sg13g2_*lgcp* $master]} {
+      set result 1
+    } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [feeds_clock_gate [$output getNet]]} {
+          set result 1
+        }
+      }
+    }
+  }
+  dict set ::clock_gate_nets $name $result
+  return $result
+}
+
+# Puts a buffer at point between net and loads, on a clock net of its own.
+proc clock_wire_buffer {block master prefix net loads point} {
+  set index [incr ::clock_wire_buffers]
+  set branch [odb::dbNet_create $block ${prefix}_wire_net_$index]
+  $branch setSigType CLOCK
+  set buffer [odb::dbInst_create $block $master ${prefix}_wire_$index]
+  foreach load $loads {
+    $load disconnect
+    $load connect $branch
+  }
+  [$buffer findITerm X] connect $branch
+  [$buffer findITerm A] connect $net
+  $buffer setLocation {*}$point
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc buffer_long_clock_wires {prefix max_length} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set step [expr {int($max_length * $dbu)}]
+  set fences {}
+  set column_east 0
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set column_east [expr {max($column_east, [$box xMax])}]
+    }
+  }
+  if {[llength $fences] == 0} {
+    utl::error FLW 90 "no channel fences to route the clock round"
+  }
+  # The column spans from its lowest channel to the top of its highest macro.
+  set column_bottom [lindex [lsort -integer [lmap fence $fences {lindex $fence 1}]] 0]
+  set column_top 0
+  set core_west [[$block getCoreArea] xMin]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] xMin] == $core_west} {
+      set column_top [expr {max($column_top, [[$inst getBBox] yMax])}]
+    }
+  }
+  set ::clock_column [list $column_east $column_bottom $column_top]
+  set mouth [expr {$column_east + 20 * $dbu}]
+  set ::clock_gate_nets [dict create]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0 || ![feeds_clock_gate $net]} {
+      continue
+    }
+    lappend nets [list $net $driver $loads]
+  }
+
+  # The tree builder moves clock gates towards their registers and puts its buffers anywhere. A
+  # gate of no channel that lands in the column, and a tree buffer there that drives anything
+  # outside its own channel, move to the column's east edge, before any wire is measured: a way out
+  # of a channel runs through its mouth, not over the macros.
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]] && [$inst getGroup] eq "NULL"
+        && [in_clock_column {*}[centre_of $inst]]} {
+      $inst setLocation $mouth [lindex [$inst getLocation] 1]
+      incr moved
+    }
+  }
+  for {set round 0} {$round < 10} {incr round} {
+    set moved_now 0
+    foreach entry $nets {
+      lassign $entry net driver loads
+      set source [$driver getInst]
+      lassign [centre_of $source] x y
+      if {![string match clkbuf* [$source getName]] || ![in_clock_column $x $y]} {
+        continue
+      }
+      set source_channel [channel_of $fences $x $y]
+      foreach iterm $loads {
+        if {$source_channel eq "" || [channel_of $fences {*}[centre_of $iterm]] ne $source_channel} {
+          $source setLocation $mouth [lindex [$source getLocation] 1]
+          incr moved_now
+          break
+        }
+      }
+    }
+    incr moved $moved_now
+    if {$moved_now == 0} {
+      break
+    }
+  }
+
+  set added 0
+  foreach entry $nets {
+    lassign $entry net driver loads
+    set source [$driver getInst]
+    lassign [centre_of $source] dx dy
+    set source_channel [channel_of $fences $dx $dy]
+    set before $added
+    # One buffer at the mouth of each channel drives the net's loads in that channel.
+    set by_channel [dict create]
+    set far {}
+    foreach iterm $loads {
+      lassign [centre_of $iterm] lx ly
+      set channel [channel_of $fences $lx $ly]
+      if {$channel ne "" && $channel ne $source_channel} {
+        dict lappend by_channel $channel $iterm
+      } elseif {$channel eq "" && [in_clock_column $lx $ly]} {
+        dict lappend by_channel [list column $iterm] $iterm
+      } else {
+        lappend far $iterm
+      }
+    }
+    dict for {channel members} $by_channel {
+      set sum 0
+      foreach iterm $members {
+        incr sum [lindex [centre_of $iterm] 1]
+      }
+      set buffer [clock_wire_buffer $block $master $prefix $net $members \
+        [list $mouth [expr {$sum / [llength $members]}]]]
+      lappend far [$buffer findITerm A]
+      incr added
+    }
+    # A chain of buffers brings each load within max_length of its driver, clear of the column.
+    foreach iterm $far {
+      lassign [centre_of $iterm] lx ly
+      set points {}
+      while {abs($dx - $lx) + abs($dy - $ly) > $step} {
+        set length [expr {abs($dx - $lx) + abs($dy - $ly)}]
+        set lx [expr {$lx + int(double($dx - $lx) * $step / $length)}]
+        set ly [expr {$ly + int(double($dy - $ly) * $step / $length)}]
+        if {[in_clock_column $lx $ly] && $source_channel eq ""} {
+          set lx $mouth
+        }
+        lappend points [list $lx $ly]
+      }
+      set load $iterm
+      foreach point $points {
+        set buffer [clock_wire_buffer $block $master $prefix $net [list $load] $point]
+        set load [$buffer findITerm A]
+        incr added
+      }
+    }
+    if {$added > $before} {
+      puts "CLOCK WIRES [$net getName]: [expr {$added - $before}] buffers for [llength $loads] loads"
+    }
+  }
+  global_connect
+  puts "CLOCK WIRES $moved clock gates and tree buffers moved out of the column, $added buffers on long clock wires"
+}
+
+proc in_clock_column {x y} {
+  lassign $::clock_column east bottom top
+  return [expr {$x < $east && $y >= $bottom && $y < $top}]
+}
