@@ -55,7 +55,7 @@ endef
 signoff: $(SYNTH_DIR)/icefisher.v $(SYNTH_DIR)/stat.txt $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	@rm -rf $(OWN_DIR)
 	@mkdir -p $(OWN_DIR)
-	@status=0; $(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(OWN_DIR)/signoff.log || status=$$?; \
+	@status=0; $(SIGNOFF) run $(CONFIG) -j $(THREADS) --record --out $(SIGNOFF_OUT) 2>&1 | tee $(OWN_DIR)/signoff.log || status=$$?; \
 	  verdict=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(SIGNOFF_OUT)/report.json 2>/dev/null || echo none); \
 	  if [ "$$verdict" = PASS ] && [ $$status -eq 0 ]; then result=PASS; else result=FAIL; fi; \
 	  printf '%-14s %s  %s\n' signoff $$result "verdict $$verdict, exit status $$status" >> $(OWN_DIR)/summary

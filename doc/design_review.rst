@@ -61,22 +61,23 @@ First review
        shifts into its own second stage
      - sign-off early run on ``place-4`` (lock, sdc, constrained, exceptions pass in all three
        modes), with the scan-in pins reaching ``adc_clk`` flops first and the shift crossings
-       bounded; chain order in the scan flow; ``signoff-1``: crossings 13 of 13 and constrained
-       26 of 26 on the routed database
+       bounded; chain order in the scan flow; ``signoff-1`` and ``signoff-2``: crossings 13 of 13
+       and constrained 26 of 26 on the routed databases of ``route-1`` and ``route-2``
    * - 7
      - SRAM input hold at the slow corner needs about 0.8 ns on some 2,000 pins
      - serious
      - macro clock pins about 1 ns ahead of their channel registers, built after the tree
      - ``cts-1``: worst SRAM input hold +0.11 ns (slow) and +0.05 ns (fast) with the macro clock
-       pins about 1 ns ahead of their registers; ``signoff-1`` on the routed database misses hold
-       by 0.90 ns (slow) at bank 2's BIST address pins, which is open
+       pins about 1 ns ahead of their registers; ``signoff-2`` on ``route-2``: functional SRAM
+       pins +0.139 ns (slow) and +0.058 ns (fast), BIST data pins -1.335 ns (slow) and -0.917 ns
+       (fast) at bank 6, which is open
    * - 8
      - Output port launched from sys_clk sees 7.5 ns against an 8 ns setup
      - minor
      - boundary registers on the divided ``out_clk``, launching on its falling edge
      - ``cts-1``: ``out_d`` against ``out_stb`` +3.88 ns setup at the slow corner with one corner
-       loaded; ``signoff-1`` on the routed database: ``out_d`` against ``out_stb`` +4.07 ns setup and
-       +13.38 ns hold at the slow corner
+       loaded; ``signoff-2`` on ``route-2``: ``out_d`` against ``out_stb`` +4.27 ns setup and
+       +13.65 ns hold at the slow corner, +5.85 ns and +12.96 ns at the fast corner
    * - 9
      - Pulse spacing alone cannot make a short test group
      - minor

@@ -116,17 +116,40 @@ otherwise. Records of the deciding runs follow the table.
 
    * - ``route-2``
      - bank channels fenced, repair on global routes, detailed routing to the end
-     - func (final stage's own estimate, both corners)
+     - func (final stage's own estimate from placement wires, both corners)
      - -0.75
      - not read
      - -1.29 (includes output clock captures seen only with both corners loaded)
      - 0
-     - 0 (router), sign-off not run
+     - 0 (router)
      - 2,108,065 (design area)
+
+   * - ``signoff-2``
+     - whole sign-off of ``route-2``
+     - func and mbist, sign-off
+     - -7.62 (slow), -1.26 (typical)
+     - -434 (slow)
+     - -2.32 (slow), -1.34 (fast)
+     - 0
+     - sign-off DRC passes
+     - 1,261,643 (cells, fill left out)
+
+   * - ``route-3``
+     - channel members by majority, clock gates fed through the channels' mouths; global routing
+     - func (global-route wires, both corners)
+     - -1.57
+     - -20.03
+     - -1.24 (both corners loaded)
+     - 0
+     - not routed in detail
+     - 2,088,677 (design area)
 
 Figures that rest on placement are estimates. The records of ``cts-1``, the global routing runs and
 ``route-1`` are in ``clock-tree-and-routing.rst``; the first whole sign-off run is in
-``signoff-1.rst``. The record of ``route-2`` is in ``channel-fences-and-route-2.rst``.
+``signoff-1.rst``. The record of ``route-2`` is in ``channel-fences-and-route-2.rst``, and its
+whole sign-off run in ``signoff-2.rst``. ``route-3.rst`` records the flow that follows from it,
+up to global routing. ``signoff.csv`` is written by ``signoff run --record``
+(``make signoff``), not by hand; sign-off's ``record`` check compares each later run with it.
 
 ``place-1`` and ``place-2`` placed the netlist of the first synthesis (four multipliers). In
 ``place-1`` the worst path ran from ``sched``'s ring turn through the station read mux into

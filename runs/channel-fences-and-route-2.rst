@@ -126,8 +126,6 @@ that leave a channel (0.26 pF on a ``nand3_1``, 3.6 ns slew), and the gated ``u_
 ``u_mbist_ctrl`` branches arrive 1.6 to 2.7 ns after the free-running registers on the global
 routes, although the branch balance measured them within 0.55 ns on placement estimates.
 
-Not done on ``route-2``:
-
-- The whole sign-off run. ``signoff-1`` is still the last one.
-- The own scripts of ``make signoff``.
-- A check that the ``u_stack`` grouping leaves the shared control logic outside the channels.
+The whole sign-off run and the own scripts of ``make signoff`` on ``route-2`` are recorded in
+``signoff-2.rst``. That record also shows that the ``u_stack`` grouping did not leave the shared
+control logic outside the channels.

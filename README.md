@@ -7,12 +7,16 @@ steers the two loops onto one signal per station by constrained LMS, tracks the 
 crossing and sends a time-of-arrival record per station and group on a 4-bit port. The core runs
 at 133 MHz. The chip is one flat level with 56 pads and ten single-port SRAMs.
 
-**Status: not signed off.** The last whole sign-off run is `signoff-1` on `route-1`. The chip has
-since been routed again (`route-2` in `runs/channel-fences-and-route-2.rst`). Each bank's logic is
-now fenced into the channel below its macro. Global routing has no overflow, and detailed routing
-ends with 0 violations and no antenna violation. Setup still misses, by -0.75 ns on the final
-stage's own estimate. The sign-off has not yet been run on `route-2`. Every item that failed in
-`signoff-1` stands in `signoff/pending` with its figure and cause.
+**Status: not signed off.** The last whole sign-off run is `signoff-2` on `route-2`
+(`runs/signoff-2.rst`): SIGNOFF FAIL. DRC, LVS, antennas, the RTL equivalence, IR drop, the bench,
+coverage, crossings and constraints pass; LVS, antennas and the RTL equivalence failed only on their
+pending rows of `signoff-1`, under which nothing failed any more, and those rows are removed. Timing (setup -7.62 ns and hold -2.32 ns at the slow
+corner), electrical limits, clock slew and scan port skew, and the mutant bar stay open, each in
+`signoff/pending` with its figure and cause. The project's own scripts all pass on `route-2`.
+`route-2` is the flow of commit bbaa0c4. The flow now carries the two fixes that `signoff-2` called
+for (channel members by majority, clock gates fed through the channels' mouths): `route-3`
+reaches global routing with -1.57 ns setup on global-route wires and no overflow
+(`runs/route-3.rst`), and is not yet routed in detail or signed off.
 
 RTL freeze: the RTL of commit bede74c is frozen. Later RTL changes need a reason from a report, a
 review or a failing test.
@@ -30,17 +34,17 @@ east from each macro's pins. The placed database of `place-4` is in `doc/img/pla
 | MBIST March of all ten macros | at most 4,000 cycles | 2,584 cycles | bench `+test=mbist` |
 | per-macro MBIST pass and fail over SPI | each macro | inject on each of the 10 macros sets exactly its fail bit | bench `+test=mbist` |
 | MBIST mode at 133 MHz | closes | +0.05 ns setup after the clock tree, slow corner, wires estimated | `cts-1` |
-| functional SRAM inputs and read-data registers | at least 0.5 ns setup slack | read-data registers 2.27 ns or more; inputs down to -0.982 ns (bank 7 A_WEN) | `signoff-1`, `scripts/sram_slack.py` |
-| SRAM input hold with the macro clock offset | met at slow and fast, no padding at the pins | +0.11 ns slow, +0.05 ns fast, wires estimated | `cts-1` |
-| scan chain lengths | within 2% | 2,448 to 2,451 flops (0.12%) | `place-4` |
+| functional SRAM inputs and read-data registers | at least 0.5 ns setup slack | inputs 2.00 ns or more (bank 0 A_MEN), read-data registers 2.28 ns or more | `signoff-2`, `scripts/sram_slack.py` |
+| SRAM input hold with the macro clock offset | met at slow and fast, no padding at the pins | functional pins +0.139 ns (slow), +0.058 ns (fast); BIST data pins -1.335 ns (slow), -0.917 ns (fast) | `signoff-2` |
+| scan chain lengths | within 2% | 2,447 to 2,451 flops | `signoff-2`, `scripts/scan_chains.py` |
 | engine pass, scaled to four multipliers | at most 352 cycles | 648 x 2 / 4 = 324 | bench `+test=workload` |
 | stack updates of one sample | at most 333 cycles | 38 | bench `+test=workload` |
-| setup and hold in every mode, slow and fast corners | no violation | sign-off on `route-1`: setup -13.29 ns, hold -0.90 ns (slow) and -0.70 ns (fast) in func and mbist | `signoff-1` |
+| setup and hold in every mode, slow and fast corners | no violation | setup -7.62 ns (slow), -1.26 ns (typical); hold -2.32 ns (slow), -1.34 ns (fast), in func and mbist | `signoff-2` |
 | global routing | no overflow | 0 overflowed cells; detailed routing 0 violations | `route-2` |
-| static IR drop | 2.5% per rail | within the limit (sign-off `ir` passes) | `signoff-1` |
-| DRC and LVS | clean | LVS: one supply short, 25 of 26 items pass; router: 721 violations | `signoff-1` |
-| scan shift through every chain | every bit out as shifted in | 0 mismatches on 4 chains of the final netlist | `signoff-1` |
-| DC current density | within the LEF limits | 53.4% of the limit at most | `signoff-1` |
+| static IR drop | 2.5% per rail | within the limit (sign-off `ir` passes) | `signoff-2` |
+| DRC and LVS | clean | DRC 3 of 3 items pass (the kit's extra rules not run, over 10,000 cells); LVS every item passes | `signoff-2` |
+| scan shift through every chain | every bit out as shifted in | 0 mismatches on 4 chains of the final netlist | `signoff-2` |
+| DC current density | within the LEF limits | 53.6% of the limit at most | `signoff-2` |
 
 Die 2,250 x 2,928 um, core 1,549.92 x 2,226.42 um, 51.96% starting utilization
 (standard cells 946,513 um2 plus macros 846,423 um2 over the core rows), from the floorplan log of
@@ -68,7 +72,7 @@ platform folder only supplies the kit's views.
 | `make reset-x` | Icarus four-state simulation: no control output unknown after reset |
 | `make script-tests` | each own sign-off script on a good sample and on bad inputs |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make signoff` | rebuilds everything, runs the whole `signoff run` and then the own scripts (scan chains and shift, reset-x, SRAM slack, utilization, current density, MBIST record) |
+| `make signoff` | rebuilds everything, runs the whole `signoff run --record` (which writes its figures to `runs/signoff.csv`) and then the own scripts (scan chains and shift, reset-x, SRAM slack, utilization, current density, MBIST record) |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the committed files.
 
@@ -89,3 +93,11 @@ platform folder only supplies the kit's views.
 - Scan shift through every chain, chain balance, the four-state reset run, the SRAM slack target,
   utilization, DC current density and the MBIST record are project scripts (`make signoff`),
   because sign-off does not measure them. Each is run on bad inputs by `make script-tests`.
+- Routing, top layer: sign-off names the 29 nets from the pad cells to their bond pads as routed
+  above Metal5, though they have no wire and the pad pin meets the bond pad on TopMetal2 by
+  abutment. The item stays open in `signoff/pending` as a fault of the check (seen on `route-1`
+  and again on `route-2`); the final stage's own check that every other signal net has wires
+  stands in for it.
+- The MISO pad (IOPadTriOut16mA, as the architecture names it) is characterised up to 10 pF. With
+  the constraints' 10 pF board load on every output, its pin carries 10.25 pF and the capacitance
+  item fails; the statement of work gives the 10 pF load for the output port only.
