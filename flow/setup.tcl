@@ -45,12 +45,60 @@ foreach macro $macros {
 # STAGE DATABASES
 proc load_stage {name} {
   read_db $::flow_dir/$name.odb
-  source $::platform/setRC.tcl
+  set_wire_values
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+}
+
+# WIRE VALUES
+# Per-length values of the kit's extraction rules (IHP_rcx_patterns.rules), fitted by
+# scripts/wire_fit.py on the 20,702 routed nets of route-2 that are 50 um or longer. Sign-off
+# scales every capacitance by 1.12 at the slow corner and by 0.88 at the fast one. The platform's
+# own table takes five times this resistance and a tenth of the via resistance.
+set ::wire_resistance 4.4e-4
+set ::via_resistance 0.020
+set ::wire_capacitance {Metal1 1.44e-4 Metal2 1.44e-4 Metal3 1.70e-4 Metal4 1.70e-4 Metal5 1.91e-4}
+set ::corner_scale {slow 1.12 fast 0.88}
+
+proc set_wire_values {} {
+  dict for {corner scale} $::corner_scale {
+    dict for {layer capacitance} $::wire_capacitance {
+      set_layer_rc -corner $corner -layer $layer -resistance $::wire_resistance \
+        -capacitance [expr {$capacitance * $scale}]
+    }
+    foreach via {Via1 Via2 Via3 Via4} {
+      set_layer_rc -corner $corner -via $via -resistance $::via_resistance
+    }
+    set_wire_rc -corner $corner -signal -layers {Metal2 Metal3 Metal4 Metal5}
+    set_wire_rc -corner $corner -clock -layers {Metal2 Metal3 Metal4 Metal5}
+  }
 }
 
 proc save_stage {name} {
   write_db $::flow_dir/$name.odb
+}
+
+# EXTRACTED WIRES
+# The routed wires are extracted as sign-off extracts them: the kit's rules, the technology's via
+# resistances, and every capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast one.
+proc read_extracted {name} {
+  if {![info exists ::extraction_corner]} {
+    define_process_corner -ext_model_index 0 X
+    set ::extraction_corner X
+  }
+  extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
+  write_spef $::flow_dir/$name.spef
+  set source [open $::flow_dir/$name.spef]
+  set text [read $source]
+  close $source
+  dict for {corner scale} $::corner_scale {
+    set copy [open $::flow_dir/${name}_$corner.spef w]
+    if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled] != 1} {
+      utl::error FLW 95 "no capacitance unit to scale in $name.spef"
+    }
+    puts -nonewline $copy $scaled
+    close $copy
+    read_spef -corner $corner $::flow_dir/${name}_$corner.spef
+  }
 }
 
 # CONSTRAINTS
