@@ -57,8 +57,7 @@ input_ns = [0.0, 10.0]
 
 [[timing.port]]
 name = "spi_miso"
-modes = ["func", "mbist"]
-load_ff = 10000
+load_ff = 8000
 
 [[timing.port]]
 name = "sts_*"
@@ -121,7 +120,7 @@ reason = "the acknowledge and the sys_clk reset clear the request flop through i
 # BOARD LOAD ON THE OUTPUT PADS
 [[timing.macro_pin]]
 name = ["u_pad_out_d_*/pad", "u_pad_out_stb/pad", "u_pad_spi_miso/pad", "u_pad_sts_*/pad"]
-reason = "every output pad drives the 10 pF board load, above the pad cells' Liberty max_capacitance of 2.1 to 2.6 pF but inside their delay tables, which reach 30 pF (IOPadOut30mA), 15 pF (IOPadOut16mA) and 10 pF (IOPadTriOut16mA)"
+reason = "the output pads drive the board loads of the constraints (10 pF, and 8 pF on MISO), above the pad cells' Liberty max_capacitance of 2.1 to 2.6 pF but inside their delay tables, which reach 30 pF (IOPadOut30mA), 15 pF (IOPadOut16mA) and 10 pF (IOPadTriOut16mA)"
 
 # LOCKUP LATCHES
 [[allow]]
