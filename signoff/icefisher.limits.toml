@@ -104,3 +104,7 @@ max = 333
 figure = "station_pass_at_four"
 value = "bench_station_pass_cycles * bench_multipliers / 4"
 max = 352
+
+[[goal]]
+figure = "die_area_um2"
+max = 6588000
