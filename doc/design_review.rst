@@ -167,3 +167,68 @@ Second review
      - serious
      - a ninth-pulse spacing register with reset value 800 samples
      - ``ninth_pulse``
+
+Floorplan and clock review
+--------------------------
+
+A placement blockage over the north-west corner above ``tmem`` and the channel clock sources
+(``flow/gpl.tcl``, ``flow/cts.tcl``) were read by a reviewer who had not written them, against the
+specification and the logs of the tree stage of ``route-3`` (the run without them). The findings
+and what was done with each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A clock gate moved to its channel's mouth is placed again by the tree builder at the centre
+       of its sinks, 400 um deep in the channel, and its clock input then hangs unbuffered on the
+       root tree there
+     - serious
+     - the gate is placed 15 um inside the channel's east end and held (FIRM) while the tree is
+       built, and its place is printed after the tree
+     - tree stage log of ``route-4``: every bank gate and the ``tmem`` gate at x = 1,119 um
+   * - 2
+     - The channel buffers take the free-running registers of a channel out of the balanced tree,
+       and no later stage balances them again; hold on the read bus between channels, scan port
+       skew and hold at the BIST pins depend on it
+     - serious
+     - the skew stage takes each channel buffer as a branch root, like a clock gate, and hangs it
+       or buffers ahead of it until its registers are near the free-running mean
+     - skew stage log (one line per channel buffer); sign-off hold and port skew
+   * - 3
+     - A gated net that clocks a macro could be split by a channel buffer, so that the registers
+       at the macro's pins leave the macro's own branch and lose the clock offset
+     - serious
+     - a net that clocks a macro is never split
+     - tree stage log: no channel buffer on a macro's gated net; the SRAM slack script
+   * - 4
+     - ``-balance_levels`` does not balance the channel trees against the east tree and can pad
+       every leaf tree to the latest
+     - minor
+     - the option is not used
+     - tree stage log
+   * - 5
+     - The blockage takes 0.16 mm2 and raises the density east of the column; the displaced
+       ``track`` and ``out_port`` cells land near ``steer``
+     - serious
+     - the blockage is dropped: a trial run with it (density 0.62) read -4.42 ns setup after the
+       tree against -1.88 ns without it, and its global routing had not removed overflow after 13
+       extra iterations
+     - ``route-4`` (without the blockage) at global routing: 0 overflow
+   * - 6
+     - ``wmem`` stands 19 um over the column's east end, so a blockage to the column's edge covers
+       its seven west pins
+     - minor
+     - none needed, since the blockage is dropped
+     - none
+   * - 7
+     - The specification does not describe the channel clock sources
+     - minor
+     - the specification's Clock tree section describes them
+     - this record

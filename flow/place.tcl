@@ -10,6 +10,12 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 # load gets a tie cell of its own beside it.
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+
+# The cells that global placement left in the column stand in a pile east of it until they are
+# legalized, and a repair on that pile overrated a trial placement by 7.6 ns. Repair
+# therefore works on legal places.
+join_fences
+detailed_placement
 estimate_parasitics -placement
 
 # The functional SDC holds the test inputs constant, and repair_design leaves constant nets alone;

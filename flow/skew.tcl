@@ -57,11 +57,11 @@ if {$divider eq "NULL"} {
 
 # TREE WALKING
 # Buffers and inverters of the tree are passed through, and so is the output clock's test mux on
-# its functional input. Clock gates and the divider start branches of their own.
+# its functional input. Clock gates, the channel buffers and the divider start branches of their own.
 proc passes_clock {iterm} {
   set inst [$iterm getInst]
   set master [[$inst getMaster] getName]
-  if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+  if {[regexp {^sg13g2_(buf|inv)_} $master] && ![string match channel_clock_* [$inst getName]]} {
     return 1
   }
   return [expr {[$inst getName] eq $::out_clk_mux && [[$iterm getMTerm] getName] eq "A0"}]
@@ -104,7 +104,8 @@ proc sinks_below {net} {
         if {$output ne "NULL"} {
           lappend nets $output
         }
-      } elseif {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" || [$inst getName] eq [$::divider getName]} {
+      } elseif {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" || [$inst getName] eq [$::divider getName]
+                || [string match channel_clock_* [$inst getName]]} {
         lappend roots $inst
       } elseif {[$master isBlock]} {
         lappend macro_pins "[$inst getName]/[[$iterm getMTerm] getName]"
@@ -221,7 +222,7 @@ foreach root $roots {
   if {[llength $registers] == 0} {
     continue
   }
-  set clock_pin [$root findITerm CLK]
+  set clock_pin [$root findITerm [expr {[string match channel_clock_* [$root getName]] ? "A" : "CLK"}]]
   lassign [$root getLocation] x y
   set late [branch_late $root]
   set start $late
