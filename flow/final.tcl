@@ -41,16 +41,20 @@ write_verilog -remove_cells $physical $flow_dir/final.v
 write_verilog -include_pwr_gnd $flow_dir/final_pg.v
 
 # REPORTS
-# Wires are extracted with the kit's rules, after the outputs are written, so that the figures
+# Wires are extracted as sign-off extracts them, after the outputs are written, so that the figures
 # below are those of the routed database. Both corners are loaded, so hold into the output clock
 # domain reads worse than in a session with the fast corner alone.
 report_design_area
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $flow_dir/final.spef
-read_spef $flow_dir/final.spef
+read_extracted final
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_checks -path_delay max -format end -group_path_count 5
 report_checks -path_delay min -format end -group_path_count 5
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $flow_dir/reports/final_setup_ends.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end > $flow_dir/reports/final_hold_ends.rpt
+report_checks -path_delay max -group_path_count 5 -fields {cap slew fanout} -digits 3 > $flow_dir/reports/final_setup_paths.rpt
+report_checks -path_delay min -group_path_count 5 -fields {cap slew fanout} -digits 3 > $flow_dir/reports/final_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/final_electrical.rpt
+source flow/clock_report.tcl
+report_clock_branches $flow_dir/reports/clock_branches.rpt

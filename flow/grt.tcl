@@ -66,6 +66,10 @@ report_worst_slack -min
 report_tns
 report_clock_skew -setup
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/grt_electrical.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $flow_dir/reports/grt_setup_ends.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end > $flow_dir/reports/grt_hold_ends.rpt
+report_checks -path_delay max -group_path_count 5 -fields {cap slew fanout} -digits 3 > $flow_dir/reports/grt_setup_paths.rpt
+report_checks -path_delay min -group_path_count 5 -fields {cap slew fanout} -digits 3 > $flow_dir/reports/grt_hold_paths.rpt
 report_design_area
 
 save_stage 7_grt
