@@ -432,6 +432,7 @@
     station_registers();
     back_to_back();
     cut_frames();
+    long_frames();
     frames_in_reset();
   endtask
 
@@ -632,6 +633,45 @@
     u_spi.cut_read(REG_ID, 20);
     write_register(REG_LOCK_MASK, 32'h0000_F00F);
     expect_register(REG_LOCK_MASK, 32'h0000_F00F, "write right after a cut read frame");
+    write_register(REG_LOCK_MASK, 32'h0);
+  endtask
+
+  // The interface gives no outcome for SCLK cycles after a frame's last bit. These frames are held to
+  // what it does give (the write requested at the 48th rising edge with the 32 bits before it, read
+  // data on rising edges 25 to 56, no side effect of a read, the next frame decoded as usual) and to one
+  // access per frame. The tail of each 128-cycle frame holds a whole write frame 64 edges after the
+  // start, which a bit count that wrapped instead of stopping would decode.
+  task automatic long_frames();
+    int write_lengths [4] = '{49, 63, 64, 128};
+    int read_lengths [4] = '{57, 63, 64, 128};
+    logic [31:0] data;
+    logic [31:0] value;
+    write_register(REG_LOCK_MASK, 32'h0000_0000);
+    write_register(REG_IRQ_ENABLE, 32'h0000_0000);
+    for (int i = 0; i < 4; i++) begin
+      value = 32'h0000_1000 | 32'(write_lengths[i]);
+      u_spi.long_write(REG_LOCK_MASK, value, write_lengths[i],
+                       {16'hFFFF, 1'b0, 7'h0, REG_IRQ_ENABLE, 32'h0000_001F, 16'h0000});
+      host_wrote(REG_LOCK_MASK, value);
+      expect_register(REG_LOCK_MASK, value, $sformatf("LOCK_MASK after a write frame of %0d SCLK cycles",
+                                                      write_lengths[i]));
+      expect_register(REG_IRQ_ENABLE, 32'h0,
+                      $sformatf("IRQ_ENABLE after a write frame of %0d SCLK cycles with a write in its tail",
+                                write_lengths[i]));
+    end
+    write_register(REG_LOCK_MASK, 32'h0000_6996);
+    for (int i = 0; i < 4; i++) begin
+      u_spi.long_read(REG_LOCK_MASK, read_lengths[i],
+                      {8'hFF, 1'b0, 7'h0, REG_LOCK_MASK, 32'h0000_0BAD, 16'h0000}, data);
+      check($sformatf("LOCK_MASK read in a frame of %0d SCLK cycles", read_lengths[i]), data, 32'h0000_6996);
+      expect_register(REG_LOCK_MASK, 32'h0000_6996,
+                      $sformatf("LOCK_MASK after a read frame of %0d SCLK cycles with a write in its tail",
+                                read_lengths[i]));
+    end
+    u_spi.long_read(REG_ID, 128, {72{1'b1}}, data);
+    check("ID read in a frame of 128 SCLK cycles with MOSI high after the header", data, CHIP_ID);
+    write_register(REG_LOCK_MASK, 32'h0000_A50F);
+    expect_register(REG_LOCK_MASK, 32'h0000_A50F, "write and read right after long frames");
     write_register(REG_LOCK_MASK, 32'h0);
   endtask
 

@@ -61,8 +61,8 @@ module spi_master (
       #(when - $realtime);
   endtask
 
-  task automatic frame(input int length, input int clocks, input logic [63:0] bits, input int first_checked,
-                       output logic [63:0] miso_bits);
+  task automatic frame(input int length, input int clocks, input logic [127:0] bits, input int first_checked,
+                       output logic [127:0] miso_bits);
     realtime edge_time;
     logic early_value;
     bit early_driven;
@@ -124,8 +124,8 @@ module spi_master (
   int request_length = 0;
   int request_clocks = 0;
   int request_first_checked = 0;
-  logic [63:0] request_bits = '0;
-  logic [63:0] result_bits = '0;
+  logic [127:0] request_bits = '0;
+  logic [127:0] result_bits = '0;
 
   initial begin
     forever begin
@@ -135,8 +135,8 @@ module spi_master (
     end
   end
 
-  task automatic transfer(input int length, input int clocks, input logic [63:0] bits, input int first_checked,
-                          output logic [63:0] miso_bits);
+  task automatic transfer(input int length, input int clocks, input logic [127:0] bits, input int first_checked,
+                          output logic [127:0] miso_bits);
     wait (!claimed);
     claimed = 1'b1;
     request_length = length;
@@ -151,25 +151,46 @@ module spi_master (
 
   // REGISTER ACCESS
   task automatic write(input logic [7:0] address, input logic [31:0] data);
-    logic [63:0] unused;
+    logic [127:0] unused;
     transfer(48, 48, {16'h0, 1'b0, 7'h0, address, data}, 99, unused);
   endtask
 
   task automatic read(input logic [7:0] address, output logic [31:0] data);
-    logic [63:0] miso_bits;
+    logic [127:0] miso_bits;
     transfer(56, 56, {8'h0, 1'b1, 7'h0, address, 8'h0, 32'h0}, 25, miso_bits);
     data = miso_bits[31:0];
   endtask
 
   // A frame that ends after clocks rising edges.
   task automatic cut_write(input logic [7:0] address, input logic [31:0] data, input int clocks);
-    logic [63:0] unused;
+    logic [127:0] unused;
     transfer(48, clocks, {16'h0, 1'b0, 7'h0, address, data}, 99, unused);
   endtask
 
   task automatic cut_read(input logic [7:0] address, input int clocks);
-    logic [63:0] unused;
+    logic [127:0] unused;
     transfer(56, clocks, {8'h0, 1'b1, 7'h0, address, 8'h0, 32'h0}, 99, unused);
+  endtask
+
+  // A frame that goes on past its last bit, to length rising edges, with tail on MOSI after it.
+  // The tail is right-aligned: its last bit goes with the last rising edge.
+  task automatic long_write(input logic [7:0] address, input logic [31:0] data, input int length,
+                            input logic [79:0] tail);
+    logic [127:0] bits;
+    logic [127:0] unused;
+    bits = 128'(tail);
+    bits[length - 1 -: 48] = {1'b0, 7'h0, address, data};
+    transfer(length, length, bits, 99, unused);
+  endtask
+
+  task automatic long_read(input logic [7:0] address, input int length, input logic [71:0] tail,
+                           output logic [31:0] data);
+    logic [127:0] bits;
+    logic [127:0] miso_bits;
+    bits = 128'(tail);
+    bits[length - 1 -: 56] = {1'b1, 7'h0, address, 8'h0, 32'h0};
+    transfer(length, length, bits, 25, miso_bits);
+    data = miso_bits[length - 25 -: 32];
   endtask
 
 endmodule

@@ -110,6 +110,24 @@ module spi_slave_tb;
     #(2 * SCLK_HALF);
   endtask
 
+  // A frame of 128 SCLK cycles; answer holds MISO at rising edges 25 to 56.
+  task automatic long_frame(input logic [127:0] bits, output logic [31:0] answer);
+    answer = 32'd0;
+    spi_cs_n = 1'b0;
+    for (int i = 0; i < 128; i++) begin
+      spi_mosi = bits[127 - i];
+      #(SCLK_HALF);
+      spi_sclk = 1'b1;
+      if (i >= 24 && i < 56)
+        answer[55 - i] = spi_miso;
+      #(SCLK_HALF);
+      spi_sclk = 1'b0;
+    end
+    #(SCLK_HALF);
+    spi_cs_n = 1'b1;
+    #(2 * SCLK_HALF);
+  endtask
+
   task automatic write_reg(input logic [7:0] address, input logic [31:0] data);
     logic [31:0] unused;
     frame(1'b0, address, data, unused);
@@ -215,6 +233,25 @@ module spi_slave_tb;
       errors++;
     end
     check_read(8'h80 + 8'd8 * 8'd15 + 8'd4, 32'h1234_5678, "cut write");
+
+    // FRAMES THAT GO ON PAST THEIR LAST BIT
+    // Each tail holds a whole write frame 64 cycles after the start, which a bit count that wrapped
+    // instead of stopping would decode.
+    previous = cfg_writes;
+    long_frame({1'b0, 7'd0, ADDR_LOCK_MASK, 32'h0000_7E57, 16'hFFFF,
+                1'b0, 7'd0, 8'h80 + 8'd8 * 8'd15 + 8'd4, 32'h0BAD_0BAD, 16'h0000}, answer);
+    check_read(ADDR_LOCK_MASK, 32'h0000_7E57, "write frame of 128 cycles");
+    long_frame({1'b1, 7'd0, ADDR_LOCK_MASK, 40'd0, 8'hFF,
+                1'b0, 7'd0, 8'h80 + 8'd8 * 8'd15 + 8'd4, 32'h0BAD_0BAD, 16'h0000}, answer);
+    if (answer !== 32'h0000_7E57) begin
+      $display("ERROR: read frame of 128 cycles answered %h, expected 00007e57", answer);
+      errors++;
+    end
+    if (cfg_writes != previous) begin
+      $display("ERROR: the tail of a long frame wrote a station register");
+      errors++;
+    end
+    check_read(8'h80 + 8'd8 * 8'd15 + 8'd4, 32'h1234_5678, "station word after long frames");
 
     // INTERRUPTS AND COUNTERS
     write_reg(ADDR_IRQ_ENABLE, 32'h0000_0004);
