@@ -13,7 +13,9 @@ include flow/synth.mk
 include flow/flow.mk
 include flow/scan.mk
 include tests/reset/reset.mk
+include tests/unit/unit.mk
 include flow/gds.mk
+include flow/views.mk
 
 # GENERATED SOURCES
 rtl/icefisher_decim_coef.svh: model/decim_coefficients.py
@@ -35,7 +37,7 @@ bench:
 early: build/flow/5_place.odb
 	$(SIGNOFF) run $(CONFIG) --early build/flow/5_place.odb
 
-ci: model-test bench script-tests reset-x place early check_floorplan
+ci: model-test bench script-tests reset-x unit place early check_floorplan
 
 # SIGN-OFF
 # The full sign-off run, then the project's checks of what it does not measure. Every step runs
@@ -106,7 +108,7 @@ $(SCRIPT_TESTS)/grid.odb: tests/scripts/make_grid_db.py
 	$(OPENROAD_PYTHON) tests/scripts/make_grid_db.py $@ > $@.log 2>&1
 
 script-tests: $(SCRIPT_TESTS)/chains_balanced.odb $(SCRIPT_TESTS)/chains_unbalanced.odb $(SCRIPT_TESTS)/rows.odb \
-  $(SCRIPT_TESTS)/grid.odb
+  $(SCRIPT_TESTS)/grid.odb $(PAD_CASES:%=$(SCRIPT_TESTS)/pads_%.odb)
 	@rm -f $(SCRIPT_TESTS)/results
 	$(call script_test,sram-good,pass,SRAM SLACK PASS,$(SRAM_SLACK) $(SRAM_NETLIST) $(SRAM_CASES)/good)
 	$(call script_test,sram-tied,pass,tied in tmem: A_BM[1:0]=1 (tie cell)$(comma) A_DIN[1]=0 (tie cell$(comma) 2 stages),$(SRAM_SLACK) $(SRAM_NETLIST) $(SRAM_CASES)/good)
@@ -161,7 +163,13 @@ script-tests: $(SCRIPT_TESTS)/chains_balanced.odb $(SCRIPT_TESTS)/chains_unbalan
 	$(call script_test,mbist-no-pass,fail,no BENCH PASS line,$(PYTHON) scripts/mbist_record.py --log $(SCRIPT_FIXTURES)/mbist/no_pass.log --record $(SCRIPT_TESTS)/mbist.rst)
 	$(call script_test,mbist-garbled,fail,cannot read: MBIST READOUT,$(PYTHON) scripts/mbist_record.py --log $(SCRIPT_FIXTURES)/mbist/garbled.log --record $(SCRIPT_TESTS)/mbist.rst)
 	$(call script_test,mbist-no-block,fail,needs one,$(PYTHON) scripts/mbist_record.py --log $(SCRIPT_FIXTURES)/mbist/good.log --record $(SCRIPT_FIXTURES)/mbist/no_block.rst)
+	$(call script_test,pad-list-good,pass,PAD LIST PASS,$(PAD_LIST) $(SCRIPT_TESTS)/pads_good.odb $(PAD_INTERFACE))
+	$(call script_test,pad-list-swapped,fail,south position 6 is adc_clk,$(PAD_LIST) $(SCRIPT_TESTS)/pads_swapped_south.odb $(PAD_INTERFACE))
+	$(call script_test,pad-list-cell,fail,out_stb is on a sg13g2_IOPadOut16mA,$(PAD_LIST) $(SCRIPT_TESTS)/pads_wrong_cell.odb $(PAD_INTERFACE))
+	$(call script_test,pad-list-supply,fail,west: the list has 4 x VDD,$(PAD_LIST) $(SCRIPT_TESTS)/pads_moved_supply.odb $(PAD_INTERFACE))
+	$(call script_test,pad-list-middle,fail,sys_clk is at 762.0 um,$(PAD_LIST) $(SCRIPT_TESTS)/pads_off_middle.odb $(PAD_INTERFACE))
+	$(call script_test,pad-list-no-database,fail,cannot read,$(PAD_LIST) $(SCRIPT_TESTS)/none.odb)
 	@awk '/WRONG$$/ { wrong++ } END { print NR " script tests, " wrong + 0 " not as expected"; exit wrong > 0 }' $(SCRIPT_TESTS)/results
 
 help:
-	@echo "targets: synth floorplan place picture bench early check_floorplan reset-x scan-stitch scan-check scan-sim ci signoff script-tests cases"
+	@echo "targets: synth floorplan place picture bench early check_floorplan reset-x scan-stitch scan-check scan-sim unit views pad-list ci signoff script-tests cases"

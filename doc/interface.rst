@@ -106,15 +106,16 @@ The south edge keeps the previous part's order. Core supply enters from the west
        adc_d[8], adc_d[9], adc_d[10], adc_d[11], IOVDD, IOVSS, out_d[0], out_d[1], out_stb, out_d[2],
        out_d[3]
    * - west (12)
-     - 4 VDD, 4 VSS, 2 IOVDD, 2 IOVSS
+     - VDD, VSS, IOVDD, VDD, VSS, IOVSS, VDD, VSS, IOVDD, VDD, VSS, IOVSS
    * - north (12)
-     - 3 VDD, 2 VSS, 2 IOVDD, 1 IOVSS, sys_clk (middle), sys_rst_n, tst_mode, tst_scan_en
+     - VDD, IOVDD, VSS, tst_mode, tst_scan_en, VDD, sys_clk (middle), sys_rst_n, VSS, IOVSS, VDD,
+       IOVDD
    * - east (12)
-     - 1 VDD, 2 VSS, 1 IOVDD, 1 IOVSS, spi_sclk, spi_cs_n, spi_mosi, spi_miso, sts_pps, sts_irq,
-       sts_lock
+     - sts_pps, sts_irq, sts_lock, IOVDD, VSS, VDD, VSS, IOVSS, spi_miso, spi_mosi, spi_cs_n,
+       spi_sclk
 
-The placed order of the west, north and east edges, with pad coordinates, is written by the flow to
-``build/flow/reports/pads.txt``.
+The pad table with each bond pad's centre, function, drive, supply domain and board load is
+generated from the routed database (Icefisher-ELR pad table), together with the pinout picture.
 
 SPI frames
 ----------
@@ -138,7 +139,8 @@ bits 7:0 are the register address.
        falling edge that follows the 24th rising edge; the read is requested at the 16th rising edge
 
 A write frame that ends before its last bit does nothing. A read frame that ends after the 16th
-rising edge has made its read, which has no side effect. Frames may follow each other with ``spi_cs_n``
+rising edge has made its read, which has no side effect. SCLK cycles after a frame's last bit are
+ignored until ``spi_cs_n`` rises. Frames may follow each other with ``spi_cs_n``
 high for one SCLK period.
 
 Register map
