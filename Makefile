@@ -54,6 +54,19 @@ define own_step
 	  printf '%-14s %s  %s\n' $(1) $$verdict "$$detail" >> $(OWN_DIR)/summary
 endef
 
+# SCAN SHIFT WITH DELAYS
+# The shift simulation with the delays of the final stage's extraction, which is sign-off's, at the
+# slow and the fast corner. It takes about half an hour a corner, so it runs apart from make signoff,
+# whose own step shifts the chains without delays.
+SCAN_CORNER_SPEFS = slow_1p08V_125C=$(FLOW_DIR)/final_slow.spef fast_1p32V_m40C=$(FLOW_DIR)/final_fast.spef
+
+.PHONY: mbist-record scan-record
+mbist-record: $(FLOW_DIR)/final.v
+	$(PYTHON) scripts/mbist_record.py --netlist $(FLOW_DIR)/final.v --work build/mbist --record runs/mbist.rst --threads $(THREADS)
+
+scan-record: $(FLOW_DIR)/final.v $(SCAN_CHAINS_JSON)
+	SCAN_RECORD=runs/scan.rst THREADS=$(THREADS) scripts/scan_shift.sh $(FLOW_DIR)/final.v $(SCAN_CHAINS_JSON) build/scan/final $(SCAN_CORNER_SPEFS)
+
 signoff: $(SYNTH_DIR)/icefisher.v $(SYNTH_DIR)/stat.txt $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	@rm -rf $(OWN_DIR)
 	@mkdir -p $(OWN_DIR)
@@ -67,7 +80,7 @@ signoff: $(SYNTH_DIR)/icefisher.v $(SYNTH_DIR)/stat.txt $(FLOW_DIR)/final.odb $(
 	$(call own_step,sram-slack,$(PYTHON) scripts/sram_slack.py $(SIGNOFF_OUT))
 	$(call own_step,utilization,$(OPENROAD_PYTHON) scripts/utilization.py $(SYNTH_DIR)/stat.txt $(FLOW_DIR)/final.odb)
 	$(call own_step,em,$(OPENROAD_PYTHON) scripts/em_check.py $(SIGNOFF_OUT) $(FLOW_DIR)/final.odb)
-	$(call own_step,mbist,$(PYTHON) scripts/mbist_record.py --work build/mbist --record runs/mbist.rst --threads $(THREADS))
+	$(call own_step,mbist,$(PYTHON) scripts/mbist_record.py --netlist $(FLOW_DIR)/final.v --work build/mbist --record runs/mbist.rst --threads $(THREADS))
 	@echo "SUMMARY"
 	@cat $(OWN_DIR)/summary
 	@awk '$$2 != "PASS" { failed++ } END { if (failed) { print failed " of " NR " steps failed"; exit 1 } }' $(OWN_DIR)/summary
@@ -78,6 +91,7 @@ signoff: $(SYNTH_DIR)/icefisher.v $(SYNTH_DIR)/stat.txt $(FLOW_DIR)/final.odb $(
 SCRIPT_TESTS := build/script-tests
 SCRIPT_FIXTURES := tests/scripts
 SRAM_CASES := $(SCRIPT_FIXTURES)/sram_slack
+MBIST_LOGS := $(SCRIPT_FIXTURES)/mbist
 comma := ,
 # The sign-off folders of the cases hold no layout, so every run names its netlist.
 SRAM_SLACK = $(PYTHON) scripts/sram_slack.py
@@ -154,15 +168,24 @@ script-tests: $(SCRIPT_TESTS)/chains_balanced.odb $(SCRIPT_TESTS)/chains_unbalan
 	$(call script_test,em-other-header,fail,does not start with the header,$(OPENROAD_PYTHON) scripts/em_check.py $(SCRIPT_FIXTURES)/em/other_header $(SCRIPT_TESTS)/grid.odb)
 	$(call script_test,em-no-run,fail,holds no NET.current.csv,$(OPENROAD_PYTHON) scripts/em_check.py $(SCRIPT_TESTS)/no-such-run $(SCRIPT_TESTS)/grid.odb)
 	@cp $(SCRIPT_FIXTURES)/mbist/record.rst $(SCRIPT_TESTS)/mbist.rst
-	$(call script_test,mbist-good,pass,MBIST RECORD PASS,$(PYTHON) scripts/mbist_record.py --log $(SCRIPT_FIXTURES)/mbist/good.log --record $(SCRIPT_TESTS)/mbist.rst)
-	$(call script_test,mbist-missing-macro,fail,tmem has no run with an injected fault,$(PYTHON) scripts/mbist_record.py --log $(SCRIPT_FIXTURES)/mbist/missing_macro.log --record $(SCRIPT_TESTS)/mbist.rst)
-	$(call script_test,mbist-wrong-macro,fail,injected into bank4 was reported as 0x020,$(PYTHON) scripts/mbist_record.py --log $(SCRIPT_FIXTURES)/mbist/wrong_macro.log --record $(SCRIPT_TESTS)/mbist.rst)
-	$(call script_test,mbist-clean-fail,fail,bank2 fails in a clean run,$(PYTHON) scripts/mbist_record.py --log $(SCRIPT_FIXTURES)/mbist/clean_fail.log --record $(SCRIPT_TESTS)/mbist.rst)
-	$(call script_test,mbist-long,fail,took 4012 cycles,$(PYTHON) scripts/mbist_record.py --log $(SCRIPT_FIXTURES)/mbist/long.log --record $(SCRIPT_TESTS)/mbist.rst)
-	$(call script_test,mbist-bench-fail,fail,the bench failed,$(PYTHON) scripts/mbist_record.py --log $(SCRIPT_FIXTURES)/mbist/bench_fail.log --record $(SCRIPT_TESTS)/mbist.rst)
-	$(call script_test,mbist-no-pass,fail,no BENCH PASS line,$(PYTHON) scripts/mbist_record.py --log $(SCRIPT_FIXTURES)/mbist/no_pass.log --record $(SCRIPT_TESTS)/mbist.rst)
-	$(call script_test,mbist-garbled,fail,cannot read: MBIST READOUT,$(PYTHON) scripts/mbist_record.py --log $(SCRIPT_FIXTURES)/mbist/garbled.log --record $(SCRIPT_TESTS)/mbist.rst)
-	$(call script_test,mbist-no-block,fail,needs one,$(PYTHON) scripts/mbist_record.py --log $(SCRIPT_FIXTURES)/mbist/good.log --record $(SCRIPT_FIXTURES)/mbist/no_block.rst)
+	$(call script_test,mbist-good,pass,MBIST RECORD PASS,$(PYTHON) scripts/mbist_record.py --log $(MBIST_LOGS)/good.log $(MBIST_LOGS)/good_traffic.log --record $(SCRIPT_TESTS)/mbist.rst)
+	$(call script_test,mbist-missing-macro,fail,tmem has no run with an injected fault,$(PYTHON) scripts/mbist_record.py --log $(MBIST_LOGS)/missing_macro.log $(MBIST_LOGS)/good_traffic.log --record $(SCRIPT_TESTS)/mbist.rst)
+	$(call script_test,mbist-wrong-macro,fail,injected into bank4 was reported as 0x020,$(PYTHON) scripts/mbist_record.py --log $(MBIST_LOGS)/wrong_macro.log $(MBIST_LOGS)/good_traffic.log --record $(SCRIPT_TESTS)/mbist.rst)
+	$(call script_test,mbist-clean-fail,fail,bank2 fails in a clean run,$(PYTHON) scripts/mbist_record.py --log $(MBIST_LOGS)/clean_fail.log $(MBIST_LOGS)/good_traffic.log --record $(SCRIPT_TESTS)/mbist.rst)
+	$(call script_test,mbist-long,fail,took 4012 cycles,$(PYTHON) scripts/mbist_record.py --log $(MBIST_LOGS)/long.log $(MBIST_LOGS)/good_traffic.log --record $(SCRIPT_TESTS)/mbist.rst)
+	$(call script_test,mbist-bench-fail,fail,the bench failed,$(PYTHON) scripts/mbist_record.py --log $(MBIST_LOGS)/bench_fail.log $(MBIST_LOGS)/good_traffic.log --record $(SCRIPT_TESTS)/mbist.rst)
+	$(call script_test,mbist-no-pass,fail,no BENCH PASS line,$(PYTHON) scripts/mbist_record.py --log $(MBIST_LOGS)/no_pass.log $(MBIST_LOGS)/good_traffic.log --record $(SCRIPT_TESTS)/mbist.rst)
+	$(call script_test,mbist-garbled,fail,cannot read: MBIST READOUT,$(PYTHON) scripts/mbist_record.py --log $(MBIST_LOGS)/garbled.log $(MBIST_LOGS)/good_traffic.log --record $(SCRIPT_TESTS)/mbist.rst)
+	$(call script_test,mbist-no-block,fail,needs one,$(PYTHON) scripts/mbist_record.py --log $(MBIST_LOGS)/good.log $(MBIST_LOGS)/good_traffic.log --record $(MBIST_LOGS)/no_block.rst)
+	$(call script_test,mbist-traffic-record,fail,record 3 after MBIST is station 3,$(PYTHON) scripts/mbist_record.py --log $(MBIST_LOGS)/good.log $(MBIST_LOGS)/traffic_record.log --record $(SCRIPT_TESTS)/mbist.rst)
+	$(call script_test,mbist-traffic-missing,fail,15 records after MBIST$(comma) the model expects 16,$(PYTHON) scripts/mbist_record.py --log $(MBIST_LOGS)/good.log $(MBIST_LOGS)/traffic_missing.log --record $(SCRIPT_TESTS)/mbist.rst)
+	$(call script_test,mbist-traffic-fail,fail,mid-traffic MBIST run reads MBIST_FAIL as 0x040,$(PYTHON) scripts/mbist_record.py --log $(MBIST_LOGS)/good.log $(MBIST_LOGS)/traffic_fail.log --record $(SCRIPT_TESTS)/mbist.rst)
+	$(call script_test,mbist-traffic-long,fail,mid-traffic MBIST run took 4003 cycles,$(PYTHON) scripts/mbist_record.py --log $(MBIST_LOGS)/good.log $(MBIST_LOGS)/traffic_long.log --record $(SCRIPT_TESTS)/mbist.rst)
+	$(call script_test,shift-good,pass,SCAN SHIFT PASS,THREADS=1 scripts/scan_shift.sh tests/scan/chains_good.v tests/scan/chains.json $(SCRIPT_TESTS)/shift-good)
+	$(call script_test,shift-broken,fail,chain 2: length 3$(comma) 3 bits compared$(comma) 2 mismatches,THREADS=1 scripts/scan_shift.sh tests/scan/chains_broken.v tests/scan/chains.json $(SCRIPT_TESTS)/shift-broken)
+	$(call script_test,shift-no-spef,fail,cannot read $(SCRIPT_TESTS)/none.spef,THREADS=1 scripts/scan_shift.sh tests/scan/chains_good.v tests/scan/chains.json $(SCRIPT_TESTS)/shift-no-spef slow_1p08V_125C=$(SCRIPT_TESTS)/none.spef)
+	$(call script_test,delays-unknown,fail,name no pin of tests/scan/chains_good.v,$(PYTHON) scripts/scan_delays.py tests/scan/chains_good.v tests/scan/chains_unknown.sdf $(SCRIPT_TESTS)/delays.v)
+	$(call script_test,scan-record-no-block,fail,needs one,$(PYTHON) scripts/scan_record.py $(SCRIPT_TESTS)/shift-good $(MBIST_LOGS)/no_block.rst --netlist tests/scan/chains_good.v)
 	$(call script_test,pad-list-good,pass,PAD LIST PASS,$(PAD_LIST) $(SCRIPT_TESTS)/pads_good.odb $(PAD_INTERFACE))
 	$(call script_test,pad-list-swapped,fail,south position 6 is adc_clk,$(PAD_LIST) $(SCRIPT_TESTS)/pads_swapped_south.odb $(PAD_INTERFACE))
 	$(call script_test,pad-list-cell,fail,out_stb is on a sg13g2_IOPadOut16mA,$(PAD_LIST) $(SCRIPT_TESTS)/pads_wrong_cell.odb $(PAD_INTERFACE))

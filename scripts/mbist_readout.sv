@@ -5,7 +5,10 @@ module mbist_readout (
   input wire spi_cs_n,
   input wire spi_mosi,
   input wire spi_miso,
-  input wire sts_irq
+  input wire sts_irq,
+  input wire [3:0] out_d,
+  input wire out_stb,
+  input int stream_pairs    // ADC pairs of the case stream whose falling edge has passed
 );
 
   localparam logic [7:0] REG_STATUS = 8'h02;
@@ -53,7 +56,7 @@ module mbist_readout (
         if (running) begin
           $display("MBIST READOUT start 0x%08h while busy", mosi_bits[31:0]);
         end else begin
-          $display("MBIST READOUT start 0x%08h", mosi_bits[31:0]);
+          $display("MBIST READOUT start 0x%08h at pair %0d", mosi_bits[31:0], stream_pairs);
           start_cycle = last_edge_cycle;
           running = done_enabled;
           if (!done_enabled)
@@ -72,10 +75,32 @@ module mbist_readout (
   // DONE
   always @(posedge sts_irq) begin
     if (running) begin
-      $display("MBIST READOUT cycles %0d", cycle - start_cycle);
+      $display("MBIST READOUT cycles %0d at pair %0d", cycle - start_cycle, stream_pairs);
       running = 1'b0;
     end
   end
+
+  // RECORDS
+  // Each record as the port sends it: start nibble 0xA, then 16 nibbles on out_stb rising edges.
+  int nibbles = -1;
+  logic [63:0] record = '0;
+
+  always @(posedge out_stb) begin
+    if (nibbles >= 0) begin
+      record = {record[59:0], out_d};
+      nibbles++;
+      if (nibbles == 16) begin
+        $display("MBIST READOUT record 0x%016h at pair %0d", record, stream_pairs);
+        nibbles = -1;
+      end
+    end else if (out_d === 4'hA) begin
+      nibbles = 0;
+      record = '0;
+    end
+  end
+
+  final
+    $display("MBIST READOUT stream of %0d pairs", stream_pairs);
 
 endmodule
 
@@ -85,5 +110,8 @@ bind icefisher_tb mbist_readout u_mbist_readout (
   .spi_cs_n(spi_cs_n),
   .spi_mosi(spi_mosi),
   .spi_miso(spi_miso),
-  .sts_irq(sts_irq)
+  .sts_irq(sts_irq),
+  .out_d(out_d),
+  .out_stb(out_stb),
+  .stream_pairs(u_adc.stream_falls)
 );

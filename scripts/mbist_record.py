@@ -6,15 +6,23 @@ import re
 import subprocess
 import sys
 
+import mbist_traffic
+
 MACROS = ["bank0", "bank1", "bank2", "bank3", "bank4", "bank5", "bank6", "bank7", "wmem", "tmem"]
 CYCLE_LIMIT = 4000
 INJECT = 0x2
+TRAFFIC_CASE = "tests/cases/workload"
 BEGIN = ".. BEGIN MBIST RESULT"
 END = ".. END MBIST RESULT"
 
-READOUT = re.compile(r"MBIST READOUT (start 0x([0-9a-f]{8})( while busy)?|fail 0x([0-9a-f]{8})|"
-                     r"status 0x([0-9a-f]{8})|cycles (\d+)|cycles not measured \(MBIST_DONE interrupt masked\))")
+READOUT = re.compile(r"MBIST READOUT (?:start 0x(?P<start>[0-9a-f]{8})(?: at pair (?P<start_pair>\d+)|(?P<busy> while busy))"
+                     r"|fail 0x(?P<fail>[0-9a-f]{8})|status 0x[0-9a-f]{8}"
+                     r"|cycles (?P<cycles>\d+) at pair (?P<done_pair>\d+)"
+                     r"|cycles not measured \(MBIST_DONE interrupt masked\)"
+                     r"|record 0x(?P<record>[0-9a-f]{16}) at pair (?P<record_pair>\d+)"
+                     r"|stream of (?P<stream>\d+) pairs)")
 FIGURE = re.compile(r"FIGURE mbist_cycles (\d+)")
+TESTS = ("mbist", "mbist_traffic")
 
 
 class RecordError(Exception):
@@ -28,60 +36,85 @@ def run(command, log, **options):
     return result.returncode
 
 
-def simulate(work, threads):
-    design = json.load(open("design.json", encoding="utf-8"))
-    bench = design["bench"]
-    period = design["clocks"][0]["period_ns"]
-    flow_home = os.environ.get("FLOW_HOME")
-    pdk_root = os.environ.get("PDK_ROOT")
-    if not flow_home or not pdk_root:
-        raise RecordError("FLOW_HOME and PDK_ROOT must be set")
-    kit = os.path.join(pdk_root, "ihp-sg13g2/libs.ref")
-    os.makedirs(work, exist_ok=True)
-
+def cell_models(work, kit, sources):
+    """Verilog models of the kit's standard cells (and, for a netlist, its pads) from their Liberty functions."""
     # The clock gate keeps its own model, because its Liberty has only a state table.
-    # The other standard cells that the RTL names come from the Liberty functions.
-    sources = design["files"]
-    used = set()
-    for path in sources:
-        used |= set(re.findall(r"\bsg13g2_(?!IOPad)\w+", open(path, encoding="utf-8").read()))
-    used.discard("sg13g2_slgcp_1")
     cells = os.path.join(work, "cells.v")
-    library = os.path.join(flow_home, "platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
-    script = f"read_liberty -ignore_miss_func {library}; select {' '.join(sorted(used))}; " \
-             f"write_verilog -noattr -selected {cells}"
+    library = f"{kit}/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+    if len(sources) == 1:
+        pads = f"{kit}/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"
+        script = f"read_liberty -ignore_miss_func {library}; read_liberty -ignore_miss_func {pads}; " \
+                 f"write_verilog -noattr {cells}"
+    else:
+        used = set()
+        for path in sources:
+            used |= set(re.findall(r"\bsg13g2_(?!IOPad)\w+", open(path, encoding="utf-8").read()))
+        used.discard("sg13g2_slgcp_1")
+        script = f"read_liberty -ignore_miss_func {library}; select {' '.join(sorted(used))}; " \
+                 f"write_verilog -noattr -selected {cells}"
     if run(["yosys", "-q", "-p", script], os.path.join(work, "cells.log")) != 0:
         raise RecordError(f"yosys could not write the cell models (see {work}/cells.log)")
 
+    # The bench pulls MISO weakly, which Verilator resolves against the pad only through an inout.
+    if len(sources) == 1:
+        text = open(cells, encoding="utf-8").read()
+        text, count = re.subn(r"(module sg13g2_IOPadTriOut16mA\(.*?)\n  output pad;", r"\1\n  inout pad;", text,
+                              flags=re.S)
+        if count != 1:
+            raise RecordError(f"{cells} has no sg13g2_IOPadTriOut16mA with an output pad")
+        open(cells, "w", encoding="utf-8").write(text)
+    return cells
+
+
+def simulate(work, threads, netlist):
+    design = json.load(open("design.json", encoding="utf-8"))
+    bench = design["bench"]
+    period = design["clocks"][0]["period_ns"]
+    pdk_root = os.environ.get("PDK_ROOT")
+    if not pdk_root:
+        raise RecordError("PDK_ROOT must be set")
+    kit = os.path.join(pdk_root, "ihp-sg13g2/libs.ref")
+    os.makedirs(work, exist_ok=True)
+
+    # A netlist replaces the RTL, and the bench still imports the RTL package.
+    sources = [path for path in design["files"] if path.endswith("_pkg.sv")] + [netlist] if netlist else design["files"]
+    for path in sources + bench["files"]:
+        if not os.path.isfile(path):
+            raise RecordError(f"cannot read {path}")
     models = [
         f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v",
         f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v",
         f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-        f"{kit}/sg13g2_io/verilog/sg13g2_io.v",
         "tests/scan/sg13g2_slgcp_1.sv",
-        cells,
     ]
-    for path in models + sources + bench["files"]:
+    if not netlist:
+        models.append(f"{kit}/sg13g2_io/verilog/sg13g2_io.v")
+    for path in models:
         if not os.path.isfile(path):
             raise RecordError(f"cannot read {path}")
+    models.append(cell_models(work, kit, [netlist] if netlist else sources))
 
     includes = [f"-I{path}" for path in bench["inc"] + design["inc"]]
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", str(threads),
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MODDUP", "-Wno-TIMESCALEMOD",
-               "-DFUNCTIONAL", "-CFLAGS", "-O1", "--top-module", bench["top"], "--Mdir", os.path.join(work, "obj"),
+               "-DFUNCTIONAL", "-CFLAGS", "-O1", "--output-split", "20000", "--top-module", bench["top"],
+               "--Mdir", os.path.join(work, "obj"),
                *includes, *models, *sources, *bench["files"], "scripts/mbist_readout.sv"]
     if run(command, os.path.join(work, "build.log")) != 0:
         raise RecordError(f"verilator could not build the bench (see {work}/build.log)")
 
-    log = os.path.join(work, "mbist.log")
+    logs = []
     binary = os.path.join(work, "obj", "V" + bench["top"])
-    try:
-        status = run([binary, "+test=mbist", f"+period_ns={period}"], log, timeout=600)
-    except subprocess.TimeoutExpired:
-        raise RecordError("the MBIST run did not finish within 600 s")
-    if status != 0:
-        raise RecordError(f"the MBIST run stopped with status {status} (see {log})")
-    return log
+    for test in TESTS:
+        log = os.path.join(work, f"{test}.log")
+        try:
+            status = run([binary, f"+test={test}", f"+period_ns={period}"], log, timeout=1200)
+        except subprocess.TimeoutExpired:
+            raise RecordError(f"the {test} run did not finish within 1200 s")
+        if status != 0:
+            raise RecordError(f"the {test} run stopped with status {status} (see {log})")
+        logs.append(log)
+    return logs
 
 
 # LOG
@@ -91,27 +124,32 @@ def read_log(path):
     except OSError as error:
         raise RecordError(f"cannot read {path}: {error.strerror}")
 
-    runs, figure, passed = [], None, False
+    runs, records, stream, figure, passed = [], [], None, None, False
     for number, line in enumerate(lines, 1):
         text = line.strip()
         if "MBIST READOUT" in text:
             match = READOUT.fullmatch(text)
             if not match:
                 raise RecordError(f"{path}:{number}: cannot read: {text}")
-            if match[5]:
-                continue
-            if match[2] and match[3]:
+            if match["busy"]:
                 if not runs:
                     raise RecordError(f"{path}:{number}: a start while busy before any run")
                 runs[-1]["ignored"] += 1
-            elif match[2]:
-                runs.append({"control": int(match[2], 16), "cycles": None, "fails": [], "ignored": 0})
-            elif not runs:
-                raise RecordError(f"{path}:{number}: a result before any start: {text}")
-            elif match[4]:
-                runs[-1]["fails"].append(int(match[4], 16))
-            elif match[6]:
-                runs[-1]["cycles"] = int(match[6])
+            elif match["start"]:
+                runs.append({"control": int(match["start"], 16), "start_pair": int(match["start_pair"]),
+                             "cycles": None, "done_pair": None, "fails": [], "ignored": 0})
+            elif match["record"]:
+                records.append((int(match["record"], 16), int(match["record_pair"])))
+            elif match["stream"]:
+                stream = int(match["stream"])
+            elif match["fail"] or match["cycles"]:
+                if not runs:
+                    raise RecordError(f"{path}:{number}: a result before any start: {text}")
+                if match["fail"]:
+                    runs[-1]["fails"].append(int(match["fail"], 16))
+                else:
+                    runs[-1]["cycles"] = int(match["cycles"])
+                    runs[-1]["done_pair"] = int(match["done_pair"])
         elif match := FIGURE.search(text):
             figure = int(match[1])
         elif "BENCH FAIL" in text or "%Error" in text or "Assertion failed" in text:
@@ -122,14 +160,14 @@ def read_log(path):
         raise RecordError(f"{path} has no BENCH PASS line")
     if not runs:
         raise RecordError(f"{path} holds no MBIST start")
-    if figure is None:
-        raise RecordError(f"{path} has no FIGURE mbist_cycles line")
-    return runs, figure
+    return {"runs": runs, "records": records, "stream": stream, "figure": figure}
 
 
-# VERDICT
+# VERDICT: MBIST RUNS
 def judge(runs, figure):
     problems = []
+    if figure is None:
+        problems.append("the MBIST run has no FIGURE mbist_cycles line")
     for index, item in enumerate(runs, 1):
         if not item["fails"]:
             problems.append(f"run {index} (control 0x{item['control']:08x}) has no MBIST_FAIL read")
@@ -142,7 +180,7 @@ def judge(runs, figure):
     measured = [item["cycles"] for item in clean if item["cycles"] is not None]
     if not measured:
         problems.append("no clean run with a measured length")
-    elif abs(measured[0] - figure) > 2:
+    elif figure is not None and abs(measured[0] - figure) > 2:
         problems.append(f"the first clean run took {measured[0]} cycles at the pins, the bench says {figure}")
     for item in clean:
         if item["fails"] and item["fails"][0] != 0:
@@ -170,6 +208,60 @@ def judge(runs, figure):
     return verdicts, problems
 
 
+# VERDICT: MBIST IN TRAFFIC
+# Every record that leaves after MBIST_DONE comes from a group that started after the run, so it
+# must equal the reference model's record for that group with the station starting from defaults.
+def judge_traffic(log, case):
+    problems = []
+    runs = log["runs"]
+    if len(runs) != 1 or runs[0]["control"] & INJECT:
+        return None, [f"the mid-traffic run holds {len(runs)} MBIST starts, expected one clean start"]
+    item = runs[0]
+    if item["cycles"] is None:
+        problems.append("the mid-traffic MBIST run has no measured length")
+    elif item["cycles"] > CYCLE_LIMIT:
+        problems.append(f"the mid-traffic MBIST run took {item['cycles']} cycles, more than {CYCLE_LIMIT}")
+    if item["fails"] != [0]:
+        problems.append("the mid-traffic MBIST run reads MBIST_FAIL as "
+                        + (", ".join(f"0x{value:03x}" for value in item["fails"]) or "nothing"))
+    if log["stream"] is None:
+        problems.append("the mid-traffic log does not give the length of the ADC stream")
+    if problems:
+        return None, problems
+
+    before = [record for record, pair in log["records"] if pair <= item["start_pair"]]
+    during = [record for record, pair in log["records"] if item["start_pair"] < pair <= item["done_pair"]]
+    after = [record for record, pair in log["records"] if pair > item["done_pair"]]
+    try:
+        expected, unsure = mbist_traffic.expected_after(case, log["stream"], item["start_pair"], item["done_pair"])
+    except (OSError, ValueError) as error:
+        return None, [f"the reference model cannot run {case}: {error}"]
+    if unsure:
+        problems.append(f"{len(unsure)} groups start within {mbist_traffic.MARGIN_SAMPLES} sample of the MBIST "
+                        f"entry or exit (station {unsure[0][0]} at sample {unsure[0][1]}), so the model cannot "
+                        f"tell whether they open")
+    matched = 0
+    for index, record in enumerate(after):
+        if index >= len(expected):
+            problems.append(f"record {index} after MBIST is extra: {mbist_traffic.describe(record)}")
+            break
+        if record != expected[index]:
+            problems.append(f"record {index} after MBIST is {mbist_traffic.describe(record)}, "
+                            f"the model expects {mbist_traffic.describe(expected[index])}")
+            break
+        matched += 1
+    if len(after) < len(expected):
+        problems.append(f"{len(after)} records after MBIST, the model expects {len(expected)}")
+    stations = sorted({record >> 60 for record in after})
+    if not after:
+        problems.append("no record after MBIST")
+    summary = {"start_pair": item["start_pair"], "done_pair": item["done_pair"], "cycles": item["cycles"],
+               "fails": item["fails"][0], "before": len(before), "during": len(during), "after": len(after),
+               "expected": len(expected), "matched": matched, "stations": stations, "stream": log["stream"],
+               "first": after[:1]}
+    return summary, problems
+
+
 # RECORD
 def table(header, rows):
     lines = [".. list-table::", "   :header-rows: 1", ""]
@@ -190,8 +282,9 @@ def describe(item):
     return kind + (", second START while busy" if item["ignored"] else "")
 
 
-def block(runs, figure, verdicts, problems, source):
-    lines = [BEGIN, "", f"Bench run ``+test=mbist`` {source}.",
+def block(mbist, traffic, verdicts, problems, source):
+    runs, figure = mbist["runs"], mbist["figure"]
+    lines = [BEGIN, "", f"Bench runs ``+test=mbist`` and ``+test=mbist_traffic`` {source}.",
              f"March C- length in the bench: {figure} cycles, limit {CYCLE_LIMIT}.", ""]
     rows = [[macro, str(bit), "pass" if clean_ok else "FAIL",
              "not run" if reported is None else f"0x{reported:03x}",
@@ -204,6 +297,19 @@ def block(runs, figure, verdicts, problems, source):
              ", ".join(f"0x{value:03x}" for value in item["fails"]) or "not read"]
             for index, item in enumerate(runs, 1)]
     lines += table(["Run", "MBIST_CTRL", "Kind", "Cycles to MBIST_DONE", "MBIST_FAIL reads"], rows)
+    if traffic:
+        lines += ["", "MBIST in mid-traffic (``tests/cases/workload``):", ""]
+        rows = [
+            ["START, end of frame", f"ADC pair {traffic['start_pair']} (decimated sample {traffic['start_pair'] // 10})"],
+            ["MBIST_DONE", f"ADC pair {traffic['done_pair']}, {traffic['cycles']} cycles after START"],
+            ["MBIST_FAIL", f"0x{traffic['fails']:03x}"],
+            ["records before START, during the run", f"{traffic['before']}, {traffic['during']}"],
+            ["records after MBIST_DONE", f"{traffic['after']} from stations "
+                                         + ", ".join(str(station) for station in traffic["stations"])],
+            ["equal to the model with MBIST", f"{traffic['matched']} of {traffic['expected']}"],
+            ["first record after MBIST_DONE", mbist_traffic.describe(traffic["first"][0]) if traffic["first"] else "none"],
+        ]
+        lines += table(["Item", "Result"], rows)
     if problems:
         lines += ["", "The record fails:", ""] + [f"- {message}" for message in problems]
     lines += ["", END]
@@ -223,19 +329,29 @@ def write_record(path, lines):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Run the MBIST bench and record the per-macro results.")
-    parser.add_argument("--log", help="read this simulation log instead of running the bench")
+    parser = argparse.ArgumentParser(description="Run the MBIST bench tests and record the per-macro results.")
+    parser.add_argument("--netlist", help="simulate this netlist instead of the RTL")
+    parser.add_argument("--log", nargs=2, metavar=("MBIST_LOG", "TRAFFIC_LOG"),
+                        help="read these logs of +test=mbist and +test=mbist_traffic instead of running the bench")
+    parser.add_argument("--case", default=TRAFFIC_CASE, help="the case that +test=mbist_traffic plays")
     parser.add_argument("--work", default="build/mbist")
     parser.add_argument("--record", default="runs/mbist.rst")
     parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", "2")))
     args = parser.parse_args()
 
     try:
-        log = args.log or simulate(args.work, args.threads)
-        runs, figure = read_log(log)
-        verdicts, problems = judge(runs, figure)
-        origin = f"read from ``{log}``" if args.log else "simulated on the RTL"
-        lines = block(runs, figure, verdicts, problems, origin)
+        if args.log:
+            logs, source = args.log, f"read from ``{args.log[0]}`` and ``{args.log[1]}``"
+        else:
+            logs = simulate(args.work, args.threads, args.netlist)
+            source = f"simulated on the netlist ``{args.netlist}`` with no delays" if args.netlist else \
+                "simulated on the RTL"
+        mbist = read_log(logs[0])
+        traffic_log = read_log(logs[1])
+        verdicts, problems = judge(mbist["runs"], mbist["figure"])
+        traffic, traffic_problems = judge_traffic(traffic_log, args.case)
+        problems += traffic_problems
+        lines = block(mbist, traffic, verdicts, problems, source)
         print("\n".join(lines[2:-2]))
         write_record(args.record, lines)
         if problems:
@@ -247,7 +363,8 @@ def main():
         print(f"mbist record: {error}")
         print("MBIST RECORD FAIL")
         return 1
-    print(f"{len(runs)} runs, every macro passes clean and reports its injected fault; {args.record} updated")
+    print(f"{len(mbist['runs'])} runs, every macro passes clean and reports its injected fault, "
+          f"{traffic['matched']} records after MBIST in traffic equal the model; {args.record} updated")
     print("MBIST RECORD PASS")
     return 0
 

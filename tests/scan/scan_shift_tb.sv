@@ -45,24 +45,57 @@ module scan_shift_tb;
 
   always #(PERIOD / 2) sys_clk = ~sys_clk;
 
+  // SCAN-OUT DELAY
+  // Latest change of out_d after a sys_clk rising edge, so a run with back-annotated delays shows them.
+  realtime last_rise = 0;
+  realtime out_delay = 0;
+  always @(posedge sys_clk) last_rise = $realtime;
+  always @(out_d) if ($realtime - last_rise > out_delay && $realtime - last_rise < PERIOD) out_delay = $realtime - last_rise;
+
   // SHIFT AND COMPARE
   // Every chain is flushed with one full chain of random bits after its own length of fill, so each
   // flop's shift path is seen passing both values many times.
   int   length [CHAINS];
   logic pattern [CHAINS][2 * MAX_LENGTH];
+  logic seen [CHAINS][2 * MAX_LENGTH];
   int   compared [CHAINS];
   int   mismatches [CHAINS];
   int   longest;
+  int   failed;
   logic [31:0] state;
+
+  // A chain that loses or gains flops still passes the bits on, only earlier or later. The shift
+  // with the fewest mismatches over the compared cycles is reported as its effective length.
+  task automatic effective_length(input int chain);
+    int best;
+    int best_wrong;
+    best = 0;
+    best_wrong = length[chain] + 1;
+    for (int shift = length[chain] - 64; shift <= length[chain] + 8; shift++) begin
+      int wrong;
+      wrong = 0;
+      if (shift < 1)
+        continue;
+      for (int cycle = length[chain]; cycle < 2 * length[chain]; cycle++)
+        if (seen[chain][cycle] !== pattern[chain][cycle - shift])
+          wrong++;
+      if (wrong < best_wrong) begin
+        best_wrong = wrong;
+        best = shift;
+      end
+    end
+    $display("chain %0d: shifts as a chain of %0d flops, %0d mismatches at that length", chain, best, best_wrong);
+  endtask
 
   initial begin
     longest = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]) || length[chain] < 1
-          || length[chain] > MAX_LENGTH) begin
+      int value;
+      if (!$value$plusargs($sformatf("length%0d=%%d", chain), value) || value < 1 || value > MAX_LENGTH) begin
         $display("SCAN SHIFT FAIL: no valid +length%0d", chain);
         $fatal(1);
       end
+      length[chain] = value;
       longest = length[chain] > longest ? length[chain] : longest;
       compared[chain] = 0;
       mismatches[chain] = 0;
@@ -82,12 +115,20 @@ module scan_shift_tb;
 
     for (int cycle = 0; cycle < 2 * longest; cycle++) begin
       @(posedge sys_clk);
+`ifdef SCAN_PROGRESS
+      // An event-driven run with delays takes minutes, so it reports its progress.
+      if (cycle % 500 == 0) begin
+        $display("progress: cycle %0d of %0d at %0t", cycle, 2 * longest, $time);
+        $fflush();
+      end
+`endif
       #(DRIVE);
       for (int chain = 0; chain < CHAINS; chain++) begin
         adc_d[chain] = pattern[chain][cycle];
       end
       #(STROBE - DRIVE);
       for (int chain = 0; chain < CHAINS; chain++) begin
+        seen[chain][cycle] = out_d[chain];
         if (cycle >= length[chain] && cycle < 2 * length[chain]) begin
           compared[chain]++;
           if (out_d[chain] !== pattern[chain][cycle - length[chain]]) begin
@@ -102,13 +143,19 @@ module scan_shift_tb;
     end
 
     // RESULT
+    failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       $display("chain %0d: length %0d, %0d bits compared, %0d mismatches", chain, length[chain],
                compared[chain], mismatches[chain]);
-      if (mismatches[chain] != 0 || compared[chain] != length[chain]) begin
-        $display("SCAN SHIFT FAIL");
-        $fatal(1);
-      end
+      if (mismatches[chain] != 0)
+        effective_length(chain);
+      if (mismatches[chain] != 0 || compared[chain] != length[chain])
+        failed++;
+    end
+    $display("out_d settles %0.3f ns after the sys_clk rising edge", out_delay);
+    if (failed != 0) begin
+      $display("SCAN SHIFT FAIL");
+      $fatal(1);
     end
     $display("SCAN SHIFT PASS");
     $finish;
