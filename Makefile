@@ -65,7 +65,7 @@ mbist-record: $(FLOW_DIR)/final.v
 	$(PYTHON) scripts/mbist_record.py --netlist $(FLOW_DIR)/final.v --work build/mbist --record runs/mbist.rst --threads $(THREADS)
 
 scan-record: $(FLOW_DIR)/final.v $(SCAN_CHAINS_JSON)
-	SCAN_RECORD=runs/scan.rst THREADS=$(THREADS) scripts/scan_shift.sh $(FLOW_DIR)/final.v $(SCAN_CHAINS_JSON) build/scan/final $(SCAN_CORNER_SPEFS)
+	SCAN_RECORD=runs/scan.rst THREADS=$(THREADS) scripts/scan_shift.sh $(FLOW_DIR)/final.v $(SCAN_CHAINS_JSON) build/scan/record $(SCAN_CORNER_SPEFS)
 
 signoff: $(SYNTH_DIR)/icefisher.v $(SYNTH_DIR)/stat.txt $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
 	@rm -rf $(OWN_DIR)

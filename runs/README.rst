@@ -143,12 +143,23 @@ otherwise. Records of the deciding runs follow the table.
      - 0
      - not routed in detail
      - 2,088,677 (design area)
+   * - ``route-4``
+     - channel clock sources, the kit's wire values; detailed routing and final stage
+     - func (extracted wires, both corners)
+     - -3.22 (out_d ports), -1.30 (sys_clk)
+     - -33.65
+     - -2.01 (both corners loaded)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 2,120,151 (design area)
 
 Figures that rest on placement are estimates. The records of ``cts-1``, the global routing runs and
 ``route-1`` are in ``clock-tree-and-routing.rst``; the first whole sign-off run is in
 ``signoff-1.rst``. The record of ``route-2`` is in ``channel-fences-and-route-2.rst``, and its
 whole sign-off run in ``signoff-2.rst``. ``route-3.rst`` records the flow that follows from it,
-up to global routing. ``signoff.csv`` is written by ``signoff run --record``
+up to global routing, and ``route-4.rst`` the next flow, routed, with the runs that did not
+become it. ``mbist.rst``, ``scan.rst`` and ``test-logic.rst`` record MBIST, the scan shift and the
+cost of the test logic on the final netlist. ``signoff.csv`` is written by ``signoff run --record``
 (``make signoff``), not by hand; sign-off's ``record`` check compares each later run with it.
 
 ``place-1`` and ``place-2`` placed the netlist of the first synthesis (four multipliers). In
