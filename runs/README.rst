@@ -152,13 +152,22 @@ otherwise. Records of the deciding runs follow the table.
      - 0
      - 0 router violations, 0 antenna nets
      - 2,120,151 (design area)
+   * - ``signoff-3``
+     - whole sign-off of ``route-4`` (``make signoff``)
+     - func, mbist, scan (extracted, one corner a session)
+     - -1.30 (slow), +2.25 (typical)
+     - -20.08 (slow)
+     - -0.50 (slow), -0.41 (fast)
+     - 0
+     - DRC 3 of 3, LVS 26 of 26
+     - 1,273,729 (cells)
 
 Figures that rest on placement are estimates. The records of ``cts-1``, the global routing runs and
 ``route-1`` are in ``clock-tree-and-routing.rst``; the first whole sign-off run is in
 ``signoff-1.rst``. The record of ``route-2`` is in ``channel-fences-and-route-2.rst``, and its
 whole sign-off run in ``signoff-2.rst``. ``route-3.rst`` records the flow that follows from it,
 up to global routing, and ``route-4.rst`` the next flow, routed, with the runs that did not
-become it. ``mbist.rst``, ``scan.rst`` and ``test-logic.rst`` record MBIST, the scan shift and the
+become it; its whole sign-off run is in ``signoff-3.rst``. ``mbist.rst``, ``scan.rst`` and ``test-logic.rst`` record MBIST, the scan shift and the
 cost of the test logic on the final netlist. ``signoff.csv`` is written by ``signoff run --record``
 (``make signoff``), not by hand; sign-off's ``record`` check compares each later run with it.
 

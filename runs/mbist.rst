@@ -89,7 +89,7 @@ Results
 
 .. BEGIN MBIST RESULT
 
-Bench runs ``+test=mbist`` and ``+test=mbist_traffic`` simulated on the netlist ``build/flow6/final.v`` with no delays.
+Bench runs ``+test=mbist`` and ``+test=mbist_traffic`` simulated on the netlist ``build/flow/final.v`` with no delays.
 March C- length in the bench: 2584 cycles, limit 4000.
 
 .. list-table::

@@ -2,9 +2,11 @@ Scan shift on the final netlist
 ===============================
 
 Every flop of the chip is a scan flop on one of four chains, stitched on the placed database. The record below shifts random data
-through all four chains of the final netlist of ``route-2`` (``build/flow6/final.v``, the routed
-database that ``signoff-2`` judged) at 25 MHz, with no delays and with the delays of the
-sign-off extraction at the slow and the fast corner.
+through all four chains of the final netlist at 25 MHz, with no delays and with the delays of the
+sign-off extraction at the slow and the fast corner. The method and the comparison with sign-off's
+scan-mode hold misses below were worked out on ``route-2`` (``build/flow6/final.v``, judged by
+``signoff-2``); the result block is that of ``route-4`` (``build/flow10/final.v``, judged by
+``signoff-3``).
 
 Chains
 ------
@@ -130,19 +132,23 @@ reorder a clock edge and a data change at a flop, which is what a hold failure o
 Results
 -------
 
-The block below was written by one run of the script on ``route-2``, with sign-off's SPEF of
-``signoff-2``, in 65 minutes on one thread (about 3 for the zero-delay run and 30 for each corner):
+The block below was written by ``make scan-record`` on ``route-4`` (``build/flow10``), with the
+final stage's SPEF of each corner, which is extracted and scaled as sign-off's, in 2 threads:
 
 .. code-block:: text
 
-   SCAN_RECORD=runs/scan.rst THREADS=1 scripts/scan_shift.sh build/flow6/final.v \
-     build/flow6/reports/scan_chains.json build/scan-dev/final \
-     slow_1p08V_125C=.../signoff-2-ref/parasitics/slow_1p08V_125C.spef \
-     fast_1p32V_m40C=.../signoff-2-ref/parasitics/fast_1p32V_m40C.spef
+   SCAN_RECORD=runs/scan.rst THREADS=2 scripts/scan_shift.sh build/flow10/final.v \
+     build/flow10/reports/scan_chains.json build/scan/record \
+     slow_1p08V_125C=build/flow10/final_slow.spef fast_1p32V_m40C=build/flow10/final_fast.spef
+
+On ``route-2`` the same run with the SPEF of ``signoff-2`` failed the same way at both corners.
+The shift without delays passes on both. The failures are the shift-path hold misses that sign-off
+reports in scan mode (``signoff-3``: hold -0.50 ns at the slow corner, at scan inputs of ``steer``),
+so the chains are not usable at either corner until the layout's scan-mode hold is repaired.
 
 .. BEGIN SCAN RESULT
 
-Netlist ``build/flow6/final.v``, 25 MHz, seed 1, written by ``scripts/scan_shift.sh``.
+Netlist ``build/flow10/final.v``, 25 MHz, seed 1, written by ``scripts/scan_shift.sh``.
 
 .. list-table::
    :header-rows: 1
@@ -164,20 +170,20 @@ Netlist ``build/flow6/final.v``, 25 MHz, seed 1, written by ``scripts/scan_shift
      - 0.000 ns
      - pass
    * - slow_1p08V_125C
-     - late values, 74,849 cell outputs, 161,082 wires
-     - 2,447 of 2,447 bits, 1,210 wrong; best fit 2,445 flops, 621 still wrong
-     - 2,450 of 2,450 bits, 1,228 wrong; best fit 2,448 flops, 0 still wrong
-     - 2,451 of 2,451 bits, 1,258 wrong; best fit 2,405 flops, 0 still wrong
-     - 2,450 of 2,450 bits, 1,253 wrong; best fit 2,405 flops, 1,225 still wrong
-     - 9.074 ns
+     - late values, 75,647 cell outputs, 161,841 wires
+     - 2,447 of 2,447 bits, 1,187 wrong; best fit 2,436 flops, 918 still wrong
+     - 2,450 of 2,450 bits, 1,257 wrong; best fit 2,448 flops, 623 still wrong
+     - 2,451 of 2,451 bits, 1,253 wrong; best fit 2,443 flops, 0 still wrong
+     - 2,450 of 2,450 bits, 1,207 wrong; best fit 2,420 flops, 0 still wrong
+     - 8.927 ns
      - FAIL
    * - fast_1p32V_m40C
-     - early values, 74,849 cell outputs, 161,082 wires
-     - 2,447 of 2,447 bits, 0 wrong
-     - 2,450 of 2,450 bits, 1,241 wrong; best fit 2,442 flops, 932 still wrong
-     - 2,451 of 2,451 bits, 1,218 wrong; best fit 2,398 flops, 0 still wrong
-     - 2,450 of 2,450 bits, 1,259 wrong; best fit 2,395 flops, 1,222 still wrong
-     - 3.646 ns
+     - early values, 75,647 cell outputs, 161,841 wires
+     - 2,447 of 2,447 bits, 1,207 wrong; best fit 2,442 flops, 1,132 still wrong
+     - 2,450 of 2,450 bits, 1,239 wrong; best fit 2,448 flops, 623 still wrong
+     - 2,451 of 2,451 bits, 1,244 wrong; best fit 2,431 flops, 1,204 still wrong
+     - 2,450 of 2,450 bits, 1,255 wrong; best fit 2,392 flops, 1,100 still wrong
+     - 3.814 ns
      - FAIL
 
 .. END SCAN RESULT
@@ -258,4 +264,5 @@ Not checked
 - The testbench drives scan data 25 ns after the rising edge, not in the 5 to 12 ns window that the
   tester constraints allow, and only seed 1 is run.
 - The typical corner is not simulated, and Icarus checks no setup or hold time.
-- The figures are those of ``route-2``; ``route-3`` is not routed in detail.
+- The per-chain comparison with sign-off's hold misses is that of ``route-2``; it was not repeated
+  for ``route-4``, whose result block fails at both corners in the same way.

@@ -5,51 +5,66 @@ north-south and east-west loop samples of an external 12-bit ADC from 4 MSPS to 
 each station's phase code, stacks 128-point windows for up to 16 stations in eight SRAM banks,
 steers the two loops onto one signal per station by constrained LMS, tracks the standard zero
 crossing and sends a time-of-arrival record per station and group on a 4-bit port. The core runs
-at 133 MHz. The chip is one flat level with 56 pads and ten single-port SRAMs.
+at 133 MHz. The chip is one flat level with 56 pads and ten single-port SRAMs, with memory BIST
+over SPI and four scan chains.
 
-**Status: not signed off.** The last whole sign-off run is `signoff-2` on `route-2`
-(`runs/signoff-2.rst`): SIGNOFF FAIL. DRC, LVS, antennas, the RTL equivalence, IR drop, the bench,
-coverage, crossings and constraints pass; LVS, antennas and the RTL equivalence failed only on their
-pending rows of `signoff-1`, under which nothing failed any more, and those rows are removed. Timing (setup -7.62 ns and hold -2.32 ns at the slow
-corner), electrical limits, clock slew and scan port skew, and the mutant bar stay open, each in
-`signoff/pending` with its figure and cause. The project's own scripts all pass on `route-2`.
-`route-2` is the flow of commit bbaa0c4. The flow now carries the two fixes that `signoff-2` called
-for (channel members by majority, clock gates fed through the channels' mouths): `route-3`
-reaches global routing with -1.57 ns setup on global-route wires and no overflow
-(`runs/route-3.rst`), and is not yet routed in detail or signed off.
+![Routed layout](doc/img/routed.png)
+
+The picture is the routed database of `route-4`: the bank column and `tmem` on the west, `wmem` in
+the north-east corner, the pad ring, and the channel wiring (Metal3 and Metal5, in yellow) running
+east from each macro's pins. The placed database is in `doc/img/placed.png` and the pinout in
+`doc/img/pinout.png`.
+
+**Status: not signed off.** Release 1.0 (git tag `v1.0`) rests on `signoff-3`, the whole sign-off
+of `route-4` (`runs/signoff-3.rst`, `runs/route-4.rst`; flow of commit 0fa9e6e): SIGNOFF OPEN.
+DRC, LVS, antennas, the RTL equivalence, gate-level simulation, IR drop, power, crossings,
+constraints, the bench and coverage pass, and every project script passes. These stay open, each
+in `signoff/pending` with its figure and cause:
+
+- setup -1.30 ns at the slow corner (64 endpoints, wires that leave the bank channels); typical
+  +2.25 ns;
+- hold -0.50 ns (slow), -0.42 ns (typical), -0.41 ns (fast), from the spread of the clock
+  branches on extracted wires;
+- 39 slew and 18 capacitance violations at the slow corner;
+- clock pin slew 965 ps on 22 pins, and scan-mode port skew 4.44 ns (slow);
+- `spi_miso` scan-mode output setup -1.24 ns (slow);
+- mutants 25 of 30 against a bar of 26;
+- the routing check above Metal5, a fault of the check (below).
+
+The layout of `route-4` was built in the working tree from the committed flow and then signed
+off with `make signoff`; it was not rebuilt from a clean checkout for the release. `make ci` was
+run from a clean checkout with an empty HOME.
 
 RTL freeze: the RTL of commit bede74c is frozen. Later RTL changes need a reason from a report, a
 review or a failing test.
 
-![Routed layout](doc/img/routed.png)
-
-The picture is the routed database of `route-2`: the bank column and `tmem` on the west, `wmem` in
-the north-east corner, the pad ring, and the channel wiring (Metal3 and Metal5, in yellow) running
-east from each macro's pins. The placed database of `place-4` is in `doc/img/placed.png`.
-
 ## Targets and results
+
+Figures are from `signoff-3` on `route-4` unless the run column says otherwise.
 
 | Target (statement of work) | Limit | Measured | Run |
 |---|---|---|---|
-| MBIST March of all ten macros | at most 4,000 cycles | 2,584 cycles | bench `+test=mbist` |
-| per-macro MBIST pass and fail over SPI | each macro | inject on each of the 10 macros sets exactly its fail bit | bench `+test=mbist` |
-| MBIST mode at 133 MHz | closes | +0.05 ns setup after the clock tree, slow corner, wires estimated | `cts-1` |
-| functional SRAM inputs and read-data registers | at least 0.5 ns setup slack | inputs 2.00 ns or more (bank 0 A_MEN), read-data registers 2.28 ns or more | `signoff-2`, `scripts/sram_slack.py` |
-| SRAM input hold with the macro clock offset | met at slow and fast, no padding at the pins | functional pins +0.139 ns (slow), +0.058 ns (fast); BIST data pins -1.335 ns (slow), -0.917 ns (fast) | `signoff-2` |
-| scan chain lengths | within 2% | 2,447 to 2,451 flops | `signoff-2`, `scripts/scan_chains.py` |
+| MBIST March of all ten macros | at most 4,000 cycles | 2,584 cycles on the final netlist | `runs/mbist.rst` |
+| per-macro MBIST pass and fail over SPI | each macro | inject on each of the 10 macros sets exactly its fail bit | `runs/mbist.rst` |
+| MBIST entered in mid-traffic | stacking resumes | every record after MBIST equals the reference model (16 of 16) | `runs/mbist.rst` |
+| MBIST mode at 133 MHz | closes | setup -1.30 ns (slow), +2.25 ns (typical), as func | `signoff-3` |
+| functional SRAM inputs and read-data registers | at least 0.5 ns setup slack | inputs 2.301 ns, read-data registers 2.291 ns | `signoff-3`, `scripts/sram_slack.py` |
+| setup and hold in every mode, slow and fast corners | no violation | setup -1.30 ns (slow); hold -0.50 ns (slow), -0.41 ns (fast) | `signoff-3` |
+| recovery and removal | no violation | pass at every corner | `signoff-3` |
+| scan chain lengths | within 2% | 2,447 to 2,451 flops | `signoff-3`, `scripts/scan_chains.py` |
+| scan shift through every chain | every bit out as shifted in | 0 mismatches without delays; fails with the extracted delays at slow and fast | `runs/scan.rst` |
 | engine pass, scaled to four multipliers | at most 352 cycles | 648 x 2 / 4 = 324 | bench `+test=workload` |
 | stack updates of one sample | at most 333 cycles | 38 | bench `+test=workload` |
-| setup and hold in every mode, slow and fast corners | no violation | setup -7.62 ns (slow), -1.26 ns (typical); hold -2.32 ns (slow), -1.34 ns (fast), in func and mbist | `signoff-2` |
-| global routing | no overflow | 0 overflowed cells; detailed routing 0 violations | `route-2` |
-| static IR drop | 2.5% per rail | within the limit (sign-off `ir` passes) | `signoff-2` |
-| DRC and LVS | clean | DRC 3 of 3 items pass (the kit's extra rules not run, over 10,000 cells); LVS every item passes | `signoff-2` |
-| scan shift through every chain | every bit out as shifted in | 0 mismatches on 4 chains of the final netlist | `signoff-2` |
-| DC current density | within the LEF limits | 53.6% of the limit at most | `signoff-2` |
+| die area | at most 6,588,000 um2 | 2,250 x 2,928 um | `signoff-3` |
+| routing | no overflow, no violation | 0 overflow, 0 router violations, 0 antenna nets | `route-4` |
+| static IR drop | 2.5% per rail | 0.59% | `signoff-3` |
+| DRC and LVS | clean | DRC 3 of 3, LVS 26 of 26 | `signoff-3` |
+| DC current density | within the LEF limits | 45.5% of the limit at most | `signoff-3` |
 
-Die 2,250 x 2,928 um, core 1,549.92 x 2,226.42 um, 51.96% starting utilization
-(standard cells 946,513 um2 plus macros 846,423 um2 over the core rows), from the floorplan log of
-`place-4`; its placement ended with +0.17 ns worst setup slack by the flow's own estimate.
-Synthesis gives 53,576 cells (the planned size was 30,000; see `runs/synthesis-multipliers.rst`).
+Core 1,549.92 x 2,226.42 um, 51.95% starting and 61.44% final utilization. Sign-off counts
+57,456 synthesized cells and 72,817 placed cells (the planned size was 30,000; see
+`runs/synthesis-multipliers.rst`). Power is
+72.1 mW in func mode at the typical corner.
 
 ## Tools
 
@@ -63,15 +78,19 @@ platform folder only supplies the kit's views.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the own scripts' tests on good and bad inputs, the four-state reset check, synthesis and the flow through placement with scan chains, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the own scripts' tests on good and bad inputs, the four-state reset check, the unit benches, synthesis and the flow through placement with scan chains, `signoff run --early` on the placed database, and the floorplan check |
 | `make synth` | synthesis to `build/synth/icefisher.v` |
 | `make place picture` | floorplan, scan replacement, power grid, placement, scan stitching and the layout picture under `build/flow/` |
-| `make cts grt route final` | clock tree with the macro offset and repair, global routing, fill cells and detailed routing, the final database |
+| `make cts grt route final` | clock tree with the channel clock sources, the macro offset and repair, global routing, detailed routing with antenna repair and fill cells, and the final database with its extracted report |
 | `make build/flow/final.gds` | the GDS with seal ring and fill |
 | `make scan-check scan-sim` | the chain trace check and a shift simulation through every chain |
 | `make reset-x` | Icarus four-state simulation: no control output unknown after reset |
 | `make script-tests` | each own sign-off script on a good sample and on bad inputs |
 | `make cases` | regenerates `tests/cases/` from the reference model |
+| `make views` | the hand-off views of the routed database in `build/flow/views/`: the GDS with seal ring and fill, a LEF abstract, Liberty models and SPEF at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, the netlist with and without supply pins, and a flat SDC per mode, each checked as it is written |
+| `make pad-list` | the pad table `doc/pads.rst` and the pinout `doc/img/pinout.png` from the routed database, held to the pad list and Ports table of `doc/interface.rst` |
+| `make unit` | the ten unit benches, with assertions on |
+| `make mbist-record scan-record` | MBIST on the final netlist into `runs/mbist.rst`, and the shift through every chain with the extracted delays at the slow and fast corners into `runs/scan.rst` (about an hour) |
 | `make signoff` | rebuilds everything, runs the whole `signoff run --record` (which writes its figures to `runs/signoff.csv`) and then the own scripts (scan chains and shift, reset-x, SRAM slack, utilization, current density, MBIST record) |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the committed files.
@@ -81,6 +100,8 @@ platform folder only supplies the kit's views.
 - `doc/plan.rst`: the specification with floorplan, clocking, resets and budgets.
 - `doc/interface.rst`: ports, pad list, SPI frames, registers, record and port protocol, MBIST.
 - `doc/design_review.rst`: review findings and the test or run that covers each.
+- `doc/integration.rst`: supplies, clocks, resets, MBIST and scan sequences, board loads, views and what is not signed off, for board and test.
+- `doc/pads.rst`: the generated pad table, with the pinout in `doc/img/pinout.png`.
 - `runs/`: the table of runs and their records.
 
 ## Checks that stand open or in for sign-off
@@ -95,9 +116,14 @@ platform folder only supplies the kit's views.
   because sign-off does not measure them. Each is run on bad inputs by `make script-tests`.
 - Routing, top layer: sign-off names the 29 nets from the pad cells to their bond pads as routed
   above Metal5, though they have no wire and the pad pin meets the bond pad on TopMetal2 by
-  abutment. The item stays open in `signoff/pending` as a fault of the check (seen on `route-1`
-  and again on `route-2`); the final stage's own check that every other signal net has wires
+  abutment. The item stays open in `signoff/pending` as a fault of the check (seen on `route-1`,
+  `route-2` and `route-4`); the final stage's own check that every other signal net has wires
   stands in for it.
-- The MISO pad (IOPadTriOut16mA, as the architecture names it) is characterised up to 10 pF. With
-  the constraints' 10 pF board load on every output, its pin carries 10.25 pF and the capacitance
-  item fails; the statement of work gives the 10 pF load for the output port only.
+- MISO carries an 8 pF board load in the constraints, the other outputs 10 pF. The statement of
+  work gives 10 pF for the output port only, and no tri-state pad of the kit is characterised
+  beyond 10 pF, which MISO's pad with its own net would pass.
+- The Liberty models give `out_d[3:0]` and `out_stb` no arcs: the output port runs on a clock
+  divided inside the chip, which the model writer cannot relate to a pin, so its timing against
+  `out_stb` stays in the chip's SDC.
+- The flow has no ECO stage on the routed database: a trial on `route-2` could not finish its
+  routing (`runs/route-4.rst`), so the last violations stay open.
