@@ -70,6 +70,38 @@ four chains, the four-state reset run, SRAM slack (worst functional input 2.301 
 register 2.291 ns), utilization 51.95% at start and 61.44% final, current density at most 45.5% of
 the LEF limit, and the MBIST record on the final netlist.
 
+Worst paths by mode
+-------------------
+
+The worst path of each check at the slow and fast corners, as sign-off names them
+(``timing/MODE/CORNER`` of the run):
+
+.. code-block:: text
+
+   setup/func/slow_1p08V_125C       -1.2955 ns, u_core.u_stack.g_bank[0].u_bank_slice.sample_ns[0]$_DFFE_PP_/Q to u_core.u_stack.g_bank[6].u_bank_slice.operand_ns_q[0]$_DFF_P_/D
+   output_setup/func/slow_1p08V_125C 1.5963 ns, u_core.u_out_port.out_d[0]$_DFF_NN0_/Q to out_d[0]
+   hold/func/slow_1p08V_125C        -0.49596 ns, u_core.u_steer.constraint_q[35]$_DFFE_PP_/Q to u_core.u_steer.y[7]$_DFFE_PP_/SCD
+   setup/func/fast_1p32V_m40C       3.5486 ns, u_core.u_stack.g_bank[0].u_bank_slice.rdata_q[62]$_DFF_P_/Q to scan_lockup_0_1/D
+   output_setup/func/fast_1p32V_m40C 4.7084 ns, u_core.u_out_port.out_d[0]$_DFF_NN0_/Q to out_d[0]
+   hold/func/fast_1p32V_m40C        -0.40785 ns, u_core.u_steer.wmem_wdata[63]$_DFFE_PP_/Q to u_core.u_wmem_slice.u_sram.u_macro/A_DIN[63]
+   setup/mbist/slow_1p08V_125C      -1.2955 ns, u_core.u_stack.g_bank[0].u_bank_slice.sample_ns[0]$_DFFE_PP_/Q to u_core.u_stack.g_bank[6].u_bank_slice.operand_ns_q[0]$_DFF_P_/D
+   output_setup/mbist/slow_1p08V_125C 1.5963 ns, u_core.u_out_port.out_d[0]$_DFF_NN0_/Q to out_d[0]
+   hold/mbist/slow_1p08V_125C       -0.49596 ns, u_core.u_steer.constraint_q[35]$_DFFE_PP_/Q to u_core.u_steer.y[7]$_DFFE_PP_/SCD
+   setup/mbist/fast_1p32V_m40C      3.5486 ns, u_core.u_stack.g_bank[0].u_bank_slice.rdata_q[62]$_DFF_P_/Q to scan_lockup_0_1/D
+   output_setup/mbist/fast_1p32V_m40C 4.7084 ns, u_core.u_out_port.out_d[0]$_DFF_NN0_/Q to out_d[0]
+   hold/mbist/fast_1p32V_m40C       -0.40785 ns, u_core.u_steer.wmem_wdata[63]$_DFFE_PP_/Q to u_core.u_wmem_slice.u_sram.u_macro/A_DIN[63]
+   output_setup/scan/slow_1p08V_125C -1.236 ns, u_core.u_spi_slave.spi_miso$_DFF_NN0_/Q to spi_miso
+   setup/scan/slow_1p08V_125C       4.7715 ns, tst_scan_en to u_core.u_adc_if.pair_ew_q[7]$_DFF_N_/SCE
+   hold/scan/slow_1p08V_125C        -0.49596 ns, u_core.u_steer.constraint_q[35]$_DFFE_PP_/Q to u_core.u_steer.y[7]$_DFFE_PP_/SCD
+   output_setup/scan/fast_1p32V_m40C 5.1655 ns, u_core.u_spi_slave.spi_miso$_DFF_NN0_/Q to spi_miso
+   setup/scan/fast_1p32V_m40C       7.0313 ns, tst_scan_en to u_core.u_adc_if.pair_ew_q[7]$_DFF_N_/SCE
+   hold/scan/fast_1p32V_m40C        -0.40785 ns, u_core.u_steer.wmem_wdata[63]$_DFFE_PP_/Q to u_core.u_wmem_slice.u_sram.u_macro/A_DIN[63]
+
+The hold misses at ``wmem``'s ``A_DIN`` are on functional SRAM pins, which the own SRAM script
+(setup only) does not judge. In the final stage's branch report the ``wmem`` clock pin leads its
+own registers by 1.02 ns but ``steer``'s registers, which drive ``A_DIN``, by only 0.10 ns at the
+slow corner, against the macro's hold requirement of up to about 1 ns.
+
 Diagnosis
 ---------
 
