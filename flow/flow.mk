@@ -20,7 +20,7 @@ define flow_run
 	@cat $(FLOW_LOGS)/$(1).time
 endef
 
-.PHONY: floorplan scan pdn gpl place cts grt route final picture check_floorplan flow_clean
+.PHONY: floorplan scan pdn gpl place cts grt route eco final picture check_floorplan flow_clean
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 scan: $(FLOW_DIR)/2_scan.odb
@@ -30,6 +30,7 @@ place: $(FLOW_DIR)/5_place.odb
 cts: $(FLOW_DIR)/6_cts.odb
 grt: $(FLOW_DIR)/7_grt.odb
 route: $(FLOW_DIR)/8_route.odb
+eco: $(FLOW_DIR)/9_eco.odb
 final: $(FLOW_DIR)/final.odb
 picture: $(FLOW_DIR)/reports/placed.png
 
@@ -76,7 +77,18 @@ $(FLOW_DIR)/7_grt.odb: $(FLOW_DIR)/6_cts.odb flow/grt.tcl
 $(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/7_grt.odb flow/route.tcl
 	$(call flow_run,8_route,$(OPENROAD) -no_init -exit flow/route.tcl)
 
-$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/8_route.odb flow/final.tcl
+# ECO on the routed database: repair on extracted wires in functional and scan mode, then routing
+# of every signal net again.
+$(FLOW_DIR)/9_1_eco.odb: $(FLOW_DIR)/8_route.odb flow/eco.tcl flow/eco_lib.tcl flow/clock_report.tcl
+	$(call flow_run,9_1_eco,$(OPENROAD) -no_init -exit flow/eco.tcl)
+
+$(FLOW_DIR)/9_2_eco.odb: $(FLOW_DIR)/9_1_eco.odb flow/eco_scan.tcl flow/eco_lib.tcl
+	$(call flow_run,9_2_eco_scan,$(OPENROAD) -no_init -exit flow/eco_scan.tcl)
+
+$(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/9_2_eco.odb flow/eco_route.tcl
+	$(call flow_run,9_3_eco_route,$(OPENROAD) -no_init -exit flow/eco_route.tcl)
+
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/9_eco.odb flow/final.tcl
 	$(call flow_run,9_final,$(OPENROAD) -no_init -exit flow/final.tcl)
 
 $(FLOW_DIR)/reports/placed.png: $(FLOW_DIR)/5_place.odb flow/picture.py
