@@ -161,13 +161,34 @@ otherwise. Records of the deciding runs follow the table.
      - 0
      - DRC 3 of 3, LVS 26 of 26
      - 1,273,729 (cells)
+   * - ``route-5``
+     - ECO on ``route-4``'s routed database: output clock rebuilt, test clock taps, repair on
+       extracted wires, every net routed again; final stage
+     - func (extracted wires, both corners)
+     - -1.85 (sys_clk), -1.70 (out_clk)
+     - -66.87
+     - -1.74 (both corners loaded)
+     - 3 (global routing)
+     - 0 router violations, 0 antenna nets
+     - 2,137,751 (design area)
+   * - ``signoff-4``
+     - whole sign-off of ``route-5`` (``make signoff``); not the release
+     - func, mbist, scan (extracted, one corner a session)
+     - -1.85 (slow), +2.08 (typical)
+     - -55.94 (slow)
+     - -0.64 (slow), -0.40 (fast)
+     - 0
+     - DRC 3 of 3, LVS 26 of 26
+     - 1,291,328 (cells)
 
 Figures that rest on placement are estimates. The records of ``cts-1``, the global routing runs and
 ``route-1`` are in ``clock-tree-and-routing.rst``; the first whole sign-off run is in
 ``signoff-1.rst``. The record of ``route-2`` is in ``channel-fences-and-route-2.rst``, and its
 whole sign-off run in ``signoff-2.rst``. ``route-3.rst`` records the flow that follows from it,
 up to global routing, and ``route-4.rst`` the next flow, routed, with the runs that did not
-become it; its whole sign-off run is in ``signoff-3.rst``. ``mbist.rst``, ``scan.rst`` and ``test-logic.rst`` record MBIST, the scan shift and the
+become it; its whole sign-off run is in ``signoff-3.rst``. ``route-5.rst`` records an ECO on
+``route-4``'s routed database and its sign-off run ``signoff-4``, which came out worse than
+``signoff-3`` on setup, hold and slew, so release 1.0 stays on ``route-4``. ``mbist.rst``, ``scan.rst`` and ``test-logic.rst`` record MBIST, the scan shift and the
 cost of the test logic on the final netlist. ``signoff.csv`` is written by ``signoff run --record``
 (``make signoff``), not by hand; sign-off's ``record`` check compares each later run with it.
 

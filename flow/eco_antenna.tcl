@@ -1,0 +1,35 @@
+source flow/setup.tcl
+load_stage 9_eco
+set ::clock_tree_built 1
+read_constraints $sdc_dir/func.sdc
+set_propagated_clock [all_clocks]
+
+# ANTENNAS LEFT AFTER THE ECO ROUTING
+# Two rounds of diodes after detailed routing left one net over the limit on Metal3. Fill cells
+# leave a diode no site, so they go first and come back after the last round.
+remove_fillers
+set fences [lift_fences]
+set rounds 0
+while {[check_antennas] > 0 && $rounds < 2} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  detailed_route \
+    -output_drc $flow_dir/reports/eco_antenna_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+  incr rounds
+}
+check_antennas -report_file $flow_dir/reports/eco_antenna_final.rpt
+restore_fences $fences
+
+set file [open $flow_dir/reports/eco_antenna_drc.rpt a+]
+seek $file 0
+set violations [regexp -all -line {^violation type} [read $file]]
+close $file
+if {$violations > 0} {
+  utl::error FLW 112 "routing after the last antenna round left $violations violations"
+}
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose -report_file_name $flow_dir/reports/eco_antenna_placement.rpt
+save_stage 9_4_eco

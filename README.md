@@ -31,6 +31,12 @@ in `signoff/pending` with its figure and cause:
 - mutants 25 of 30 against a bar of 26;
 - the routing check above Metal5, a fault of the check (below).
 
+An ECO stage on the routed database (`make eco`) was run on `route-4` as `route-5` and signed off
+as `signoff-4` (`runs/route-5.rst`). It cut the clock pin slew to 261 ps, the scan-mode port skew
+to 1.98 ns and MISO's scan-mode miss to -0.23 ns, but setup (-1.85 ns), hold (-0.64 ns), slew
+(77 pins) and recovery and removal came out worse, so the final stage still reads the routing
+stage's database and the release stays on `route-4`.
+
 The layout of `route-4` was built in the working tree from the committed flow and then signed
 off with `make signoff`; it was not rebuilt from a clean checkout for the release. `make ci` was
 run from a clean checkout with an empty HOME.
@@ -83,6 +89,7 @@ platform folder only supplies the kit's views.
 | `make place picture` | floorplan, scan replacement, power grid, placement, scan stitching and the layout picture under `build/flow/` |
 | `make cts grt route final` | clock tree with the channel clock sources, the macro offset and repair, global routing, detailed routing with antenna repair and fill cells, and the final database with its extracted report |
 | `make build/flow/final.gds` | the GDS with seal ring and fill |
+| `make eco` | the ECO stages on the routed database (`build/flow/9_4_eco.odb`): output clock tree, test clock taps, repair on extracted wires in func and scan mode, routing again with antenna repair; not read by the final stage |
 | `make scan-check scan-sim` | the chain trace check and a shift simulation through every chain |
 | `make reset-x` | Icarus four-state simulation: no control output unknown after reset |
 | `make script-tests` | each own sign-off script on a good sample and on bad inputs |
@@ -125,5 +132,7 @@ platform folder only supplies the kit's views.
 - The Liberty models give `out_d[3:0]` and `out_stb` no arcs: the output port runs on a clock
   divided inside the chip, which the model writer cannot relate to a pin, so its timing against
   `out_stb` stays in the chip's SDC.
-- The flow has no ECO stage on the routed database: a trial on `route-2` could not finish its
-  routing (`runs/route-4.rst`), so the last violations stay open.
+- The ECO stage (`make eco`) stays out of the final chain. It routes every signal net again, and
+  the new routes no longer match the wires that its repair measured (`runs/route-5.rst`). Routing
+  only the changed nets needs the nets on macro and pad pins routed again too, since their kept
+  wires are read back as non-orthogonal segments (`DRT-1010`).
