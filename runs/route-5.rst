@@ -123,10 +123,18 @@ Runs that did not become route-5
   taken once the ECO had removed one diode. The routing stage's diodes are renamed first now.
 - Global routing from scratch ended with 3 overflowed global cells at the column's east edge
   (``GRT-0116``). It runs with ``-allow_congestion``, and detailed routing cleared them.
-- A second repair on ``route-5``'s own routes: incremental global routing stopped repair with
-  ``GRT-0703`` (no segment reaches a pin), and with whole global routing and the unchanged wires
-  kept, detailed routing stopped with ``DRT-1010`` on nets of pad pins (``core_out_d[0]``) and of
-  macro pins.
+- A second repair on ``route-5``'s own routes (8 threads), which kept the wires of unchanged
+  nets:
+
+  - incremental global routing stopped the repair with ``GRT-0703`` (no segment reaches a pin);
+  - with placement estimates for the changed nets and whole global routing for fresh guides,
+    detailed routing stopped with ``DRT-1010`` on nets of pad pins (``core_out_d[0]``) and of
+    macro pins;
+  - with those nets' wires removed too (4,071 nets in all), the first pass of detailed routing
+    stood at 581,031 violations at 80% after 10 minutes and was stopped. Before routing, the repair
+    had taken setup from -1.85 to +0.09 ns and hold from -0.64 to +0.10 ns on ``route-5``'s
+    extracted wires, with 929 new cells, most of them hold buffers (44 were for slew and capacitance, 12 for setup). The
+    script was not kept.
 
 signoff-4
 ---------
