@@ -133,8 +133,15 @@ Runs that did not become route-5
   - with those nets' wires removed too (4,071 nets in all), the first pass of detailed routing
     stood at 581,031 violations at 80% after 10 minutes and was stopped. Before routing, the repair
     had taken setup from -1.85 to +0.09 ns and hold from -0.64 to +0.10 ns on ``route-5``'s
-    extracted wires, with 929 new cells, most of them hold buffers (44 were for slew and capacitance, 12 for setup). The
-    script was not kept.
+    extracted wires, with 929 new cells, most of them hold buffers (44 were for slew and
+    capacitance, 12 for setup). The script was not kept.
+- A probe on ``route-5``'s database (8 threads), with fill cells removed and only the 2,971 nets
+  on pad and macro pins stripped of their wires, kept the guides stored with the database: the
+  first pass of detailed routing read the other wires back without ``DRT-1010`` and ended at
+  565 violations, as a first pass does. The run above that reached 581,031 had fresh guides
+  from whole global routing and the repair's 929 new cells, and the probe had neither, so which
+  of the two caused them is not settled. The next round should keep the stored guides and route
+  globally only the changed nets.
 
 signoff-4
 ---------
