@@ -138,10 +138,13 @@ Runs that did not become route-5
 - A probe on ``route-5``'s database (8 threads), with fill cells removed and only the 2,971 nets
   on pad and macro pins stripped of their wires, kept the guides stored with the database: the
   first pass of detailed routing read the other wires back without ``DRT-1010`` and ended at
-  565 violations, as a first pass does. The run above that reached 581,031 had fresh guides
-  from whole global routing and the repair's 929 new cells, and the probe had neither, so which
-  of the two caused them is not settled. The next round should keep the stored guides and route
-  globally only the changed nets.
+  565 violations, as a first pass does.
+- The same repair once more (14 threads), with the 618,247 stored guides of the 69,982 kept nets
+  put back after whole global routing, so that only the 5,040 changed, pad and macro nets had new
+  guides: the first pass of detailed routing ended at 760,736 violations and the run was stopped.
+  The stored guides therefore do not help; what the two failed runs share with each other and not
+  with the probe is the repair's 929 new cells, legalized under kept wires. The next round must
+  also remove the wires of every net that crosses a new or moved cell.
 
 signoff-4
 ---------

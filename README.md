@@ -135,5 +135,6 @@ platform folder only supplies the kit's views.
 - The ECO stage (`make eco`) stays out of the final chain. It routes every signal net again, and
   the new routes no longer match the wires that its repair measured (`runs/route-5.rst`). Routing
   only the changed nets needs the nets on macro and pad pins routed again too, since their kept
-  wires are read back as non-orthogonal segments (`DRT-1010`); a probe that also kept every
-  other net's stored guides routed normally.
+  wires are read back as non-orthogonal segments (`DRT-1010`), and the wires of every net that
+  crosses a new or moved cell, which detailed routing otherwise meets as hundreds of thousands of
+  violations.
