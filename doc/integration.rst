@@ -89,7 +89,7 @@ section Pad list):
 The pads stage prints the same order with instance names in its log
 (``build/flow/logs/1_2_pads.log``), and the LEF abstract gives the bond pad positions.
 
-Sign-off of ``route-4`` reports 72.1 mW for the chip in func mode at the typical corner, with the
+Sign-off of ``route-7`` reports 72.3 mW for the chip in func mode at the typical corner, with the
 switching activity of the functional workload, and a static IR drop within 2.5% per rail. An MBIST
 run switches all ten macros at 133 MHz at once. The IR check does not see that case, so the core supply and its decoupling should be sized
 for it.
@@ -252,8 +252,9 @@ The scan constraints time the tester's inputs (``adc_d``, ``spi_cs_n``, ``spi_mo
 ``sys_rst_n`` and ``tst_scan_en``) from 5 ns to 12 ns after the rising ``scan_clk`` edge, and strobe
 the outputs 10 ns before the next rising edge, into 10 pF each.
 
-The chains of ``route-4``, from the flow's chain list ``build/flow/reports/scan_chains.json``
-(which also gives the flop order of each chain for pattern generation):
+The chains of ``route-4`` and ``route-7`` (the ECO adds no flop), from the flow's chain list
+``build/flow/reports/scan_chains.json`` (which also gives the flop order of each chain for pattern
+generation):
 
 .. list-table::
    :header-rows: 1
@@ -365,33 +366,32 @@ Views built from a database that has not passed sign-off carry the open items be
 Not signed off
 --------------
 
-The last whole sign-off, ``signoff-3`` on ``route-4``, ends SIGNOFF OPEN. These items stay open,
-with their figures from that run:
+The last whole sign-off, ``signoff-5`` on ``route-7`` (release 1.1), ends SIGNOFF OPEN. These
+items stay open, with their figures from that run:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure in ``signoff-3``
+     - Figure in ``signoff-5``
    * - setup, func and mbist
-     - -1.30 ns at the slow corner (64 of 21,097 endpoints); +2.25 ns typical, +3.55 ns fast
+     - -0.81 ns at the slow corner (33 of 21,097 endpoints); typical and fast pass
    * - hold, every mode
-     - -0.50 ns slow, -0.42 ns typical, -0.41 ns fast
-   * - scan output
-     - ``spi_miso`` misses its scan-mode output setup by 1.24 ns (slow)
+     - -0.21 ns slow, -0.25 ns typical, -0.24 ns fast, at wmem's BIST address pins
+   * - removal
+     - -0.03 ns at the fast corner (3 endpoints); recovery passes
    * - slew and capacitance
-     - 39 pins over the slew limit and 18 over the capacitance limit (slow)
+     - 10 pins over the slew limit and 5 over the capacitance limit (slow), 1 over the
+       capacitance limit (typical)
    * - clock pins
-     - slew 965 ps on 22 pins at the typical corner (at most 150 ps)
+     - slew 228 ps on 5 pins at the typical corner (at most 150 ps)
    * - scan port skew
-     - 4.44 ns slow, 2.85 ns typical, 1.91 ns fast (at most 1.2 ns)
+     - 1.34 ns slow (at most 1.2 ns); typical and fast pass
    * - mutants
      - 25 of 30 caught (83%, bar 85%)
    * - routing above Metal5
      - 29 nets from pad cells to bond pads named as routed there, though they have no wire (a
        fault of the check)
 
-Recovery and removal on the reset tree pass at every corner. The scan shift with the extracted
-delays fails at the slow and the fast corner on the scan-mode hold misses (``runs/scan.rst``), so
-the chains cannot be used on this layout. The hold misses do not go away at a lower ``sys_clk``
-frequency. ``runs/signoff-3.rst`` gives the causes.
+``spi_miso``'s scan-mode output setup passes. ``runs/route-7.rst`` gives the causes, and
+``runs/signoff-3.rst`` those of release 1.0 (``route-4``).

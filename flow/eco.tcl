@@ -42,64 +42,6 @@ foreach inst [$block getInsts] {
 set corridor [expr {$column_east + 15 * $dbu}]
 set repeat [expr {1000 * $dbu}]
 
-proc output_net_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      return [$iterm getNet]
-    }
-  }
-  return "NULL"
-}
-
-# Register clock pins and tree buffers below a net, through buffers only.
-proc buffered_sinks {net} {
-  set sinks {}
-  set buffers {}
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
-        lappend buffers $inst
-        lappend nets [output_net_of $inst]
-      } else {
-        lappend sinks $iterm
-      }
-    }
-  }
-  return [list $sinks $buffers]
-}
-
-# Points every $repeat along a path of corner points, walked back from its last point, where the
-# loads are. A point within 50 um of the driver at its first point adds nothing.
-proc repeater_points {path} {
-  lassign [lindex $path end] gx gy
-  lassign [lindex $path 0] ix iy
-  set points [list [list $gx $gy]]
-  set carry 0
-  for {set k [expr {[llength $path] - 1}]} {$k > 0} {incr k -1} {
-    lassign [lindex $path $k] x1 y1
-    lassign [lindex $path [expr {$k - 1}]] x0 y0
-    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    set position [expr {$::repeat - $carry}]
-    while {$position < $length} {
-      set f [expr {double($position) / $length}]
-      lappend points [list [expr {int($x1 + ($x0 - $x1) * $f)}] [expr {int($y1 + ($y0 - $y1) * $f)}]]
-      incr position $::repeat
-    }
-    set carry [expr {$length - ($position - $::repeat)}]
-  }
-  lassign [lindex $points end] px py
-  if {[llength $points] > 1 && abs($px - $ix) + abs($py - $iy) < 50 * $::dbu} {
-    set points [lrange $points 0 end-1]
-  }
-  return $points
-}
-
 set out_mux [$block findInst u_core.u_clocks_resets.u_out_clk_mux.u_mux]
 if {$out_mux eq "NULL"} {
   utl::error FLW 100 "output clock mux not found"
@@ -237,7 +179,10 @@ drop_touched_wires "output clock"
 # missed its scan-mode output budget by 1.24 ns, and the port skew in scan mode was 4.44 ns. Each
 # test input moves up the register tree to the net whose driver's arrival brings the mux's
 # registers nearest the free-running mean. Both are measured in functional mode on extracted
-# wires: the tree below each mux on its functional clock, the tree above it on sys_clk.
+# wires: the tree below each mux on its functional clock, the tree above it on sys_clk. A buffer
+# beside the tapped net's driver takes the tap's wire off that net: in route-5 a bare tap on
+# clknet_1_0_0_core_sys_clk loaded half the register tree. The scan-mode stage measures the result
+# in scan mode and moves a tap again where it missed (flow/eco_scan.tcl).
 estimate_parasitics -placement
 read_extracted eco_clock
 set roots [dict create]
@@ -246,67 +191,17 @@ foreach inst [$block getInsts] {
     dict set roots [$inst getName] $inst
   }
 }
+# LONG CLOCK NETS
+# Clock pin slew in signoff-4 was 261 ps at the typical corner (limit 150) on leaf nets that reach
+# registers far from their driver, for example the ADC clock leaf that drives two registers by its
+# buffer and scan_lockup_1_2 with the ADC reset synchronizer 580 um north (363 ps at the slow
+# corner). 0.2 ns at the slow corner is about 150 ps at the typical one. They are split on the
+# extracted figures, before the taps change any net.
+set split [split_long_clock_nets 0.2 250]
+puts "ECO long clock nets: $split nets split"
 lassign [branch_sinks [[[$block findInst u_pad_sys_clk] findITerm p2c] getNet] $roots] free_registers
 lassign [arrival_stats $free_registers arrival_max_rise] - free_mean
 puts "ECO test clocks: [llength $free_registers] free-running registers at [format %.3f $free_mean] ns"
-
-# Register clock pins below a net through buffers, delay cells and inverters, each with the number of
-# inverters on its way modulo 2.
-proc registers_below {net} {
-  set found {}
-  set nets [list [list $net 0]]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets entry]
-    lassign $entry net inverted
-    if {$net eq "NULL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
-        lappend nets [list [output_net_of $inst] $inverted]
-      } elseif {[regexp {^sg13g2_inv_} $master]} {
-        lappend nets [list [output_net_of $inst] [expr {1 - $inverted}]]
-      } elseif {[[$inst getMaster] isSequential]} {
-        lappend found [list "[$inst getName]/[[$iterm getMTerm] getName]" $inverted]
-      }
-    }
-  }
-  return $found
-}
-
-# A tree buffer left with no load goes, and so does the one above it if that is then unloaded too.
-proc remove_unloaded_buffers {net} {
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-    set driver ""
-    set diodes {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal]} {
-        set driver $inst
-      } elseif {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
-        lappend diodes $inst
-      } else {
-        return
-      }
-    }
-    if {$driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
-      return
-    }
-    set upstream [[$driver findITerm A] getNet]
-    puts "ECO test clocks: [$driver getName] has no load left and is removed"
-    foreach diode $diodes {
-      odb::dbInst_destroy $diode
-    }
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $upstream
-  }
-}
 
 foreach mux [$block getInsts] {
   if {![string match u_core.u_clocks_resets.u_*_clk_mux.u_mux [$mux getName]]} {
@@ -326,55 +221,26 @@ foreach mux [$block getInsts] {
   }
   set below_mux [expr {$total / [llength $registers]}]
   set target [expr {$free_mean - $below_mux}]
-  set test_pin [$mux findITerm A1]
-  set candidates {}
-  set net [$test_pin getNet]
-  while {$net ne "NULL"} {
-    set driver [driver_of_net $net]
-    if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
-      break
-    }
-    set arrival [get_property [get_pins [[$driver getInst] getName]/X] arrival_max_rise]
-    lappend candidates [list $net $arrival [expr {[llength [$net getITerms]] - 1}]]
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
+  set candidates [tap_candidates $mux]
   if {[llength $candidates] == 0} {
     utl::error FLW 106 "the test input of $name is not on a buffered tree net"
   }
-  lassign [lindex $candidates 0] best best_arrival
-  puts "ECO test clocks: $name, [llength $registers] registers [format %.3f $below_mux] ns below its input, test input driven at [format %.3f $best_arrival] ns for a target of [format %.3f $target] ns"
-  foreach candidate [lrange $candidates 1 end] {
-    lassign $candidate net arrival loads
-    if {$loads < 8 && abs($arrival - $target) < abs($best_arrival - $target)} {
-      set best $net
-      set best_arrival $arrival
-    }
+  set best [best_tap $candidates $target]
+  if {$best eq ""} {
+    utl::error FLW 107 "no net above the test input of $name has room for a tap"
   }
-  if {$best ne [$test_pin getNet]} {
-    set old [$test_pin getNet]
-    $test_pin disconnect
-    $test_pin connect $best
-    remove_unloaded_buffers $old
-    # Repeaters on the way from the new driver, as on the output clock.
-    lassign [[[driver_of_net $best] getInst] getLocation] dx dy
-    lassign [$mux getLocation] mx my
-    set load $test_pin
-    set points [repeater_points [list [list $dx $dy] [list $dx $my] [list $mx $my]]]
-    if {abs($dx - $mx) + abs($dy - $my) <= $repeat} {
-      set points {}
-    }
-    foreach point $points {
-      set buffer [new_clock_buffer eco_test_clock_[incr chain_index] $buf8 $best [list $load] {*}$point]
-      set load [$buffer findITerm A]
-    }
-    puts "ECO test clocks: $name test input moved to [$best getName], driven at [format %.3f $best_arrival] ns, [llength $points] repeaters"
-  }
+  puts "ECO test clocks: $name, [llength $registers] registers [format %.3f $below_mux] ns below its input, test input wanted at [format %.3f $target] ns"
+  lassign $best net arrival loads predicted
+  set stages [tap_test_clock $mux $net eco_clock_tap]
+  puts "ECO test clocks: $name test input on [$net getName], driven at [format %.3f $arrival] ns, $stages tap buffers, [format %.3f $predicted] ns expected"
 }
+
 drop_touched_wires "test clocks"
 
 # TIMING BEFORE REPAIR
 # Changed nets have no wires now and keep their placement estimates; every other net takes its
-# extracted values.
+# extracted values. The diodes are off their nets from here to the end of the repair.
+detach_diodes
 estimate_parasitics -placement
 read_extracted eco_before
 report_worst_slack -max
@@ -384,12 +250,14 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir
 
 # REPAIR
 # Slew and capacitance first, in func mode and again without the test inputs' case analysis,
-# since they switch in scan mode; then setup with a margin for the detours that placement
-# estimates of the new nets leave out, then hold.
+# since they switch in scan mode, and drivers that repair_design leaves over a limit on extracted
+# wires sized up; then setup with a margin for the detours that placement estimates of the new
+# nets leave out, then hold.
 unset_case_analysis [get_ports {tst_mode tst_scan_en}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {tst_mode tst_scan_en}]
 repair_design -slew_margin 10 -cap_margin 10
+upsize_violators $flow_dir/reports/eco_upsize.rpt
 # With both corners in one session, the divided output clock mixes them up to its divider: the
 # slow corner took the fast corner's latency there (2.2 against about 5.2 ns at the nibble
 # registers), so setup into the output clock read 3 ns worse than with one corner loaded. Paths
@@ -399,6 +267,7 @@ set_false_path -from [get_clocks {out_clk out_stb}]
 set_false_path -to [get_clocks {out_clk out_stb}]
 repair_timing -setup -setup_margin 0.2 -max_passes 10 -max_utilization 75
 repair_timing -hold -hold_margin 0.1 -max_utilization 75
+attach_diodes
 
 # LEGALIZATION
 legalize_changed $flow_dir/reports/eco_placement.rpt

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-load_stage 8_route
+load_stage 9_4_eco
 set ::clock_tree_built 1
 read_constraints $sdc_dir/func.sdc
 set_propagated_clock [all_clocks]

@@ -77,13 +77,13 @@ $(FLOW_DIR)/7_grt.odb: $(FLOW_DIR)/6_cts.odb flow/grt.tcl
 $(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/7_grt.odb flow/route.tcl
 	$(call flow_run,8_route,$(OPENROAD) -no_init -exit flow/route.tcl)
 
-# ECO on the routed database: repair on extracted wires in functional and scan mode, then routing
-# of every signal net again. Its first run (route-5) signed off worse than route-4 on setup, hold
-# and slew, so the final stage still reads the routing stage's database.
+# ECO on the routed database: clock tree edits and repair on extracted wires in functional and scan
+# mode, then detailed routing of every signal net again on the stored global routes of the nets
+# that the ECO left unchanged, then antenna repair and fill. The final stage reads its database.
 $(FLOW_DIR)/9_1_eco.odb: $(FLOW_DIR)/8_route.odb flow/eco.tcl flow/eco_lib.tcl flow/clock_report.tcl
 	$(call flow_run,9_1_eco,$(OPENROAD) -no_init -exit flow/eco.tcl)
 
-$(FLOW_DIR)/9_2_eco.odb: $(FLOW_DIR)/9_1_eco.odb flow/eco_scan.tcl flow/eco_lib.tcl
+$(FLOW_DIR)/9_2_eco.odb: $(FLOW_DIR)/9_1_eco.odb flow/eco_scan.tcl flow/eco_lib.tcl flow/clock_report.tcl
 	$(call flow_run,9_2_eco_scan,$(OPENROAD) -no_init -exit flow/eco_scan.tcl)
 
 $(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/9_2_eco.odb flow/eco_route.tcl
@@ -92,7 +92,7 @@ $(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/9_2_eco.odb flow/eco_route.tcl
 $(FLOW_DIR)/9_4_eco.odb: $(FLOW_DIR)/9_eco.odb flow/eco_antenna.tcl
 	$(call flow_run,9_4_eco_antenna,$(OPENROAD) -no_init -exit flow/eco_antenna.tcl)
 
-$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/8_route.odb flow/final.tcl
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/9_4_eco.odb flow/final.tcl
 	$(call flow_run,9_final,$(OPENROAD) -no_init -exit flow/final.tcl)
 
 $(FLOW_DIR)/reports/placed.png: $(FLOW_DIR)/5_place.odb flow/picture.py

@@ -180,6 +180,35 @@ otherwise. Records of the deciding runs follow the table.
      - 0
      - DRC 3 of 3, LVS 26 of 26
      - 1,291,328 (cells)
+   * - ``route-6``
+     - ECO as ``route-7`` without the diodes taken off or the upsizing; stopped in antenna repair
+     - func (extracted wires, both corners)
+     - -2.61 (sys_clk)
+     - n/a
+     - -0.30 (sys_clk)
+     - 0 (global routing)
+     - 0 router violations before antenna repair
+     - n/a
+   * - ``route-7``
+     - ECO on ``route-4``'s routed database: as ``route-5``, with the diodes off their nets in the
+       repair, drivers sized up, tap buffers, two clock leaves split, and detailed routing on the
+       stored global routes of the unchanged nets; final stage and GDS
+     - func (extracted wires, both corners)
+     - -0.79 (sys_clk)
+     - n/a
+     - -0.24 (sys_clk)
+     - 1 (global routing)
+     - 0 router violations, 0 antenna nets
+     - 2,141,119 (design area)
+   * - ``signoff-5``
+     - whole sign-off of ``route-7`` (``make signoff``); release 1.1
+     - func, mbist, scan (extracted, one corner a session)
+     - -0.81 (slow), +2.32 (typical)
+     - -9.03 (slow)
+     - -0.21 (slow), -0.25 (typical), -0.24 (fast)
+     - 1
+     - DRC 3 of 3, LVS 26 of 26
+     - 1,294,700 (cells)
 
 Figures that rest on placement are estimates. The records of ``cts-1``, the global routing runs and
 ``route-1`` are in ``clock-tree-and-routing.rst``; the first whole sign-off run is in
@@ -188,7 +217,9 @@ whole sign-off run in ``signoff-2.rst``. ``route-3.rst`` records the flow that f
 up to global routing, and ``route-4.rst`` the next flow, routed, with the runs that did not
 become it; its whole sign-off run is in ``signoff-3.rst``. ``route-5.rst`` records an ECO on
 ``route-4``'s routed database and its sign-off run ``signoff-4``, which came out worse than
-``signoff-3`` on setup, hold and slew, so release 1.0 stays on ``route-4``. ``mbist.rst``, ``scan.rst`` and ``test-logic.rst`` record MBIST, the scan shift and the
+``signoff-3`` on setup, hold and slew, so release 1.0 stays on ``route-4``. ``route-7.rst``
+records the ECO that keeps the unchanged nets' global routes, with ``route-6`` on the way, and its
+sign-off run ``signoff-5``, on which release 1.1 rests. ``mbist.rst``, ``scan.rst`` and ``test-logic.rst`` record MBIST, the scan shift and the
 cost of the test logic on the final netlist. ``signoff.csv`` is written by ``signoff run --record``
 (``make signoff``), not by hand; sign-off's ``record`` check compares each later run with it.
 

@@ -10,67 +10,65 @@ over SPI and four scan chains.
 
 ![Routed layout](doc/img/routed.png)
 
-The picture is the routed database of `route-4`: the bank column and `tmem` on the west, `wmem` in
+The picture is the routed database of `route-7`: the bank column and `tmem` on the west, `wmem` in
 the north-east corner, the pad ring, and the channel wiring (Metal3 and Metal5, in yellow) running
 east from each macro's pins. The placed database is in `doc/img/placed.png` and the pinout in
 `doc/img/pinout.png`.
 
-**Status: not signed off.** Release 1.0 (git tag `v1.0`) rests on `signoff-3`, the whole sign-off
-of `route-4` (`runs/signoff-3.rst`, `runs/route-4.rst`; flow of commit 0fa9e6e): SIGNOFF OPEN.
-DRC, LVS, antennas, the RTL equivalence, gate-level simulation, IR drop, power, crossings,
-constraints, the bench and coverage pass, and every project script passes. These stay open, each
-in `signoff/pending` with its figure and cause:
+**Status: not signed off.** Release 1.1 (git tag `v1.1`) rests on `signoff-5`, the whole sign-off
+of `route-7` (`runs/route-7.rst`): the routing stage's database of `route-4` with the ECO stage
+(`make eco`) on it, signed off with `make signoff`: SIGNOFF OPEN. DRC, LVS, antennas, the RTL
+equivalence, gate-level simulation, IR drop, power, crossings, constraints, the bench and coverage
+pass, and every project script passes. These stay open, each in `signoff/pending` with its figure
+and cause:
 
-- setup -1.30 ns at the slow corner (64 endpoints, wires that leave the bank channels); typical
-  +2.25 ns;
-- hold -0.50 ns (slow), -0.42 ns (typical), -0.41 ns (fast), from the spread of the clock
-  branches on extracted wires;
-- 39 slew and 18 capacitance violations at the slow corner;
-- clock pin slew 965 ps on 22 pins, and scan-mode port skew 4.44 ns (slow);
-- `spi_miso` scan-mode output setup -1.24 ns (slow);
+- setup -0.81 ns at the slow corner (33 endpoints), from the spread of the clock branches
+  (bank 7's gated branch into steer's); typical and fast pass;
+- hold -0.21 ns (slow), -0.25 ns (typical), -0.24 ns (fast), at wmem's BIST address pins;
+- removal -0.03 ns at the fast corner (3 endpoints); recovery passes;
+- 10 slew and 5 capacitance violations at the slow corner, 1 capacitance violation at the typical;
+- clock pin slew 228 ps on 5 pins, and scan-mode port skew 1.34 ns (slow; typical and fast pass);
 - mutants 25 of 30 against a bar of 26;
 - the routing check above Metal5, a fault of the check (below).
 
-An ECO stage on the routed database (`make eco`) was run on `route-4` as `route-5` and signed off
-as `signoff-4` (`runs/route-5.rst`). It cut the clock pin slew to 261 ps, the scan-mode port skew
-to 1.98 ns and MISO's scan-mode miss to -0.23 ns, but setup (-1.85 ns), hold (-0.64 ns), slew
-(77 pins) and recovery and removal came out worse, so the final stage still reads the routing
-stage's database and the release stays on `route-4`.
+Against release 1.0 (`route-4`, `signoff-3`, tag `v1.0`), setup went from -1.30 to -0.81 ns, hold
+from -0.50 to -0.25 ns at worst, slew and capacitance from 39 and 18 to 10 and 5 pins, clock pin
+slew from 965 to 228 ps, scan-mode port skew from 4.44 to 1.34 ns, and `spi_miso`'s scan-mode
+output from -1.24 ns to a pass; removal went from a pass to -0.03 ns.
 
-The layout of `route-4` was built in the working tree from the committed flow and then signed
-off with `make signoff`; it was not rebuilt from a clean checkout for the release. `make ci` was
-run from a clean checkout with an empty HOME.
+The ECO stages and the final stage of `route-7` ran on a copy of `route-4`'s routed database in
+the working tree, from the committed flow; the layout was not rebuilt from a clean checkout for
+the release. `make ci` was run from a clean checkout with an empty HOME.
 
 RTL freeze: the RTL of commit bede74c is frozen. Later RTL changes need a reason from a report, a
 review or a failing test.
 
 ## Targets and results
 
-Figures are from `signoff-3` on `route-4` unless the run column says otherwise.
+Figures are from `signoff-5` on `route-7` unless the run column says otherwise.
 
 | Target (statement of work) | Limit | Measured | Run |
 |---|---|---|---|
 | MBIST March of all ten macros | at most 4,000 cycles | 2,584 cycles on the final netlist | `runs/mbist.rst` |
 | per-macro MBIST pass and fail over SPI | each macro | inject on each of the 10 macros sets exactly its fail bit | `runs/mbist.rst` |
 | MBIST entered in mid-traffic | stacking resumes | every record after MBIST equals the reference model (16 of 16) | `runs/mbist.rst` |
-| MBIST mode at 133 MHz | closes | setup -1.30 ns (slow), +2.25 ns (typical), as func | `signoff-3` |
-| functional SRAM inputs and read-data registers | at least 0.5 ns setup slack | inputs 2.301 ns, read-data registers 2.291 ns | `signoff-3`, `scripts/sram_slack.py` |
-| setup and hold in every mode, slow and fast corners | no violation | setup -1.30 ns (slow); hold -0.50 ns (slow), -0.41 ns (fast) | `signoff-3` |
-| recovery and removal | no violation | pass at every corner | `signoff-3` |
-| scan chain lengths | within 2% | 2,447 to 2,451 flops | `signoff-3`, `scripts/scan_chains.py` |
+| MBIST mode at 133 MHz | closes | setup -0.81 ns (slow), +2.32 ns (typical), as func | `signoff-5` |
+| functional SRAM inputs and read-data registers | at least 0.5 ns setup slack | inputs 2.244 ns, read-data registers 2.303 ns | `signoff-5`, `scripts/sram_slack.py` |
+| setup and hold in every mode, slow and fast corners | no violation | setup -0.81 ns (slow); hold -0.21 ns (slow), -0.24 ns (fast) | `signoff-5` |
+| recovery and removal | no violation | removal -0.03 ns (fast, 3 endpoints); recovery passes | `signoff-5` |
+| scan chain lengths | within 2% | 2,447 to 2,451 flops | `signoff-5`, `scripts/scan_chains.py` |
 | scan shift through every chain | every bit out as shifted in | 0 mismatches without delays; fails with the extracted delays at slow and fast | `runs/scan.rst` |
 | engine pass, scaled to four multipliers | at most 352 cycles | 648 x 2 / 4 = 324 | bench `+test=workload` |
 | stack updates of one sample | at most 333 cycles | 38 | bench `+test=workload` |
-| die area | at most 6,588,000 um2 | 2,250 x 2,928 um | `signoff-3` |
-| routing | no overflow, no violation | 0 overflow, 0 router violations, 0 antenna nets | `route-4` |
-| static IR drop | 2.5% per rail | 0.59% | `signoff-3` |
-| DRC and LVS | clean | DRC 3 of 3, LVS 26 of 26 | `signoff-3` |
-| DC current density | within the LEF limits | 45.5% of the limit at most | `signoff-3` |
+| die area | at most 6,588,000 um2 | 2,250 x 2,928 um | `signoff-5` |
+| routing | no overflow, no violation | 1 global cell over on Metal3 in the ECO's global routing (cleared in detailed routing), 0 router violations, 0 antenna nets | `route-7` |
+| static IR drop | 2.5% per rail | 0.59% | `signoff-5` |
+| DRC and LVS | clean | DRC 3 of 3, LVS 26 of 26 | `signoff-5` |
+| DC current density | within the LEF limits | 46.4% of the limit at most | `signoff-5` |
 
-Core 1,549.92 x 2,226.42 um, 51.95% starting and 61.44% final utilization. Sign-off counts
-57,456 synthesized cells and 72,817 placed cells (the planned size was 30,000; see
-`runs/synthesis-multipliers.rst`). Power is
-72.1 mW in func mode at the typical corner.
+Core 1,549.92 x 2,226.42 um, 51.95% starting and 62.05% final utilization. Sign-off counts
+57,456 synthesized cells and 74,129 placed cells (the planned size was 30,000; see
+`runs/synthesis-multipliers.rst`). Power is 72.3 mW in func mode at the typical corner.
 
 ## Tools
 
@@ -87,9 +85,9 @@ platform folder only supplies the kit's views.
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the own scripts' tests on good and bad inputs, the four-state reset check, the unit benches, synthesis and the flow through placement with scan chains, `signoff run --early` on the placed database, and the floorplan check |
 | `make synth` | synthesis to `build/synth/icefisher.v` |
 | `make place picture` | floorplan, scan replacement, power grid, placement, scan stitching and the layout picture under `build/flow/` |
-| `make cts grt route final` | clock tree with the channel clock sources, the macro offset and repair, global routing, detailed routing with antenna repair and fill cells, and the final database with its extracted report |
+| `make cts grt route eco final` | clock tree with the channel clock sources, the macro offset and repair, global routing, detailed routing with antenna repair and fill cells, the ECO stages, and the final database with its extracted report |
 | `make build/flow/final.gds` | the GDS with seal ring and fill |
-| `make eco` | the ECO stages on the routed database (`build/flow/9_4_eco.odb`): output clock tree, test clock taps, repair on extracted wires in func and scan mode, routing again with antenna repair; not read by the final stage |
+| `make eco` | the ECO stages on the routed database (`build/flow/9_4_eco.odb`), which the final stage reads: output clock tree, test clock taps, long clock leaves, repair on extracted wires in func and scan mode, detailed routing again on the stored global routes of the unchanged nets, antenna repair and fill |
 | `make scan-check scan-sim` | the chain trace check and a shift simulation through every chain |
 | `make reset-x` | Icarus four-state simulation: no control output unknown after reset |
 | `make script-tests` | each own sign-off script on a good sample and on bad inputs |
@@ -132,9 +130,9 @@ platform folder only supplies the kit's views.
 - The Liberty models give `out_d[3:0]` and `out_stb` no arcs: the output port runs on a clock
   divided inside the chip, which the model writer cannot relate to a pin, so its timing against
   `out_stb` stays in the chip's SDC.
-- The ECO stage (`make eco`) stays out of the final chain. It routes every signal net again, and
-  the new routes no longer match the wires that its repair measured (`runs/route-5.rst`). Routing
-  only the changed nets needs the nets on macro and pad pins routed again too, since their kept
-  wires are read back as non-orthogonal segments (`DRT-1010`), and the wires of every net that
-  crosses a new or moved cell, which detailed routing otherwise meets as hundreds of thousands of
-  violations.
+- The ECO stage (`make eco`) routes every signal net in detail again: the nets that it leaves
+  unchanged keep their stored global routes, and only the changed nets get new ones. Routing only
+  the changed nets with the other wires kept did not work (`runs/route-5.rst`): the kept wires on
+  macro and pad pins are read back as non-orthogonal segments (`DRT-1010`), and new cells under
+  kept wires gave hundreds of thousands of violations. The repair before routing reached +0.07 ns
+  setup and +0.10 ns hold; the routes of the changed nets took that to -0.81 and -0.25 ns.
