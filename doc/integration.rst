@@ -393,5 +393,8 @@ items stay open, with their figures from that run:
      - 29 nets from pad cells to bond pads named as routed there, though they have no wire (a
        fault of the check)
 
-``spi_miso``'s scan-mode output setup passes. ``runs/route-7.rst`` gives the causes, and
+``spi_miso``'s scan-mode output setup passes. The scan shift with the extracted delays passes at
+the slow corner; at the fast corner chain 3 loses 3 flops to shift-path hold races
+(``runs/scan.rst``), so the chains are not usable at the fast corner on this layout.
+``runs/route-7.rst`` gives the causes, and
 ``runs/signoff-3.rst`` those of release 1.0 (``route-4``).

@@ -123,7 +123,9 @@ The routing item above Metal5 was tried again with signoff 1.6d and read as befo
 the pad cells to their bond pads). The own scripts all passed on it: chains of 2,447 to 2,451
 flops, the zero-delay shift, the four-state reset run, SRAM slack (worst functional input
 2.244 ns, worst read-data register 2.303 ns), utilization 62.05% final, current density 46.4% of
-the LEF limit at most, and the MBIST record on its netlist. Its ``--record`` figures are in
+the LEF limit at most, and the MBIST record on its netlist. ``make scan-record`` on its netlist (6 threads) shifted
+every bit of every chain at the slow corner, and lost 3 flops of chain 3 at the fast corner
+(``runs/scan.rst``); ``route-4``'s chains failed at both corners. Its ``--record`` figures are in
 ``runs/signoff.csv``.
 
 Worst paths by mode

@@ -5,8 +5,8 @@ Every flop of the chip is a scan flop on one of four chains, stitched on the pla
 through all four chains of the final netlist at 25 MHz, with no delays and with the delays of the
 sign-off extraction at the slow and the fast corner. The method and the comparison with sign-off's
 scan-mode hold misses below were worked out on ``route-2`` (``build/flow6/final.v``, judged by
-``signoff-2``); the result block is that of ``route-4`` (``build/flow10/final.v``, judged by
-``signoff-3``).
+``signoff-2``); the result block is that of ``route-7`` (``build/flow/final.v`` with ``build/flow``
+linked to ``build/flow13``, judged by ``signoff-5``).
 
 Chains
 ------
@@ -132,23 +132,26 @@ reorder a clock edge and a data change at a flop, which is what a hold failure o
 Results
 -------
 
-The block below was written by ``make scan-record`` on ``route-4`` (``build/flow10``), with the
-final stage's SPEF of each corner, which is extracted and scaled as sign-off's, in 2 threads:
+The block below was written by ``make scan-record THREADS=6`` on ``route-7`` (``build/flow``
+linked to ``build/flow13``), with the final stage's SPEF of each corner, which is extracted and
+scaled as sign-off's:
 
 .. code-block:: text
 
-   SCAN_RECORD=runs/scan.rst THREADS=2 scripts/scan_shift.sh build/flow10/final.v \
-     build/flow10/reports/scan_chains.json build/scan/record \
-     slow_1p08V_125C=build/flow10/final_slow.spef fast_1p32V_m40C=build/flow10/final_fast.spef
+   SCAN_RECORD=runs/scan.rst THREADS=6 scripts/scan_shift.sh build/flow/final.v \
+     build/flow/reports/scan_chains.json build/scan/record \
+     slow_1p08V_125C=build/flow/final_slow.spef fast_1p32V_m40C=build/flow/final_fast.spef
 
-On ``route-2`` the same run with the SPEF of ``signoff-2`` failed the same way at both corners.
-The shift without delays passes on both. The failures are the shift-path hold misses that sign-off
-reports in scan mode (``signoff-3``: hold -0.50 ns at the slow corner, at scan inputs of ``steer``),
-so the chains are not usable at either corner until the layout's scan-mode hold is repaired.
+On ``route-7`` every chain shifts every bit at the slow corner. At the fast corner chains 0 to 2
+shift every bit, and chain 3 comes out as a chain of 2,447 flops in place of 2,450: three of its
+shift paths race their capture clock. Sign-off's scan mode still has hold open at the fast corner
+(``signoff-5``: -0.24 ns, 119 endpoints), and the chains are not usable at the fast corner until
+that is repaired. On ``route-4`` (``signoff-3``, hold -0.50 ns at the slow corner at scan inputs of
+``steer``) and ``route-2`` the same run failed at both corners; the analysis below is theirs.
 
 .. BEGIN SCAN RESULT
 
-Netlist ``build/flow10/final.v``, 25 MHz, seed 1, written by ``scripts/scan_shift.sh``.
+Netlist ``build/flow/final.v``, 25 MHz, seed 1, written by ``scripts/scan_shift.sh``.
 
 .. list-table::
    :header-rows: 1
@@ -170,26 +173,26 @@ Netlist ``build/flow10/final.v``, 25 MHz, seed 1, written by ``scripts/scan_shif
      - 0.000 ns
      - pass
    * - slow_1p08V_125C
-     - late values, 75,647 cell outputs, 161,841 wires
-     - 2,447 of 2,447 bits, 1,187 wrong; best fit 2,436 flops, 918 still wrong
-     - 2,450 of 2,450 bits, 1,257 wrong; best fit 2,448 flops, 623 still wrong
-     - 2,451 of 2,451 bits, 1,253 wrong; best fit 2,443 flops, 0 still wrong
-     - 2,450 of 2,450 bits, 1,207 wrong; best fit 2,420 flops, 0 still wrong
-     - 8.927 ns
-     - FAIL
+     - late values, 76,886 cell outputs, 163,153 wires
+     - 2,447 of 2,447 bits, 0 wrong
+     - 2,450 of 2,450 bits, 0 wrong
+     - 2,451 of 2,451 bits, 0 wrong
+     - 2,450 of 2,450 bits, 0 wrong
+     - 8.904 ns
+     - pass
    * - fast_1p32V_m40C
-     - early values, 75,647 cell outputs, 161,841 wires
-     - 2,447 of 2,447 bits, 1,207 wrong; best fit 2,442 flops, 1,132 still wrong
-     - 2,450 of 2,450 bits, 1,239 wrong; best fit 2,448 flops, 623 still wrong
-     - 2,451 of 2,451 bits, 1,244 wrong; best fit 2,431 flops, 1,204 still wrong
-     - 2,450 of 2,450 bits, 1,255 wrong; best fit 2,392 flops, 1,100 still wrong
-     - 3.814 ns
+     - early values, 76,886 cell outputs, 163,153 wires
+     - 2,447 of 2,447 bits, 0 wrong
+     - 2,450 of 2,450 bits, 0 wrong
+     - 2,451 of 2,451 bits, 0 wrong
+     - 2,450 of 2,450 bits, 1,230 wrong; best fit 2,447 flops, 0 still wrong
+     - 3.792 ns
      - FAIL
 
 .. END SCAN RESULT
 
-With no delays every chain shifts every bit. With the sign-off delays no corner passes: every
-chain fails at the slow corner, and chains 1 to 3 fail at the fast corner. Where a chain still passes
+On ``route-2`` and ``route-4``, with no delays every chain shifted every bit. With the sign-off
+delays no corner passed: every chain failed at the slow corner, and chains 1 to 3 at the fast one. Where a chain still passes
 the bits on in order, it does so as a shorter chain, because shift paths that race their capture
 clock carry a bit through two flops in one cycle. The count of lost flops follows the hold
 violations on scan data pins (``SCD``) that sign-off's own timing of the scan mode reports on
@@ -265,4 +268,5 @@ Not checked
   tester constraints allow, and only seed 1 is run.
 - The typical corner is not simulated, and Icarus checks no setup or hold time.
 - The per-chain comparison with sign-off's hold misses is that of ``route-2``; it was not repeated
-  for ``route-4``, whose result block fails at both corners in the same way.
+  for ``route-4``, whose result block failed at both corners in the same way, nor for ``route-7``,
+  whose chain 3 fails at the fast corner.

@@ -31,6 +31,9 @@ and cause:
 - mutants 25 of 30 against a bar of 26;
 - the routing check above Metal5, a fault of the check (below).
 
+The project's scan shift with the extracted delays passes at the slow corner and fails at the fast
+one, where chain 3 loses 3 flops to shift-path hold races (`runs/scan.rst`).
+
 Against release 1.0 (`route-4`, `signoff-3`, tag `v1.0`), setup went from -1.30 to -0.81 ns, hold
 from -0.50 to -0.25 ns at worst, slew and capacitance from 39 and 18 to 10 and 5 pins, clock pin
 slew from 965 to 228 ps, scan-mode port skew from 4.44 to 1.34 ns, and `spi_miso`'s scan-mode
@@ -57,7 +60,7 @@ Figures are from `signoff-5` on `route-7` unless the run column says otherwise.
 | setup and hold in every mode, slow and fast corners | no violation | setup -0.81 ns (slow); hold -0.21 ns (slow), -0.24 ns (fast) | `signoff-5` |
 | recovery and removal | no violation | removal -0.03 ns (fast, 3 endpoints); recovery passes | `signoff-5` |
 | scan chain lengths | within 2% | 2,447 to 2,451 flops | `signoff-5`, `scripts/scan_chains.py` |
-| scan shift through every chain | every bit out as shifted in | 0 mismatches without delays; fails with the extracted delays at slow and fast | `runs/scan.rst` |
+| scan shift through every chain | every bit out as shifted in | 0 mismatches without delays and with the extracted slow-corner delays; at the fast corner chain 3 loses 3 flops | `runs/scan.rst` |
 | engine pass, scaled to four multipliers | at most 352 cycles | 648 x 2 / 4 = 324 | bench `+test=workload` |
 | stack updates of one sample | at most 333 cycles | 38 | bench `+test=workload` |
 | die area | at most 6,588,000 um2 | 2,250 x 2,928 um | `signoff-5` |
