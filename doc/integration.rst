@@ -89,7 +89,7 @@ section Pad list):
 The pads stage prints the same order with instance names in its log
 (``build/flow/logs/1_2_pads.log``), and the LEF abstract gives the bond pad positions.
 
-Sign-off of ``route-7`` reports 72.3 mW for the chip in func mode at the typical corner, with the
+Sign-off of ``route-8`` reports 72.6 mW for the chip in func mode at the typical corner, with the
 switching activity of the functional workload, and a static IR drop within 2.5% per rail. An MBIST
 run switches all ten macros at 133 MHz at once. The IR check does not see that case, so the core supply and its decoupling should be sized
 for it.
@@ -252,7 +252,7 @@ The scan constraints time the tester's inputs (``adc_d``, ``spi_cs_n``, ``spi_mo
 ``sys_rst_n`` and ``tst_scan_en``) from 5 ns to 12 ns after the rising ``scan_clk`` edge, and strobe
 the outputs 10 ns before the next rising edge, into 10 pF each.
 
-The chains of ``route-4`` and ``route-7`` (the ECO adds no flop), from the flow's chain list
+The chains of ``route-4``, ``route-7`` and ``route-8`` (the ECO rounds add no flop), from the flow's chain list
 ``build/flow/reports/scan_chains.json`` (which also gives the flop order of each chain for pattern
 generation):
 
@@ -366,35 +366,32 @@ Views built from a database that has not passed sign-off carry the open items be
 Not signed off
 --------------
 
-The last whole sign-off, ``signoff-5`` on ``route-7`` (release 1.1), ends SIGNOFF OPEN. These
-items stay open, with their figures from that run:
+The last whole sign-off, ``signoff-6`` on ``route-8`` (release 1.2), ends SIGNOFF OPEN. Hold,
+recovery and removal pass in every mode and corner. These items stay open, with their figures
+from that run:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure in ``signoff-5``
+     - Figure in ``signoff-6``
    * - setup, func and mbist
-     - -0.81 ns at the slow corner (33 of 21,097 endpoints); typical and fast pass
-   * - hold, every mode
-     - -0.21 ns slow, -0.25 ns typical, -0.24 ns fast, at wmem's BIST address pins
-   * - removal
-     - -0.03 ns at the fast corner (3 endpoints); recovery passes
+     - -0.75 ns at the slow corner (7 of 21,097 endpoints); typical and fast pass
    * - slew and capacitance
-     - 10 pins over the slew limit and 5 over the capacitance limit (slow), 1 over the
-       capacitance limit (typical)
+     - 2 pins over the slew limit and 4 over the capacitance limit at the slow corner (6 in scan
+       mode); none at the typical or fast corner
    * - clock pins
-     - slew 228 ps on 5 pins at the typical corner (at most 150 ps)
+     - slew 184.5 ps on 1 pin at the typical corner (at most 150 ps)
    * - scan port skew
-     - 1.34 ns slow (at most 1.2 ns); typical and fast pass
+     - 1.27 ns slow (at most 1.2 ns), steer's registers early; typical and fast pass
    * - mutants
      - 25 of 30 caught (83%, bar 85%)
    * - routing above Metal5
      - 29 nets from pad cells to bond pads named as routed there, though they have no wire (a
        fault of the check)
 
-``spi_miso``'s scan-mode output setup passes. The scan shift with the extracted delays passes at
-the slow corner; at the fast corner chain 3 loses 3 flops to shift-path hold races
-(``runs/scan.rst``), so the chains are not usable at the fast corner on this layout.
-``runs/route-7.rst`` gives the causes, and
-``runs/signoff-3.rst`` those of release 1.0 (``route-4``).
+``spi_miso``'s scan-mode output setup passes (+0.39 ns). The scan shift with extracted delays was last recorded on
+``route-7``'s netlist, where it passes at the slow corner and chain 3 loses 3 flops to shift-path
+hold races at the fast corner (``runs/scan.rst``); on ``route-8`` the zero-delay shift passes.
+``runs/route-8.rst`` gives the causes, ``runs/route-7.rst`` those of release 1.1 (``route-7``)
+and ``runs/signoff-3.rst`` those of release 1.0 (``route-4``).

@@ -49,10 +49,11 @@ proc touched_nets {} {
   return $touched
 }
 
-proc drop_touched_wires {label} {
+# Nets in keep (dbNet objects) keep their wires: a clock net whose driver was only resized.
+proc drop_touched_wires {label {keep {}}} {
   set dropped 0
   foreach net [touched_nets] {
-    if {[$net getWire] ne "NULL"} {
+    if {[$net getWire] ne "NULL" && $net ni $keep} {
       odb::dbWire_destroy [$net getWire]
       incr dropped
     }
@@ -85,13 +86,14 @@ proc driver_of_net {net} {
   return "NULL"
 }
 
-# Cells that are unchanged since the snapshot are locked, so that only new and resized cells move.
-proc legalize_changed {report} {
+# Cells that are unchanged since the snapshot are locked, so that only new and resized cells move,
+# and the cells in free.
+proc legalize_changed {report {free {}}} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[dict exists $::before $name] && [dict get $::before $name] eq [inst_state $inst]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+        && [$inst getPlacementStatus] eq "PLACED" && $inst ni $free} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -478,4 +480,59 @@ proc upsize_violators {report} {
       break
     }
   }
+}
+
+# DRIVERS WITH NO LARGER SIZE
+# A net still over the slew or capacitance limit after sizing, whose driver has no larger size in
+# the kit (o21ai_1 and nor3_2 in route-7, 3.4 ns of slew into a 2 mm net), gets a buf_8 beside its
+# driver that takes over all its loads, so that the driver sees only the buffer's input. The
+# resizer's own insert_buffer estimates the two nets. Pads, macros, clock nets and nets that reach
+# a port are left alone.
+proc buffer_violators {report} {
+  set block [ord::get_db_block]
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set file [open $report]
+  set drivers [dict create]
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line - pin]} {
+      continue
+    }
+    set slash [string last / $pin]
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver [driver_of_net $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match *IOPad* [$master getName]] || [next_size $master] ne "NULL"} {
+      continue
+    }
+    dict set drivers [$inst getName] $driver
+  }
+  close $file
+  set count 0
+  dict for {name driver} $drivers {
+    set net [$driver getNet]
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    lassign [[$driver getInst] getLocation] x y
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    incr count
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco2_split_$count -net_name eco2_split_net_$count
+    puts "ECO2 buffers: a buf_8 beside $name ([[[$driver getInst] getMaster] getName]) for $loads loads"
+  }
+  puts "ECO2 buffers: [dict size $drivers] drivers with no larger size buffered"
 }

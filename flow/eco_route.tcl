@@ -1,5 +1,13 @@
 source flow/setup.tcl
-load_stage 9_2_eco
+# ECO_ROUND 1 (the default) is the first ECO round, from 9_2_eco to 9_eco; ECO_ROUND 2 the second,
+# from 9_6_eco2 to 9_7_eco2 (flow/eco2.tcl).
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+switch -- $eco_round {
+  1 { lassign {9_2_eco 9_eco eco} eco_in eco_out eco_tag }
+  2 { lassign {9_6_eco2 9_7_eco2 eco2} eco_in eco_out eco_tag }
+  default { utl::error FLW 121 "unknown ECO round $eco_round" }
+}
+load_stage $eco_in
 set ::clock_tree_built 1
 read_constraints $sdc_dir/func.sdc
 set_propagated_clock [all_clocks]
@@ -78,7 +86,7 @@ set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.10
 global_route -congestion_iterations 15 -verbose -allow_congestion \
-  -congestion_report_file $flow_dir/reports/congestion_eco.rpt
+  -congestion_report_file $flow_dir/reports/congestion_${eco_tag}.rpt
 set restored 0
 set rect [odb::new_Rect 0 0 0 0]
 dict for {name guides} $kept {
@@ -97,14 +105,14 @@ puts "ECO ROUTE: $restored stored guides restored"
 
 set end_iteration [expr {[info exists ::env(DRT_END_ITER)] ? $::env(DRT_END_ITER) : 64}]
 detailed_route \
-  -output_drc $flow_dir/reports/eco_route_drc.rpt \
+  -output_drc $flow_dir/reports/${eco_tag}_route_drc.rpt \
   -droute_end_iter $end_iteration \
   -verbose 1
 
 proc drc_count {} {
   set count 0
-  if {[file exists $::flow_dir/reports/eco_route_drc.rpt]} {
-    set file [open $::flow_dir/reports/eco_route_drc.rpt]
+  if {[file exists $::flow_dir/reports/${::eco_tag}_route_drc.rpt]} {
+    set file [open $::flow_dir/reports/${::eco_tag}_route_drc.rpt]
     set count [regexp -all -line {^violation type} [read $file]]
     close $file
   }
@@ -116,4 +124,4 @@ if {[drc_count] > 0} {
 # Antenna repair and fill follow in their own session (flow/eco_antenna.tcl): in this one, global
 # routing's overflow from -allow_congestion stopped the detailed routing after the first diodes
 # with DRT-0352 (input route guides are congested) in a trial on route-4 (route-7).
-save_stage 9_eco
+save_stage $eco_out

@@ -11,6 +11,19 @@ export FLOW_DIR NETLIST SDC_DIR GPL_TIMING_DRIVEN
 
 FLOW_LOGS := $(FLOW_DIR)/logs
 
+# THREAD COUNTS
+# A layout stage repeats exactly only at the thread count that it ran with, so each stage runs with
+# the count that built the recorded databases, whatever THREADS is: route-4 up to global routing
+# with 4 and routing with 10, route-7's first ECO round with 14, route-8's second round with 6
+# (repair) and 8 (routing and antennas), and route-8's final stage with 8. Synthesis does not repeat
+# run to run (runs/route-8.rst), so a clean checkout gives a layout of its own all the same.
+PLACE_THREADS ?= 4
+ROUTE_THREADS ?= 10
+ECO_THREADS ?= 14
+ECO2_THREADS ?= 6
+ECO2_ROUTE_THREADS ?= 8
+FINAL_THREADS ?= 8
+
 # $(call flow_run,NAME,COMMAND) runs one step with its log and resource record.
 define flow_run
 	@mkdir -p $(FLOW_LOGS)
@@ -30,7 +43,7 @@ place: $(FLOW_DIR)/5_place.odb
 cts: $(FLOW_DIR)/6_cts.odb
 grt: $(FLOW_DIR)/7_grt.odb
 route: $(FLOW_DIR)/8_route.odb
-eco: $(FLOW_DIR)/9_4_eco.odb
+eco: $(FLOW_DIR)/9_8_eco2.odb
 final: $(FLOW_DIR)/final.odb
 picture: $(FLOW_DIR)/reports/placed.png
 
@@ -54,46 +67,62 @@ $(FLOW_DIR)/3_fences.odb: $(FLOW_DIR)/3_pdn.odb flow/fences.py
 	$(call flow_run,3_fences,$(OPENROAD) -python -no_init -exit flow/fences.py $< $@)
 
 $(FLOW_DIR)/4_gpl.odb: $(FLOW_DIR)/3_fences.odb flow/gpl.tcl
-	$(call flow_run,4_gpl,$(OPENROAD) -no_init -exit flow/gpl.tcl)
+	$(call flow_run,4_gpl,env THREADS=$(PLACE_THREADS) $(OPENROAD) -no_init -exit flow/gpl.tcl)
 
 $(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/4_scan.odb flow/place.tcl
-	$(call flow_run,5_place,$(OPENROAD) -no_init -exit flow/place.tcl)
+	$(call flow_run,5_place,env THREADS=$(PLACE_THREADS) $(OPENROAD) -no_init -exit flow/place.tcl)
 
 $(FLOW_DIR)/6_1_cts.odb: $(FLOW_DIR)/5_place.odb flow/cts.tcl
-	$(call flow_run,6_1_cts,$(OPENROAD) -no_init -exit flow/cts.tcl)
+	$(call flow_run,6_1_cts,env THREADS=$(PLACE_THREADS) $(OPENROAD) -no_init -exit flow/cts.tcl)
 
 $(FLOW_DIR)/6_2_skew.odb: $(FLOW_DIR)/6_1_cts.odb flow/skew.tcl
-	$(call flow_run,6_2_skew,$(OPENROAD) -no_init -exit flow/skew.tcl)
+	$(call flow_run,6_2_skew,env THREADS=$(PLACE_THREADS) $(OPENROAD) -no_init -exit flow/skew.tcl)
 
 $(FLOW_DIR)/6_3_repair.odb: $(FLOW_DIR)/6_2_skew.odb flow/cts_repair.tcl
-	$(call flow_run,6_3_repair,$(OPENROAD) -no_init -exit flow/cts_repair.tcl)
+	$(call flow_run,6_3_repair,env THREADS=$(PLACE_THREADS) $(OPENROAD) -no_init -exit flow/cts_repair.tcl)
 
 $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/6_3_repair.odb flow/scan_hold.tcl
-	$(call flow_run,6_4_scan_hold,$(OPENROAD) -no_init -exit flow/scan_hold.tcl)
+	$(call flow_run,6_4_scan_hold,env THREADS=$(PLACE_THREADS) $(OPENROAD) -no_init -exit flow/scan_hold.tcl)
 
 $(FLOW_DIR)/7_grt.odb: $(FLOW_DIR)/6_cts.odb flow/grt.tcl
-	$(call flow_run,7_grt,$(OPENROAD) -no_init -exit flow/grt.tcl)
+	$(call flow_run,7_grt,env THREADS=$(PLACE_THREADS) $(OPENROAD) -no_init -exit flow/grt.tcl)
 
 $(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/7_grt.odb flow/route.tcl
-	$(call flow_run,8_route,$(OPENROAD) -no_init -exit flow/route.tcl)
+	$(call flow_run,8_route,env THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -exit flow/route.tcl)
 
 # ECO on the routed database: clock tree edits and repair on extracted wires in functional and scan
 # mode, then detailed routing of every signal net again on the stored global routes of the nets
-# that the ECO left unchanged, then antenna repair and fill. The final stage reads its database.
+# that the ECO left unchanged, then antenna repair and fill. The final stage reads the second
+# round's database.
 $(FLOW_DIR)/9_1_eco.odb: $(FLOW_DIR)/8_route.odb flow/eco.tcl flow/eco_lib.tcl flow/clock_report.tcl
-	$(call flow_run,9_1_eco,$(OPENROAD) -no_init -exit flow/eco.tcl)
+	$(call flow_run,9_1_eco,env THREADS=$(ECO_THREADS) $(OPENROAD) -no_init -exit flow/eco.tcl)
 
 $(FLOW_DIR)/9_2_eco.odb: $(FLOW_DIR)/9_1_eco.odb flow/eco_scan.tcl flow/eco_lib.tcl flow/clock_report.tcl
-	$(call flow_run,9_2_eco_scan,$(OPENROAD) -no_init -exit flow/eco_scan.tcl)
+	$(call flow_run,9_2_eco_scan,env THREADS=$(ECO_THREADS) $(OPENROAD) -no_init -exit flow/eco_scan.tcl)
 
 $(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/9_2_eco.odb flow/eco_route.tcl
-	$(call flow_run,9_3_eco_route,$(OPENROAD) -no_init -exit flow/eco_route.tcl)
+	$(call flow_run,9_3_eco_route,env THREADS=$(ECO_THREADS) $(OPENROAD) -no_init -exit flow/eco_route.tcl)
 
 $(FLOW_DIR)/9_4_eco.odb: $(FLOW_DIR)/9_eco.odb flow/eco_antenna.tcl
-	$(call flow_run,9_4_eco_antenna,$(OPENROAD) -no_init -exit flow/eco_antenna.tcl)
+	$(call flow_run,9_4_eco_antenna,env THREADS=$(ECO_THREADS) $(OPENROAD) -no_init -exit flow/eco_antenna.tcl)
 
-$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/9_4_eco.odb flow/final.tcl
-	$(call flow_run,9_final,$(OPENROAD) -no_init -exit flow/final.tcl)
+# Second ECO round on the first round's routed database: clock drivers sized on extracted wires and
+# repair of data nets only, so that no estimate of a changed clock net stands in the timing; then
+# routing and antennas as in the first round.
+$(FLOW_DIR)/9_5_eco2.odb: $(FLOW_DIR)/9_4_eco.odb flow/eco2.tcl flow/eco_lib.tcl flow/clock_report.tcl
+	$(call flow_run,9_5_eco2,env THREADS=$(ECO2_THREADS) $(OPENROAD) -no_init -exit flow/eco2.tcl)
+
+$(FLOW_DIR)/9_6_eco2.odb: $(FLOW_DIR)/9_5_eco2.odb flow/eco2_scan.tcl flow/eco_lib.tcl flow/clock_report.tcl
+	$(call flow_run,9_6_eco2_scan,env THREADS=$(ECO2_THREADS) $(OPENROAD) -no_init -exit flow/eco2_scan.tcl)
+
+$(FLOW_DIR)/9_7_eco2.odb: $(FLOW_DIR)/9_6_eco2.odb flow/eco_route.tcl
+	$(call flow_run,9_7_eco2_route,env THREADS=$(ECO2_ROUTE_THREADS) ECO_ROUND=2 $(OPENROAD) -no_init -exit flow/eco_route.tcl)
+
+$(FLOW_DIR)/9_8_eco2.odb: $(FLOW_DIR)/9_7_eco2.odb flow/eco_antenna.tcl
+	$(call flow_run,9_8_eco2_antenna,env THREADS=$(ECO2_ROUTE_THREADS) ECO_ROUND=2 $(OPENROAD) -no_init -exit flow/eco_antenna.tcl)
+
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/9_8_eco2.odb flow/final.tcl
+	$(call flow_run,9_final,env THREADS=$(FINAL_THREADS) $(OPENROAD) -no_init -exit flow/final.tcl)
 
 $(FLOW_DIR)/reports/placed.png: $(FLOW_DIR)/5_place.odb flow/picture.py
 	$(call flow_run,6_picture,$(KLAYOUT) -zz -r flow/picture.py -rd def=$(FLOW_DIR)/5_place.def -rd png=$@)

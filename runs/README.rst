@@ -209,6 +209,26 @@ otherwise. Records of the deciding runs follow the table.
      - 1
      - DRC 3 of 3, LVS 26 of 26
      - 1,294,700 (cells)
+   * - ``route-8``
+     - second ECO round on ``route-7``'s database: 22 tree buffers made buf_16, repair of data nets
+       on extracted wires, scan-mode hold repair that leaves functional setup nets alone, routing on
+       stored global routes, antennas; final stage and GDS
+     - func (``9_7_eco2`` extracted, both corners)
+     - -0.75 (sys_clk)
+     - -1.93
+     - +0.03
+     - 1 (global routing)
+     - 0 router violations, 0 antenna nets
+     - 2,150,078 (design area)
+   * - ``signoff-6``
+     - whole sign-off of ``route-8`` (``make signoff``); release 1.2
+     - func, mbist, scan (extracted, one corner a session)
+     - -0.75 (slow), +2.46 (typical)
+     - -1.91 (slow)
+     - +0.30 (slow), +0.12 (typical), +0.03 (fast)
+     - 1
+     - DRC 3 of 3, LVS 26 of 26
+     - 1,303,655 (cells)
 
 Figures that rest on placement are estimates. The records of ``cts-1``, the global routing runs and
 ``route-1`` are in ``clock-tree-and-routing.rst``; the first whole sign-off run is in
@@ -219,7 +239,9 @@ become it; its whole sign-off run is in ``signoff-3.rst``. ``route-5.rst`` recor
 ``route-4``'s routed database and its sign-off run ``signoff-4``, which came out worse than
 ``signoff-3`` on setup, hold and slew, so release 1.0 stays on ``route-4``. ``route-7.rst``
 records the ECO that keeps the unchanged nets' global routes, with ``route-6`` on the way, and its
-sign-off run ``signoff-5``, on which release 1.1 rests. ``mbist.rst``, ``scan.rst`` and ``test-logic.rst`` record MBIST, the scan shift and the
+sign-off run ``signoff-5``, on which release 1.1 rests. ``route-8.rst`` records the second ECO
+round on ``route-7``'s database, its trial run, its sign-off run ``signoff-6``, on which release
+1.2 rests, and a clean-checkout build of release 1.1 that stopped at global routing. ``mbist.rst``, ``scan.rst`` and ``test-logic.rst`` record MBIST, the scan shift and the
 cost of the test logic on the final netlist. ``signoff.csv`` is written by ``signoff run --record``
 (``make signoff``), not by hand; sign-off's ``record`` check compares each later run with it.
 
