@@ -260,5 +260,11 @@ folder of its own, to rebuild release 1.1's layout from committed files.
 - The same clone, with the placement stages again from ``4_gpl`` with 4 threads, stopped at
   ``7_grt`` with ``GRT-0232`` as well (first global routing without overflow, -4.24 ns). With
   ``GRT_ALLOW_CONGESTION=1`` the stage ended (-4.50 ns setup after repair, against ``route-4``'s
-  -3.61 ns); its detailed routing had not finished when this record was written.
+  -3.61 ns). Its detailed routing (``8_route``, 10 threads, 66 minutes) ended with 0 router
+  violations and 1 antenna net after the stage's two rounds of diodes (48 nets before them), which
+  the first ECO round's antenna stage would take. The ECO rounds, the final stage and sign-off
+  were not run on it in this session. ``flow/grt.tcl`` now lets a congested global routing through
+  by default (``GRT_ALLOW_CONGESTION=0`` stops on it as before); the overflow stays in the log and
+  the congestion reports, and a database without overflow, such as ``route-4``'s, is routed the
+  same way as before.
 

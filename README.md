@@ -40,9 +40,11 @@ scan-mode port skew from 1.34 to 1.27 ns. Release 1.0 is `route-4` (`signoff-3`,
 The second ECO round and the final stage of `route-8` ran on a copy of `route-7`'s database in the
 working tree, from the committed flow. The layout is not rebuilt from a clean checkout: a clean
 checkout of release 1.1 stopped at global routing's repair with `GRT-0232` (congestion) at 12 and
-at 4 threads, and synthesis does not repeat run to run (four runs gave four netlists with the same
-cell counts), so no checkout rebuilds `route-4` cell for cell (`runs/route-8.rst`). `make ci` was run
-from a clean checkout with an empty HOME.
+at 4 threads; with the congestion let through, as the flow now does, it routed in detail to 0
+violations, and the ECO rounds and sign-off were not run on it. Synthesis does not repeat run to
+run (runs of the same commit gave different netlists with the same cell counts), so no checkout
+rebuilds `route-4` cell for cell (`runs/route-8.rst`). `make ci` was run from a clean checkout
+with an empty HOME.
 
 RTL freeze: the RTL of commit bede74c is frozen. Later RTL changes need a reason from a report, a
 review or a failing test.
