@@ -390,8 +390,8 @@ from that run:
      - 29 nets from pad cells to bond pads named as routed there, though they have no wire (a
        fault of the check)
 
-``spi_miso``'s scan-mode output setup passes (+0.39 ns). The scan shift with extracted delays was last recorded on
-``route-7``'s netlist, where it passes at the slow corner and chain 3 loses 3 flops to shift-path
-hold races at the fast corner (``runs/scan.rst``); on ``route-8`` the zero-delay shift passes.
+``spi_miso``'s scan-mode output setup passes (+0.39 ns). The scan shift with the extracted delays
+of ``route-8`` shifts every bit of every chain at the slow and at the fast corner
+(``runs/scan.rst``).
 ``runs/route-8.rst`` gives the causes, ``runs/route-7.rst`` those of release 1.1 (``route-7``)
 and ``runs/signoff-3.rst`` those of release 1.0 (``route-4``).

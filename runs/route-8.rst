@@ -180,7 +180,9 @@ of 2,447 to 2,451 flops, the zero-delay shift, the four-state reset run, SRAM sl
 functional input 2.239 ns, worst read-data register 2.294 ns), utilization 62.31% final, current
 density 46.2% of the LEF limit at most, and the MBIST record on its netlist. Its ``--record``
 figures are in ``runs/signoff.csv``. ``make views`` (2 threads) wrote and checked the 13 hand-off
-views of its final database.
+views of its final database. ``make scan-record THREADS=6`` on its netlist shifted every bit of
+every chain with the extracted delays at the slow and at the fast corner (``runs/scan.rst``); on
+``route-7`` chain 3 had lost 3 flops at the fast corner.
 
 Against route-7
 ---------------

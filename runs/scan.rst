@@ -5,8 +5,8 @@ Every flop of the chip is a scan flop on one of four chains, stitched on the pla
 through all four chains of the final netlist at 25 MHz, with no delays and with the delays of the
 sign-off extraction at the slow and the fast corner. The method and the comparison with sign-off's
 scan-mode hold misses below were worked out on ``route-2`` (``build/flow6/final.v``, judged by
-``signoff-2``); the result block is that of ``route-7`` (``build/flow/final.v`` with ``build/flow``
-linked to ``build/flow13``, judged by ``signoff-5``).
+``signoff-2``); the result block is that of ``route-8`` (``build/flow/final.v`` with ``build/flow``
+linked to ``build/flow14``, judged by ``signoff-6``).
 
 Chains
 ------
@@ -132,8 +132,8 @@ reorder a clock edge and a data change at a flop, which is what a hold failure o
 Results
 -------
 
-The block below was written by ``make scan-record THREADS=6`` on ``route-7`` (``build/flow``
-linked to ``build/flow13``), with the final stage's SPEF of each corner, which is extracted and
+The block below was written by ``make scan-record THREADS=6`` on ``route-8`` (``build/flow``
+linked to ``build/flow14``), with the final stage's SPEF of each corner, which is extracted and
 scaled as sign-off's:
 
 .. code-block:: text
@@ -142,11 +142,11 @@ scaled as sign-off's:
      build/flow/reports/scan_chains.json build/scan/record \
      slow_1p08V_125C=build/flow/final_slow.spef fast_1p32V_m40C=build/flow/final_fast.spef
 
-On ``route-7`` every chain shifts every bit at the slow corner. At the fast corner chains 0 to 2
-shift every bit, and chain 3 comes out as a chain of 2,447 flops in place of 2,450: three of its
-shift paths race their capture clock. Sign-off's scan mode still has hold open at the fast corner
-(``signoff-5``: -0.24 ns, 119 endpoints), and the chains are not usable at the fast corner until
-that is repaired. On ``route-4`` (``signoff-3``, hold -0.50 ns at the slow corner at scan inputs of
+On ``route-8`` every chain shifts every bit at the slow and at the fast corner; sign-off's scan
+mode has no hold miss (``signoff-6``: +0.03 ns at the fast corner at worst). On ``route-7`` the
+same run shifted every bit at the slow corner, and at the fast corner chain 3 came out as a chain
+of 2,447 flops in place of 2,450, three of its shift paths racing their capture clock
+(``signoff-5``: scan-mode hold -0.24 ns, 119 endpoints). On ``route-4`` (``signoff-3``, hold -0.50 ns at the slow corner at scan inputs of
 ``steer``) and ``route-2`` the same run failed at both corners; the analysis below is theirs.
 
 .. BEGIN SCAN RESULT
@@ -173,21 +173,21 @@ Netlist ``build/flow/final.v``, 25 MHz, seed 1, written by ``scripts/scan_shift.
      - 0.000 ns
      - pass
    * - slow_1p08V_125C
-     - late values, 76,886 cell outputs, 163,153 wires
+     - late values, 77,385 cell outputs, 163,686 wires
      - 2,447 of 2,447 bits, 0 wrong
      - 2,450 of 2,450 bits, 0 wrong
      - 2,451 of 2,451 bits, 0 wrong
      - 2,450 of 2,450 bits, 0 wrong
-     - 8.904 ns
+     - 8.646 ns
      - pass
    * - fast_1p32V_m40C
-     - early values, 76,886 cell outputs, 163,153 wires
+     - early values, 77,385 cell outputs, 163,686 wires
      - 2,447 of 2,447 bits, 0 wrong
      - 2,450 of 2,450 bits, 0 wrong
      - 2,451 of 2,451 bits, 0 wrong
-     - 2,450 of 2,450 bits, 1,230 wrong; best fit 2,447 flops, 0 still wrong
-     - 3.792 ns
-     - FAIL
+     - 2,450 of 2,450 bits, 0 wrong
+     - 3.793 ns
+     - pass
 
 .. END SCAN RESULT
 
@@ -269,4 +269,4 @@ Not checked
 - The typical corner is not simulated, and Icarus checks no setup or hold time.
 - The per-chain comparison with sign-off's hold misses is that of ``route-2``; it was not repeated
   for ``route-4``, whose result block failed at both corners in the same way, nor for ``route-7``,
-  whose chain 3 fails at the fast corner.
+  whose chain 3 failed at the fast corner.

@@ -35,7 +35,8 @@ These stay open, each in `signoff/pending` with its figure and cause:
 Against release 1.1 (`route-7`, `signoff-5`, tag `v1.1`): setup went from -0.81 ns on 33 endpoints
 to -0.75 ns on 7, hold from -0.25 ns to a pass, removal from -0.03 ns to a pass, slew and
 capacitance from 10 and 5 pins to 2 and 4, clock pin slew from 228 ps on 5 pins to 184.5 ps on 1,
-scan-mode port skew from 1.34 to 1.27 ns. Release 1.0 is `route-4` (`signoff-3`, tag `v1.0`).
+scan-mode port skew from 1.34 to 1.27 ns, and the scan shift with extracted delays from a loss of
+3 flops at the fast corner to a pass. Release 1.0 is `route-4` (`signoff-3`, tag `v1.0`).
 
 The second ECO round and the final stage of `route-8` ran on a copy of `route-7`'s database in the
 working tree, from the committed flow. The layout is not rebuilt from a clean checkout: a clean
@@ -63,7 +64,7 @@ Figures are from `signoff-6` on `route-8` unless the run column says otherwise.
 | setup and hold in every mode, slow and fast corners | no violation | setup -0.75 ns (slow, 7 endpoints); hold passes, +0.03 ns (fast) at worst | `signoff-6` |
 | recovery and removal | no violation | pass | `signoff-6` |
 | scan chain lengths | within 2% | 2,447 to 2,451 flops | `signoff-6`, `scripts/scan_chains.py` |
-| scan shift through every chain | every bit out as shifted in | 0 mismatches without delays (`signoff-6`); with the extracted delays of `route-7`, 0 at the slow corner, and chain 3 loses 3 flops at the fast corner | `runs/scan.rst` |
+| scan shift through every chain | every bit out as shifted in | 0 mismatches without delays and with the extracted delays at the slow and the fast corner | `runs/scan.rst` |
 | engine pass, scaled to four multipliers | at most 352 cycles | 648 x 2 / 4 = 324 | bench `+test=workload` |
 | stack updates of one sample | at most 333 cycles | 38 | bench `+test=workload` |
 | die area | at most 6,588,000 um2 | 2,250 x 2,928 um | `signoff-6` |
@@ -145,7 +146,6 @@ platform folder only supplies the kit's views.
   estimated from placement; routed, that tree was up to 0.86 ns later and sign-off read -0.81 and
   -0.25 ns. Round 2 changes no clock wire and repaired to +0.13 and +0.12 ns; routed, its changed
   data nets came out longer than estimated, and sign-off read -0.75 ns setup with hold passing.
-- The scan shift with extracted delays (`make scan-record`, `runs/scan.rst`) is recorded for
-  `route-7`'s netlist: every chain shifts at the slow corner, and chain 3 loses 3 flops at the fast
-  corner. It was not run on `route-8`'s netlist for this release; `make signoff`'s zero-delay shift
-  passes on it.
+- The scan shift with extracted delays (`make scan-record`, `runs/scan.rst`) shifts every bit of
+  every chain of `route-8`'s netlist at the slow and at the fast corner (on `route-7`, chain 3
+  lost 3 flops at the fast corner).
