@@ -5,6 +5,7 @@ set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 switch -- $eco_round {
   1 { lassign {9_eco 9_4_eco eco} eco_in eco_out eco_tag }
   2 { lassign {9_7_eco2 9_8_eco2 eco2} eco_in eco_out eco_tag }
+  3 { lassign {9_11_eco3 9_12_eco3 eco3} eco_in eco_out eco_tag }
   default { utl::error FLW 121 "unknown ECO round $eco_round" }
 }
 load_stage $eco_in

@@ -390,12 +390,27 @@ proc detach_diodes {} {
       $iterm disconnect
     }
   }
+  # each diode net's pins without its diodes, for attach_diodes
+  set ::diode_nets [dict create]
+  foreach entry $::detached {
+    set net_name [lindex $entry 1]
+    dict set ::diode_nets $net_name [pin_set [[ord::get_db_block] findNet $net_name]]
+  }
   puts "ECO diodes: [llength $::detached] taken off their nets"
 }
-proc attach_diodes {} {
+# With drop_changed 1, a diode whose net has other pins than when it was taken off goes for good
+# (see drop_stale_diodes).
+proc attach_diodes {{drop_changed 0}} {
   set block [ord::get_db_block]
   set back 0
   set removed 0
+  set dropped 0
+  # the nets are compared before any diode goes back, since a net can hold several
+  set changed [dict create]
+  dict for {net_name pins} $::diode_nets {
+    set net [$block findNet $net_name]
+    dict set changed $net_name [expr {$net ne "NULL" && [pin_set $net] ne $pins}]
+  }
   foreach entry $::detached {
     lassign $entry name net_name
     set inst [$block findInst $name]
@@ -403,7 +418,10 @@ proc attach_diodes {} {
     if {$inst eq "NULL"} {
       continue
     }
-    if {$net ne "NULL"} {
+    if {$net ne "NULL" && $drop_changed && [dict get $changed $net_name]} {
+      odb::dbInst_destroy $inst
+      incr dropped
+    } elseif {$net ne "NULL"} {
       [$inst findITerm A] connect $net
       incr back
     } else {
@@ -411,7 +429,50 @@ proc attach_diodes {} {
       incr removed
     }
   }
-  puts "ECO diodes: $back put back, $removed removed with their nets"
+  puts "ECO diodes: $back put back, $removed removed with their nets, $dropped removed from changed nets"
+}
+
+# STALE DIODES
+# A diode stays where the routing stage put it, beside the pins that its net had then. When a
+# later round buffers the net, the diode went back onto the driver's part, so that the router ran
+# that part out to the diode and back: in route-9's first trial (runs/route-9.rst), 36 diodes stood
+# more than 20 um outside the box of their nets' other pins, 13.5 mm of such distance in all
+# (mb_inject[2]: pins within 175 um, 1,517 um routed, to two diodes 500 um away), and they made the
+# round's only setup, slew and capacitance misses. From the third round on, such a diode goes
+# before the repair, with its net's wire, and a diode whose net the round changes does not come
+# back (attach_diodes 1). The antenna stage after the round's routing gives the new routes the
+# diodes that they need.
+proc drop_stale_diodes {margin_um} {
+  set block [ord::get_db_block]
+  set margin [expr {round($margin_um * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set kept {}
+  set dropped 0
+  foreach entry $::detached {
+    lassign $entry name net_name
+    set inst [$block findInst $name]
+    set net [$block findNet $net_name]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] - x y
+      lappend xs $x
+      lappend ys $y
+    }
+    lassign [[$inst findITerm A] getAvgXY] - x y
+    if {[llength $xs] > 0
+        && $x >= [tcl::mathfunc::min {*}$xs] - $margin && $x <= [tcl::mathfunc::max {*}$xs] + $margin
+        && $y >= [tcl::mathfunc::min {*}$ys] - $margin && $y <= [tcl::mathfunc::max {*}$ys] + $margin} {
+      lappend kept $entry
+      continue
+    }
+    odb::dbInst_destroy $inst
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr dropped
+  }
+  set ::detached $kept
+  puts "ECO diodes: $dropped more than $margin_um um outside their nets' pins removed, with their nets' wires"
 }
 
 # DRIVERS OVER THE SLEW AND CAPACITANCE LIMITS
@@ -488,7 +549,8 @@ proc upsize_violators {report} {
 # driver that takes over all its loads, so that the driver sees only the buffer's input. The
 # resizer's own insert_buffer estimates the two nets. Pads, macros, clock nets and nets that reach
 # a port are left alone.
-proc buffer_violators {report} {
+# The buffers and their nets are named PREFIX_N and PREFIX_net_N.
+proc buffer_violators {report {prefix eco2_split}} {
   set block [ord::get_db_block]
   report_check_types -max_slew -max_capacitance -violators > $report
   set file [open $report]
@@ -531,7 +593,7 @@ proc buffer_violators {report} {
     incr count
     insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name eco2_split_$count -net_name eco2_split_net_$count
+      -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
     puts "ECO2 buffers: a buf_8 beside $name ([[[$driver getInst] getMaster] getName]) for $loads loads"
   }
   puts "ECO2 buffers: [dict size $drivers] drivers with no larger size buffered"

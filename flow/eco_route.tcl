@@ -5,6 +5,7 @@ set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 switch -- $eco_round {
   1 { lassign {9_2_eco 9_eco eco} eco_in eco_out eco_tag }
   2 { lassign {9_6_eco2 9_7_eco2 eco2} eco_in eco_out eco_tag }
+  3 { lassign {9_10_eco3 9_11_eco3 eco3} eco_in eco_out eco_tag }
   default { utl::error FLW 121 "unknown ECO round $eco_round" }
 }
 load_stage $eco_in
@@ -67,10 +68,17 @@ puts "ECO ROUTE: wires of $removed signal nets removed; [dict size $kept] nets k
 # Antenna repair names its diodes by the count of diodes in the block, and stops with a
 # segmentation fault when that name is taken, which it is once the ECO has removed a diode. The
 # routing stage's diodes take a name of their own first.
+# From the third round on, the prefix names the round: the second round's antenna stage took the
+# numbers of the first round's renamed diodes again (117 clashes in route-8).
+set rename_prefix [expr {$eco_round >= 3 ? "route${eco_round}_" : "route_"}]
 set renamed 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_antennanp" && [string match ANTENNA_* [$inst getName]]} {
-    $inst rename "route_[$inst getName]"
+    if {$eco_round >= 3 && ![$inst rename "$rename_prefix[$inst getName]"]} {
+      utl::error FLW 125 "diode [$inst getName] could not be renamed"
+    } elseif {$eco_round < 3} {
+      $inst rename "route_[$inst getName]"
+    }
     incr renamed
   }
 }

@@ -1,7 +1,7 @@
 # PHYSICAL FLOW
 # Stages share build/flow; each writes its database and a log with its run time and memory.
 FLOW_DIR ?= build/flow
-NETLIST ?= build/synth/icefisher.v
+NETLIST ?= $(FLOW_DIR)/netlist.v
 SDC_DIR ?= constraints
 SDC_MODES ?= func mbist scan
 OPENROAD ?= openroad
@@ -11,17 +11,48 @@ export FLOW_DIR NETLIST SDC_DIR GPL_TIMING_DRIVEN
 
 FLOW_LOGS := $(FLOW_DIR)/logs
 
+# NETLIST OF RECORD
+# Synthesis does not repeat run to run: runs of one commit gave netlists with the same cell counts
+# and a different structure each time (runs/route-8.rst), so no checkout could rebuild a recorded
+# layout. The layout therefore starts from a committed netlist, flow/netlist/icefisher.v.gz:
+# route-4's synthesized netlist, from which every recorded layout since route-4 descends. It was
+# written by OpenROAD from route-4's first floorplan database (1_1_die, which holds the netlist as
+# read, before any layout change) with 'make netlist-record NETLIST_SOURCE=.../1_1_die.odb'. From a
+# clean checkout it rebuilt route-4's databases instance for instance (runs/route-9.rst). The
+# sign-off proves the final netlist equal to the RTL. 'make netlist-record' without
+# NETLIST_SOURCE takes a new synthesis run (build/synth/icefisher.v), and the layout then changes
+# throughout.
+NETLIST_RECORD := flow/netlist/icefisher.v.gz
+NETLIST_SOURCE ?= build/synth/icefisher.v
+
+$(FLOW_DIR)/netlist.v: $(NETLIST_RECORD)
+	@mkdir -p $(FLOW_DIR)
+	gunzip -c $< > $@
+
+.PHONY: netlist-record
+netlist-record: $(NETLIST_SOURCE)
+	@mkdir -p flow/netlist $(FLOW_DIR)
+	case $< in \
+	  *.odb) env NETLIST_DB=$< NETLIST_OUT=$(FLOW_DIR)/netlist_record.v $(OPENROAD) -no_init -exit flow/write_netlist.tcl \
+	           && gzip -9 -n -c $(FLOW_DIR)/netlist_record.v > $(NETLIST_RECORD) ;; \
+	  *.v) gzip -9 -n -c $< > $(NETLIST_RECORD) ;; \
+	  *) echo "netlist-record: $< is neither a database nor a netlist"; exit 1 ;; \
+	esac
+
 # THREAD COUNTS
 # A layout stage repeats exactly only at the thread count that it ran with, so each stage runs with
 # the count that built the recorded databases, whatever THREADS is: route-4 up to global routing
 # with 4 and routing with 10, route-7's first ECO round with 14, route-8's second round with 6
-# (repair) and 8 (routing and antennas), and route-8's final stage with 8. Synthesis does not repeat
-# run to run (runs/route-8.rst), so a clean checkout gives a layout of its own all the same.
+# (repair) and 8 (routing and antennas), route-9's third round with 6 and 8, and route-9's final
+# stage with 8. With the netlist of record, a clean checkout rebuilt route-4's databases exactly at
+# these counts (runs/route-9.rst).
 PLACE_THREADS ?= 4
 ROUTE_THREADS ?= 10
 ECO_THREADS ?= 14
 ECO2_THREADS ?= 6
 ECO2_ROUTE_THREADS ?= 8
+ECO3_THREADS ?= 6
+ECO3_ROUTE_THREADS ?= 8
 FINAL_THREADS ?= 8
 
 # $(call flow_run,NAME,COMMAND) runs one step with its log and resource record.
@@ -43,7 +74,7 @@ place: $(FLOW_DIR)/5_place.odb
 cts: $(FLOW_DIR)/6_cts.odb
 grt: $(FLOW_DIR)/7_grt.odb
 route: $(FLOW_DIR)/8_route.odb
-eco: $(FLOW_DIR)/9_8_eco2.odb
+eco: $(FLOW_DIR)/9_12_eco3.odb
 final: $(FLOW_DIR)/final.odb
 picture: $(FLOW_DIR)/reports/placed.png
 
@@ -92,7 +123,7 @@ $(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/7_grt.odb flow/route.tcl
 
 # ECO on the routed database: clock tree edits and repair on extracted wires in functional and scan
 # mode, then detailed routing of every signal net again on the stored global routes of the nets
-# that the ECO left unchanged, then antenna repair and fill. The final stage reads the second
+# that the ECO left unchanged, then antenna repair and fill. The final stage reads the third
 # round's database.
 $(FLOW_DIR)/9_1_eco.odb: $(FLOW_DIR)/8_route.odb flow/eco.tcl flow/eco_lib.tcl flow/clock_report.tcl
 	$(call flow_run,9_1_eco,env THREADS=$(ECO_THREADS) $(OPENROAD) -no_init -exit flow/eco.tcl)
@@ -121,7 +152,23 @@ $(FLOW_DIR)/9_7_eco2.odb: $(FLOW_DIR)/9_6_eco2.odb flow/eco_route.tcl
 $(FLOW_DIR)/9_8_eco2.odb: $(FLOW_DIR)/9_7_eco2.odb flow/eco_antenna.tcl
 	$(call flow_run,9_8_eco2_antenna,env THREADS=$(ECO2_ROUTE_THREADS) ECO_ROUND=2 $(OPENROAD) -no_init -exit flow/eco_antenna.tcl)
 
-$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/9_8_eco2.odb flow/final.tcl
+# Third ECO round on the second round's routed database, by the same scripts with ECO_ROUND=3:
+# diodes left far from their nets by earlier rounds go, the nets that it changes are estimated
+# with 1.3 times the wire values, a register clock pin over 0.18 ns of slew gets a buffer of its
+# own, and early channel branches get delay buffers (flow/eco2.tcl).
+$(FLOW_DIR)/9_9_eco3.odb: $(FLOW_DIR)/9_8_eco2.odb flow/eco2.tcl flow/eco_lib.tcl flow/clock_report.tcl
+	$(call flow_run,9_9_eco3,env THREADS=$(ECO3_THREADS) ECO_ROUND=3 $(OPENROAD) -no_init -exit flow/eco2.tcl)
+
+$(FLOW_DIR)/9_10_eco3.odb: $(FLOW_DIR)/9_9_eco3.odb flow/eco2_scan.tcl flow/eco_lib.tcl flow/clock_report.tcl
+	$(call flow_run,9_10_eco3_scan,env THREADS=$(ECO3_THREADS) ECO_ROUND=3 $(OPENROAD) -no_init -exit flow/eco2_scan.tcl)
+
+$(FLOW_DIR)/9_11_eco3.odb: $(FLOW_DIR)/9_10_eco3.odb flow/eco_route.tcl
+	$(call flow_run,9_11_eco3_route,env THREADS=$(ECO3_ROUTE_THREADS) ECO_ROUND=3 $(OPENROAD) -no_init -exit flow/eco_route.tcl)
+
+$(FLOW_DIR)/9_12_eco3.odb: $(FLOW_DIR)/9_11_eco3.odb flow/eco_antenna.tcl
+	$(call flow_run,9_12_eco3_antenna,env THREADS=$(ECO3_ROUTE_THREADS) ECO_ROUND=3 $(OPENROAD) -no_init -exit flow/eco_antenna.tcl)
+
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/9_12_eco3.odb flow/final.tcl
 	$(call flow_run,9_final,env THREADS=$(FINAL_THREADS) $(OPENROAD) -no_init -exit flow/final.tcl)
 
 $(FLOW_DIR)/reports/placed.png: $(FLOW_DIR)/5_place.odb flow/picture.py

@@ -14,14 +14,15 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.10
-# A congested result goes on to detailed routing, and the overflow stays in the log and in the
-# congestion reports. The incremental global routing after repair_design ended with GRT-0232 on a
-# clean checkout of release 1.1, at 12 and at 4 threads, where route-4's netlist had passed; let
-# through, that database routed in detail to 0 violations (runs/route-8.rst). GRT_ALLOW_CONGESTION=0
-# makes congestion stop the stage again.
-set congestion_args {-allow_congestion}
-if {[info exists ::env(GRT_ALLOW_CONGESTION)] && !$::env(GRT_ALLOW_CONGESTION)} {
-  set congestion_args {}
+# Congestion stops the stage. GRT_ALLOW_CONGESTION=1 lets a congested result through to detailed
+# routing, with the overflow in the log and in the congestion reports: a clean checkout of release
+# 1.1 with a netlist of its own ended with GRT-0232 here and routed in detail to 0 violations when
+# let through (runs/route-8.rst). The option changes the result even without congestion: with it,
+# route-4's netlist gave another 7_grt (3,381 cells placed otherwise); without it, route-4's own
+# (runs/route-9.rst). The layout starts from route-4's netlist (flow/flow.mk), so it stays off.
+set congestion_args {}
+if {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION)} {
+  set congestion_args {-allow_congestion}
 }
 global_route -congestion_iterations 15 -verbose {*}$congestion_args \
   -congestion_report_file $flow_dir/reports/congestion.rpt
