@@ -437,11 +437,11 @@ proc attach_diodes {{drop_changed 0}} {
 # later round buffers the net, the diode went back onto the driver's part, so that the router ran
 # that part out to the diode and back: in route-9's first trial (runs/route-9.rst), 36 diodes stood
 # more than 20 um outside the box of their nets' other pins, 13.5 mm of such distance in all
-# (mb_inject[2]: pins within 175 um, 1,517 um routed, to two diodes 500 um away), and they made the
-# round's only setup, slew and capacitance misses. From the third round on, such a diode goes
-# before the repair, with its net's wire, and a diode whose net the round changes does not come
-# back (attach_diodes 1). The antenna stage after the round's routing gives the new routes the
-# diodes that they need.
+# (mb_inject[2]: pins within 175 um, 1,517 um routed, to two diodes 500 um away); they made the
+# trial's worst setup path, its slew miss and its capacitance miss. From the third round on, such
+# a diode goes before the repair, with its net's wire, and a diode whose net the round changes does
+# not come back (attach_diodes 1). The antenna stage after the round's routing gives the new routes
+# the diodes that they need.
 proc drop_stale_diodes {margin_um} {
   set block [ord::get_db_block]
   set margin [expr {round($margin_um * [[ord::get_db_tech] getDbUnitsPerMicron])}]
