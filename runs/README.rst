@@ -229,6 +229,27 @@ otherwise. Records of the deciding runs follow the table.
      - 1
      - DRC 3 of 3, LVS 26 of 26
      - 1,303,655 (cells)
+   * - ``route-9``
+     - third ECO round on ``route-8``'s database: stale diodes removed, a buffer for one slow
+       register clock pin, delay buffers on steer's two early channel branches, repair on extracted
+       wires with wider margins, scan-mode hold repair, routing on stored global routes, antennas;
+       final stage and GDS
+     - func (``9_12_eco3`` extracted, both corners)
+     - -0.51 (sys_clk)
+     - -3.62
+     - +0.07
+     - 0 (global routing)
+     - 0 router violations, 0 antenna nets
+     - 2,153,986 (design area)
+   * - ``signoff-7``
+     - whole sign-off of ``route-9`` (``make signoff``); release 1.3
+     - func, mbist, scan (extracted, one corner a session)
+     - -0.51 (slow), +2.63 (typical)
+     - -3.62 (slow)
+     - +0.32 (slow), +0.20 (typical), +0.065 (fast)
+     - 0
+     - DRC 3 of 3, LVS 26 of 26
+     - 1,307,564 (cells)
 
 Figures that rest on placement are estimates. The records of ``cts-1``, the global routing runs and
 ``route-1`` are in ``clock-tree-and-routing.rst``; the first whole sign-off run is in
@@ -241,7 +262,9 @@ become it; its whole sign-off run is in ``signoff-3.rst``. ``route-5.rst`` recor
 records the ECO that keeps the unchanged nets' global routes, with ``route-6`` on the way, and its
 sign-off run ``signoff-5``, on which release 1.1 rests. ``route-8.rst`` records the second ECO
 round on ``route-7``'s database, its trial run, its sign-off run ``signoff-6``, on which release
-1.2 rests, and a clean-checkout build of release 1.1 that stopped at global routing. ``mbist.rst``, ``scan.rst`` and ``test-logic.rst`` record MBIST, the scan shift and the
+1.2 rests, and a clean-checkout build of release 1.1 that stopped at global routing.
+``route-9.rst`` records the third ECO round, its trial, its sign-off run ``signoff-7``, on which
+release 1.3 rests, the netlist of record and the clean-checkout rebuild of ``route-4`` from it. ``mbist.rst``, ``scan.rst`` and ``test-logic.rst`` record MBIST, the scan shift and the
 cost of the test logic on the final netlist. ``signoff.csv`` is written by ``signoff run --record``
 (``make signoff``), not by hand; sign-off's ``record`` check compares each later run with it.
 

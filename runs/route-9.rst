@@ -10,8 +10,9 @@ ran with 6 threads, routing and antennas with 8, the final stage with 8 (all pin
 copy were dated after the changed scripts, whose earlier rounds behave as before, so that make
 took the third round from ``9_8_eco2``.
 
-The same session committed the synthesized netlist that every recorded layout since ``route-4``
-descends from, and rebuilt ``route-4``'s databases from a clean checkout with it (last section).
+Beside the round, the synthesized netlist that every recorded layout since ``route-4`` descends
+from was committed, and ``route-4``'s databases were rebuilt with it from a clean checkout (last
+section).
 
 Why a third round
 -----------------
@@ -105,6 +106,119 @@ The first run of the round had neither diode rule (databases and logs in
   length was 1.06 times the box at the median and 1.45 on average, up to 8.7. The trial was
   stopped during antenna repair, and the two diode rules went into the round.
 
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - What it did
+     - Run time
+   * - ``9_9_eco3``
+     - extracted as sign-off: -0.74 ns setup, +0.01 ns hold, -1.79 ns TNS (both corners, 19 stale
+       diodes removed with their nets' wires first); no tree buf_8 over 0.2 ns; ``fifo_q[4][60]``
+       given ``eco3_pin_buffer_1``; three buf_4 after each of ``channel_clock_10`` (1.341 ns before
+       the mean, then 1.220, 1.094) and ``channel_clock_11`` (1.262, 1.140, 1.013); repair_design
+       (51 slew and 80 capacitance violations: 71 buffers, 12 resized), 1 driver sized up, setup
+       repair (6 buffers, 17 resized, 9 pin swaps; 3 endpoints left under the 0.3 ns margin), hold
+       repair; 24 diodes of changed nets removed; 473 nets changed, 137 cells added; +0.11 ns setup
+       and +0.12 ns hold with the changed nets estimated; 580 nets listed on functional paths under
+       0.5 ns of slack
+     - 741 s
+   * - ``9_10_eco3``
+     - scan mode: -0.03 ns hold, repaired to +0.12 ns with the 580 nets left alone (none changed);
+       18 cells added
+     - 149 s
+   * - ``9_11_eco3``
+     - wires of 74,479 signal nets removed; 74,466 keep their 634,963 stored guides, 521 take new
+       ones; 106 diodes of the earlier antenna stage renamed; global routing with 0 overflow;
+       detailed routing to 0 violations
+     - 3,016 s
+   * - ``9_12_eco3``
+     - 34 antenna nets, then 3, then 0 after two rounds of diodes; 1 diode left its fence's group;
+       fill
+     - 1,880 s
+   * - ``final``, ``gds``
+     - design area 2,153,986 um2, 62% utilization; GDS with seal ring and fill
+     - 117 s, 173 s
+
+After the routing the diode counts show the rules at work: no diode stood more than 20 um outside
+its net's pins in ``9_11_eco3`` (36 in the trial), and the antenna stage's new diodes stand at
+most 18 um outside (12 of 659). Over the 180 changed nets of 100 um or more, routed length was
+1.04 times the bounding box at the median and 1.28 on average (1.45 in the trial), but up to 4.2
+times at the bank column's east edge, where the changed nets' fresh global routes run beside the
+stored ones of the others.
+
+Extracted in a session of the flow's own (both corners, func mode): ``9_11_eco3`` -0.30 ns setup
+(-1.59 ns TNS, all in ``u_decim``), +0.09 ns hold, 3 slew pins on one net and 1 capacitance pin
+(0.01 over, both); ``9_12_eco3`` -0.51 ns setup (-3.62 ns TNS) and +0.07 ns hold, as sign-off.
+The antenna stage's diodes and reroutes of 34 nets cost the ``u_decim`` paths 0.2 ns. Scan mode
+on ``9_11_eco3`` with this flow's count: port skew 0.993 ns on the early side
+(``u_out_clk_buf.clk_in``; steer's registers at 0.913 ns) and 1.104 ns on the late side
+(``mbist_ctrl``); ``fifo_q[4][60]``'s clock pin 0.045 ns of slew at the slow corner.
+
+signoff-7
+---------
+
+``make signoff THREADS=10`` on ``route-9`` (final stage and GDS by make from ``9_12_eco3``):
+SIGNOFF FAIL at ``icefisher``, with 24 checks passing; open: slack, electrical, mutants, routing;
+failed: clocks, only because the pending row of the clock figures no longer had a failure to
+cover (the row is removed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``signoff-6`` (``route-8``)
+     - ``signoff-7`` (``route-9``)
+   * - setup, slow corner, func and MBIST
+     - -0.754 ns, 7 endpoints, 1.91 ns in all
+     - -0.505 ns, 12 endpoints, 3.62 ns in all (11 in ``u_decim``, and bank 0's ``sample_ns[12]``)
+   * - setup, typical and fast
+     - +2.46, +3.57 ns
+     - +2.63, +3.57 ns
+   * - hold, slow / typical / fast
+     - +0.30 / +0.12 / +0.03 ns
+     - +0.32 / +0.20 / +0.065 ns
+   * - recovery and removal
+     - pass
+     - pass
+   * - slew and capacitance, func and MBIST
+     - 2 slew, 4 capacitance pins
+     - none
+   * - capacitance, scan mode
+     - 6 pins
+     - 2 pins (``fanout16244`` 303.7 fF, ``fanout16166`` 303.0 fF, at most 300)
+   * - clock pin slew (typical)
+     - 184.5 ps on 1 pin
+     - 136.0 ps at most (pass)
+   * - scan-mode port skew
+     - 1.274 ns
+     - 1.068 ns (pass)
+   * - DRC, LVS, antennas, IR, power
+     - pass; 0.59%, 72.6 mW
+     - pass; 0.59%, 72.6 mW
+   * - mutants
+     - 25 of 30
+     - 25 of 30
+   * - routing above Metal5 (the check's fault)
+     - 29 nets
+     - 29 nets
+
+The own steps of ``make signoff`` pass: scan chains 2,447 to 2,451 flops, the zero-delay shift,
+the four-state reset run, SRAM slack (inputs 2.368 ns, read-data registers 2.312 ns, target
+0.5 ns), utilization 62.42%, current density 46.2% of the LEF limit, and the MBIST record
+(``runs/mbist.rst``). ``make views THREADS=2`` on ``route-9``'s final database wrote and checked
+the 13 hand-off views (``VIEWS PASS``).
+
+The two scan-mode capacitance pins are buf_1 cells of placement's repair that each drive 8 scan
+flops over 1.2 mm of wire. Their nets carry a constant in func and MBIST mode, where every ECO
+round sizes drivers over a limit, so no round sized them up; a repair in the scan-mode stage with
+the scan enable switching is the next step. The setup misses come from the changed nets' routes at
+the column's east edge; the next step is to keep the wires of nets whose cells were only resized
+in place, so that fewer nets are routed anew there.
+
 Netlist of record and a clean-checkout rebuild
 ----------------------------------------------
 
@@ -157,7 +271,7 @@ With ``-allow_congestion``, global routing gave the same first routes and slack 
 repair_design then ran without the detailed placements that it ran between its moves in
 ``route-4``, so the option is off again by default (``flow/grt.tcl``). The ECO rounds, the final
 stage and the sign-off were not run in the clean clone: at the pinned thread counts the whole
-``make signoff`` takes about seven hours on this machine (placement to routing 2.5 hours, the three
-ECO rounds 3.7 hours, final stage, GDS and sign-off 50 minutes), longer than one session's
-landing window, so ``route-9`` was built in the working tree from ``route-8``'s databases, as the
-releases before it.
+``make signoff`` takes about seven hours on this machine (placement to routing 2.1 hours in the clean
+clone, the three ECO rounds 4.0 hours in the working tree, final stage, GDS and sign-off about 55
+minutes). It was not started beside the round's runs, so ``route-9`` was built in the working tree
+from ``route-8``'s databases, as the releases before it.
