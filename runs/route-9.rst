@@ -210,7 +210,9 @@ The own steps of ``make signoff`` pass: scan chains 2,447 to 2,451 flops, the ze
 the four-state reset run, SRAM slack (inputs 2.368 ns, read-data registers 2.312 ns, target
 0.5 ns), utilization 62.42%, current density 46.2% of the LEF limit, and the MBIST record
 (``runs/mbist.rst``). ``make views THREADS=2`` on ``route-9``'s final database wrote and checked
-the 13 hand-off views (``VIEWS PASS``).
+the 13 hand-off views (``VIEWS PASS``), and ``make scan-record THREADS=6`` shifted every bit of
+every chain of its netlist with the final stage's extracted delays at the slow and at the fast
+corner (``runs/scan.rst``).
 
 The two scan-mode capacitance pins are buf_1 cells of placement's repair that each drive 8 scan
 flops over 1.2 mm of wire. Their nets carry a constant in func and MBIST mode, where every ECO
