@@ -9,6 +9,27 @@ CONFIG := signoff/icefisher.toml
 THREADS ?= 4
 export THREADS
 
+# CONTENT STAMPS
+# A result is made again when the content of one of its inputs changes, not its date. Rules name
+# their inputs through $(call content,FILES), which stands for one stamp per file under
+# build/stamps that holds the file's hash. A stamp's date moves only when the hash changes, so a
+# checkout, a copy or a touch that leaves a file as it was makes nothing again, and a stage that is
+# run again and writes the same database leaves the stages after it alone. A new stamp takes its
+# file's date. In recipes, $(call source_of,$<) names the file behind a stamp. Since every stamp is
+# checked on every call, 'make -n' lists each stage whose inputs exist as if it were out of date;
+# 'make --trace' shows what a real run does and why.
+STAMPS := build/stamps
+content = $(patsubst %,$(STAMPS)/%.sha,$(1))
+source_of = $(patsubst $(STAMPS)/%.sha,%,$(1))
+.PRECIOUS: $(STAMPS)/%.sha
+.NOTINTERMEDIATE: $(STAMPS)/%.sha
+$(STAMPS)/%.sha: % FORCE
+	@mkdir -p $(@D); hash=$$(sha1sum < $* | cut -c1-40); \
+	  if [ ! -f $@ ]; then echo $$hash > $@; touch -r $* $@; \
+	  elif [ "$$(cat $@)" != "$$hash" ]; then echo $$hash > $@; fi
+.PHONY: FORCE
+FORCE:
+
 include flow/synth.mk
 include flow/flow.mk
 include flow/scan.mk
@@ -18,7 +39,7 @@ include flow/gds.mk
 include flow/views.mk
 
 # GENERATED SOURCES
-rtl/icefisher_decim_coef.svh: model/decim_coefficients.py
+rtl/icefisher_decim_coef.svh: $(call content,model/decim_coefficients.py)
 	$(PYTHON) model/decim_coefficients.py > $@
 
 .PHONY: cases
@@ -105,19 +126,19 @@ define script_test
 	  echo "$(1): should $(2), status $$status, $$outcome" | tee -a $(SCRIPT_TESTS)/results
 endef
 
-$(SCRIPT_TESTS)/chains_balanced.odb: tests/scripts/make_chain_db.py
+$(SCRIPT_TESTS)/chains_balanced.odb: $(call content,tests/scripts/make_chain_db.py)
 	@mkdir -p $(SCRIPT_TESTS)
 	$(OPENROAD_PYTHON) tests/scripts/make_chain_db.py 50,50,50,51 $@ > $@.log 2>&1
 
-$(SCRIPT_TESTS)/chains_unbalanced.odb: tests/scripts/make_chain_db.py
+$(SCRIPT_TESTS)/chains_unbalanced.odb: $(call content,tests/scripts/make_chain_db.py)
 	@mkdir -p $(SCRIPT_TESTS)
 	$(OPENROAD_PYTHON) tests/scripts/make_chain_db.py 50,50,50,52 $@ > $@.log 2>&1
 
-$(SCRIPT_TESTS)/rows.odb: tests/scripts/make_rows_db.py
+$(SCRIPT_TESTS)/rows.odb: $(call content,tests/scripts/make_rows_db.py)
 	@mkdir -p $(SCRIPT_TESTS)
 	$(OPENROAD_PYTHON) tests/scripts/make_rows_db.py $@ > $@.log 2>&1
 
-$(SCRIPT_TESTS)/grid.odb: tests/scripts/make_grid_db.py
+$(SCRIPT_TESTS)/grid.odb: $(call content,tests/scripts/make_grid_db.py)
 	@mkdir -p $(SCRIPT_TESTS)
 	$(OPENROAD_PYTHON) tests/scripts/make_grid_db.py $@ > $@.log 2>&1
 

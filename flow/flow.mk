@@ -25,9 +25,9 @@ FLOW_LOGS := $(FLOW_DIR)/logs
 NETLIST_RECORD := flow/netlist/icefisher.v.gz
 NETLIST_SOURCE ?= build/synth/icefisher.v
 
-$(FLOW_DIR)/netlist.v: $(NETLIST_RECORD)
+$(FLOW_DIR)/netlist.v: $(call content,$(NETLIST_RECORD))
 	@mkdir -p $(FLOW_DIR)
-	gunzip -c $< > $@
+	gunzip -c $(NETLIST_RECORD) > $@
 
 .PHONY: netlist-record
 netlist-record: $(NETLIST_SOURCE)
@@ -79,99 +79,99 @@ final: $(FLOW_DIR)/final.odb
 picture: $(FLOW_DIR)/reports/placed.png
 
 # Each mode's SDC is read on the netlist with the checks of read_constraints.
-$(FLOW_DIR)/0_sdc_%.ok: $(SDC_DIR)/%.sdc $(NETLIST) flow/setup.tcl flow/check_sdc.tcl
+$(FLOW_DIR)/0_sdc_%.ok: $(call content,$(SDC_DIR)/%.sdc $(NETLIST) flow/setup.tcl flow/check_sdc.tcl)
 	$(call flow_run,0_sdc_$*,env MODE=$* $(OPENROAD) -no_init -exit flow/check_sdc.tcl)
-	@touch $@
+	@cat $^ > $@
 
-$(FLOW_DIR)/1_floorplan.odb: $(SDC_MODES:%=$(FLOW_DIR)/0_sdc_%.ok) flow/floorplan.tcl flow/pads.py flow/macros.py
+$(FLOW_DIR)/1_floorplan.odb: $(call content,$(SDC_MODES:%=$(FLOW_DIR)/0_sdc_%.ok) flow/floorplan.tcl flow/pads.py flow/macros.py)
 	$(call flow_run,1_1_die,$(OPENROAD) -no_init -exit flow/floorplan.tcl)
 	$(call flow_run,1_2_pads,$(OPENROAD) -python -no_init -exit flow/pads.py $(FLOW_DIR)/1_1_die.odb $(FLOW_DIR)/1_2_pads.odb)
 	$(call flow_run,1_3_macros,$(OPENROAD) -python -no_init -exit flow/macros.py $(FLOW_DIR)/1_2_pads.odb $@)
 
-$(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_floorplan.odb flow/scan.tcl
+$(FLOW_DIR)/2_scan.odb: $(call content,$(FLOW_DIR)/1_floorplan.odb flow/scan.tcl)
 	$(call flow_run,2_scan,$(OPENROAD) -no_init -exit flow/scan.tcl)
 
-$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_scan.odb flow/pdn.tcl
+$(FLOW_DIR)/3_pdn.odb: $(call content,$(FLOW_DIR)/2_scan.odb flow/pdn.tcl)
 	$(call flow_run,3_pdn,$(OPENROAD) -no_init -exit flow/pdn.tcl)
 
-$(FLOW_DIR)/3_fences.odb: $(FLOW_DIR)/3_pdn.odb flow/fences.py
-	$(call flow_run,3_fences,$(OPENROAD) -python -no_init -exit flow/fences.py $< $@)
+$(FLOW_DIR)/3_fences.odb: $(call content,$(FLOW_DIR)/3_pdn.odb flow/fences.py)
+	$(call flow_run,3_fences,$(OPENROAD) -python -no_init -exit flow/fences.py $(call source_of,$<) $@)
 
-$(FLOW_DIR)/4_gpl.odb: $(FLOW_DIR)/3_fences.odb flow/gpl.tcl
+$(FLOW_DIR)/4_gpl.odb: $(call content,$(FLOW_DIR)/3_fences.odb flow/gpl.tcl)
 	$(call flow_run,4_gpl,env THREADS=$(PLACE_THREADS) $(OPENROAD) -no_init -exit flow/gpl.tcl)
 
-$(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/4_scan.odb flow/place.tcl
+$(FLOW_DIR)/5_place.odb: $(call content,$(FLOW_DIR)/4_scan.odb flow/place.tcl)
 	$(call flow_run,5_place,env THREADS=$(PLACE_THREADS) $(OPENROAD) -no_init -exit flow/place.tcl)
 
-$(FLOW_DIR)/6_1_cts.odb: $(FLOW_DIR)/5_place.odb flow/cts.tcl
+$(FLOW_DIR)/6_1_cts.odb: $(call content,$(FLOW_DIR)/5_place.odb flow/cts.tcl)
 	$(call flow_run,6_1_cts,env THREADS=$(PLACE_THREADS) $(OPENROAD) -no_init -exit flow/cts.tcl)
 
-$(FLOW_DIR)/6_2_skew.odb: $(FLOW_DIR)/6_1_cts.odb flow/skew.tcl
+$(FLOW_DIR)/6_2_skew.odb: $(call content,$(FLOW_DIR)/6_1_cts.odb flow/skew.tcl)
 	$(call flow_run,6_2_skew,env THREADS=$(PLACE_THREADS) $(OPENROAD) -no_init -exit flow/skew.tcl)
 
-$(FLOW_DIR)/6_3_repair.odb: $(FLOW_DIR)/6_2_skew.odb flow/cts_repair.tcl
+$(FLOW_DIR)/6_3_repair.odb: $(call content,$(FLOW_DIR)/6_2_skew.odb flow/cts_repair.tcl)
 	$(call flow_run,6_3_repair,env THREADS=$(PLACE_THREADS) $(OPENROAD) -no_init -exit flow/cts_repair.tcl)
 
-$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/6_3_repair.odb flow/scan_hold.tcl
+$(FLOW_DIR)/6_cts.odb: $(call content,$(FLOW_DIR)/6_3_repair.odb flow/scan_hold.tcl)
 	$(call flow_run,6_4_scan_hold,env THREADS=$(PLACE_THREADS) $(OPENROAD) -no_init -exit flow/scan_hold.tcl)
 
-$(FLOW_DIR)/7_grt.odb: $(FLOW_DIR)/6_cts.odb flow/grt.tcl
+$(FLOW_DIR)/7_grt.odb: $(call content,$(FLOW_DIR)/6_cts.odb flow/grt.tcl)
 	$(call flow_run,7_grt,env THREADS=$(PLACE_THREADS) $(OPENROAD) -no_init -exit flow/grt.tcl)
 
-$(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/7_grt.odb flow/route.tcl
+$(FLOW_DIR)/8_route.odb: $(call content,$(FLOW_DIR)/7_grt.odb flow/route.tcl)
 	$(call flow_run,8_route,env THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -exit flow/route.tcl)
 
 # ECO on the routed database: clock tree edits and repair on extracted wires in functional and scan
 # mode, then detailed routing of every signal net again on the stored global routes of the nets
 # that the ECO left unchanged, then antenna repair and fill. The final stage reads the third
 # round's database.
-$(FLOW_DIR)/9_1_eco.odb: $(FLOW_DIR)/8_route.odb flow/eco.tcl flow/eco_lib.tcl flow/clock_report.tcl
+$(FLOW_DIR)/9_1_eco.odb: $(call content,$(FLOW_DIR)/8_route.odb flow/eco.tcl flow/eco_lib.tcl flow/clock_report.tcl)
 	$(call flow_run,9_1_eco,env THREADS=$(ECO_THREADS) $(OPENROAD) -no_init -exit flow/eco.tcl)
 
-$(FLOW_DIR)/9_2_eco.odb: $(FLOW_DIR)/9_1_eco.odb flow/eco_scan.tcl flow/eco_lib.tcl flow/clock_report.tcl
+$(FLOW_DIR)/9_2_eco.odb: $(call content,$(FLOW_DIR)/9_1_eco.odb flow/eco_scan.tcl flow/eco_lib.tcl flow/clock_report.tcl)
 	$(call flow_run,9_2_eco_scan,env THREADS=$(ECO_THREADS) $(OPENROAD) -no_init -exit flow/eco_scan.tcl)
 
-$(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/9_2_eco.odb flow/eco_route.tcl
+$(FLOW_DIR)/9_eco.odb: $(call content,$(FLOW_DIR)/9_2_eco.odb flow/eco_route.tcl)
 	$(call flow_run,9_3_eco_route,env THREADS=$(ECO_THREADS) $(OPENROAD) -no_init -exit flow/eco_route.tcl)
 
-$(FLOW_DIR)/9_4_eco.odb: $(FLOW_DIR)/9_eco.odb flow/eco_antenna.tcl
+$(FLOW_DIR)/9_4_eco.odb: $(call content,$(FLOW_DIR)/9_eco.odb flow/eco_antenna.tcl)
 	$(call flow_run,9_4_eco_antenna,env THREADS=$(ECO_THREADS) $(OPENROAD) -no_init -exit flow/eco_antenna.tcl)
 
 # Second ECO round on the first round's routed database: clock drivers sized on extracted wires and
 # repair of data nets only, so that no estimate of a changed clock net stands in the timing; then
 # routing and antennas as in the first round.
-$(FLOW_DIR)/9_5_eco2.odb: $(FLOW_DIR)/9_4_eco.odb flow/eco2.tcl flow/eco_lib.tcl flow/clock_report.tcl
+$(FLOW_DIR)/9_5_eco2.odb: $(call content,$(FLOW_DIR)/9_4_eco.odb flow/eco2.tcl flow/eco_lib.tcl flow/clock_report.tcl)
 	$(call flow_run,9_5_eco2,env THREADS=$(ECO2_THREADS) $(OPENROAD) -no_init -exit flow/eco2.tcl)
 
-$(FLOW_DIR)/9_6_eco2.odb: $(FLOW_DIR)/9_5_eco2.odb flow/eco2_scan.tcl flow/eco_lib.tcl flow/clock_report.tcl
+$(FLOW_DIR)/9_6_eco2.odb: $(call content,$(FLOW_DIR)/9_5_eco2.odb flow/eco2_scan.tcl flow/eco_lib.tcl flow/clock_report.tcl)
 	$(call flow_run,9_6_eco2_scan,env THREADS=$(ECO2_THREADS) $(OPENROAD) -no_init -exit flow/eco2_scan.tcl)
 
-$(FLOW_DIR)/9_7_eco2.odb: $(FLOW_DIR)/9_6_eco2.odb flow/eco_route.tcl
+$(FLOW_DIR)/9_7_eco2.odb: $(call content,$(FLOW_DIR)/9_6_eco2.odb flow/eco_route.tcl)
 	$(call flow_run,9_7_eco2_route,env THREADS=$(ECO2_ROUTE_THREADS) ECO_ROUND=2 $(OPENROAD) -no_init -exit flow/eco_route.tcl)
 
-$(FLOW_DIR)/9_8_eco2.odb: $(FLOW_DIR)/9_7_eco2.odb flow/eco_antenna.tcl
+$(FLOW_DIR)/9_8_eco2.odb: $(call content,$(FLOW_DIR)/9_7_eco2.odb flow/eco_antenna.tcl)
 	$(call flow_run,9_8_eco2_antenna,env THREADS=$(ECO2_ROUTE_THREADS) ECO_ROUND=2 $(OPENROAD) -no_init -exit flow/eco_antenna.tcl)
 
 # Third ECO round on the second round's routed database, by the same scripts with ECO_ROUND=3:
 # diodes left far from their nets by earlier rounds go, the nets that it changes are estimated
 # with 1.3 times the wire values, a register clock pin over 0.18 ns of slew gets a buffer of its
 # own, and early channel branches get delay buffers (flow/eco2.tcl).
-$(FLOW_DIR)/9_9_eco3.odb: $(FLOW_DIR)/9_8_eco2.odb flow/eco2.tcl flow/eco_lib.tcl flow/clock_report.tcl
+$(FLOW_DIR)/9_9_eco3.odb: $(call content,$(FLOW_DIR)/9_8_eco2.odb flow/eco2.tcl flow/eco_lib.tcl flow/clock_report.tcl)
 	$(call flow_run,9_9_eco3,env THREADS=$(ECO3_THREADS) ECO_ROUND=3 $(OPENROAD) -no_init -exit flow/eco2.tcl)
 
-$(FLOW_DIR)/9_10_eco3.odb: $(FLOW_DIR)/9_9_eco3.odb flow/eco2_scan.tcl flow/eco_lib.tcl flow/clock_report.tcl
+$(FLOW_DIR)/9_10_eco3.odb: $(call content,$(FLOW_DIR)/9_9_eco3.odb flow/eco2_scan.tcl flow/eco_lib.tcl flow/clock_report.tcl)
 	$(call flow_run,9_10_eco3_scan,env THREADS=$(ECO3_THREADS) ECO_ROUND=3 $(OPENROAD) -no_init -exit flow/eco2_scan.tcl)
 
-$(FLOW_DIR)/9_11_eco3.odb: $(FLOW_DIR)/9_10_eco3.odb flow/eco_route.tcl
+$(FLOW_DIR)/9_11_eco3.odb: $(call content,$(FLOW_DIR)/9_10_eco3.odb flow/eco_route.tcl)
 	$(call flow_run,9_11_eco3_route,env THREADS=$(ECO3_ROUTE_THREADS) ECO_ROUND=3 $(OPENROAD) -no_init -exit flow/eco_route.tcl)
 
-$(FLOW_DIR)/9_12_eco3.odb: $(FLOW_DIR)/9_11_eco3.odb flow/eco_antenna.tcl
+$(FLOW_DIR)/9_12_eco3.odb: $(call content,$(FLOW_DIR)/9_11_eco3.odb flow/eco_antenna.tcl)
 	$(call flow_run,9_12_eco3_antenna,env THREADS=$(ECO3_ROUTE_THREADS) ECO_ROUND=3 $(OPENROAD) -no_init -exit flow/eco_antenna.tcl)
 
-$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/9_12_eco3.odb flow/final.tcl
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(call content,$(FLOW_DIR)/9_12_eco3.odb flow/final.tcl)
 	$(call flow_run,9_final,env THREADS=$(FINAL_THREADS) $(OPENROAD) -no_init -exit flow/final.tcl)
 
-$(FLOW_DIR)/reports/placed.png: $(FLOW_DIR)/5_place.odb flow/picture.py
+$(FLOW_DIR)/reports/placed.png: $(call content,$(FLOW_DIR)/5_place.odb flow/picture.py)
 	$(call flow_run,6_picture,$(KLAYOUT) -zz -r flow/picture.py -rd def=$(FLOW_DIR)/5_place.def -rd png=$@)
 
 check_floorplan: $(FLOW_DIR)/5_place.odb

@@ -15,7 +15,7 @@ OPENROAD_PYTHON := openroad -python -no_splash -no_init -threads $(THREADS) -exi
 
 scan-stitch: $(SCAN_STITCHED)
 
-$(SCAN_STITCHED) $(SCAN_NETLIST) $(SCAN_CHAINS_JSON) &: $(SCAN_PLACED) flow/scan_stitch.py
+$(SCAN_STITCHED) $(SCAN_NETLIST) $(SCAN_CHAINS_JSON) &: $(call content,$(SCAN_PLACED) flow/scan_stitch.py)
 	mkdir -p $(dir $(SCAN_STITCHED)) $(SCAN_REPORTS)
 	openroad -python -no_splash -no_init -threads $(PLACE_THREADS) -exit flow/scan_stitch.py $(SCAN_PLACED) $(SCAN_STITCHED) \
 	  --report $(SCAN_REPORTS)/scan_chains.rpt --json $(SCAN_CHAINS_JSON) --netlist $(SCAN_NETLIST)

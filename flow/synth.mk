@@ -9,7 +9,7 @@ PYTHON ?= python3
 
 synth: $(SYNTH_DIR)/icefisher.v
 
-$(SYNTH_DIR)/icefisher.v $(SYNTH_DIR)/stat.txt &: flow/synth.tcl $(SYNTH_RTL)
+$(SYNTH_DIR)/icefisher.v $(SYNTH_DIR)/stat.txt &: $(call content,flow/synth.tcl $(SYNTH_RTL))
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl
 	cat $(SYNTH_DIR)/stat.txt

@@ -12,26 +12,26 @@ VIEW_ENV := env THREADS=$(THREADS) FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR)
 
 views: $(VIEWS_DIR)/views.ok
 
-$(VIEWS_DIR)/views.ok: $(VIEW_FILES:%=$(VIEWS_DIR)/%) $(VIEWS_WORK)/gds.ok flow/views_check.tcl
+$(VIEWS_DIR)/views.ok: $(call content,$(VIEW_FILES:%=$(VIEWS_DIR)/%) $(VIEWS_WORK)/gds.ok flow/views_check.tcl)
 	$(call flow_run,11_views_check,$(VIEW_ENV) CORNERS="$(VIEW_CORNERS)" VIEW_FILES="$(VIEW_FILES)" \
 	  $(OPENROAD) -no_init -threads $(THREADS) -exit flow/views_check.tcl)
 	@grep '^VIEWS' $(FLOW_LOGS)/11_views_check.log
-	@touch $@
+	@cat $^ > $@
 
 # The GDS is the one with seal ring and fill, linked in, or copied where no link can be made. A
 # link keeps the time of the original, so its check leaves a stamp of its own.
-$(VIEWS_DIR)/icefisher.gds: $(FLOW_DIR)/final.gds
+$(VIEWS_DIR)/icefisher.gds: $(call content,$(FLOW_DIR)/final.gds)
 	@mkdir -p $(VIEWS_DIR)
 	@rm -f $@
-	@ln $< $@ 2>/dev/null || cp $< $@
+	@ln $(FLOW_DIR)/final.gds $@ 2>/dev/null || cp $(FLOW_DIR)/final.gds $@
 
-$(VIEWS_WORK)/gds.ok: $(VIEWS_DIR)/icefisher.gds $(VIEWS_DIR)/icefisher.lef flow/views_gds.py
+$(VIEWS_WORK)/gds.ok: $(call content,$(VIEWS_DIR)/icefisher.gds $(VIEWS_DIR)/icefisher.lef flow/views_gds.py)
 	@mkdir -p $(VIEWS_WORK)
-	$(call flow_run,11_views_gds,$(KLAYOUT) -zz -r flow/views_gds.py -rd gds=$< -rd lef=$(VIEWS_DIR)/icefisher.lef)
+	$(call flow_run,11_views_gds,$(KLAYOUT) -zz -r flow/views_gds.py -rd gds=$(VIEWS_DIR)/icefisher.gds -rd lef=$(VIEWS_DIR)/icefisher.lef)
 	@grep '^VIEW' $(FLOW_LOGS)/11_views_gds.log
-	@touch $@
+	@cat $^ > $@
 
-$(VIEWS_DIR)/icefisher.lef: $(FLOW_DIR)/final.odb flow/views_abstract.tcl
+$(VIEWS_DIR)/icefisher.lef: $(call content,$(FLOW_DIR)/final.odb flow/views_abstract.tcl)
 	@mkdir -p $(VIEWS_DIR)
 	$(call flow_run,11_views_lef,$(VIEW_ENV) $(OPENROAD) -no_init -threads $(THREADS) -exit flow/views_abstract.tcl)
 	@grep '^VIEW' $(FLOW_LOGS)/11_views_lef.log
@@ -40,23 +40,23 @@ $(VIEWS_DIR)/icefisher.lef: $(FLOW_DIR)/final.odb flow/views_abstract.tcl
 # The final stage writes the netlist with supply pins together with its database.
 $(FLOW_DIR)/final_pg.v: $(FLOW_DIR)/final.odb ;
 
-$(VIEWS_DIR)/icefisher.v: $(FLOW_DIR)/final.v $(FLOW_DIR)/final.odb flow/views_netlist.tcl
+$(VIEWS_DIR)/icefisher.v: $(call content,$(FLOW_DIR)/final.v $(FLOW_DIR)/final.odb flow/views_netlist.tcl)
 	@mkdir -p $(VIEWS_DIR)
-	@cp $< $@.part
+	@cp $(FLOW_DIR)/final.v $@.part
 	$(call flow_run,11_views_netlist,$(VIEW_ENV) NETLIST_VIEW=$@ SUPPLY=0 \
 	  $(OPENROAD) -no_init -threads $(THREADS) -exit flow/views_netlist.tcl)
 	@grep '^VIEW' $(FLOW_LOGS)/11_views_netlist.log
 
-$(VIEWS_DIR)/icefisher_pg.v: $(FLOW_DIR)/final_pg.v $(FLOW_DIR)/final.odb flow/views_netlist.tcl
+$(VIEWS_DIR)/icefisher_pg.v: $(call content,$(FLOW_DIR)/final_pg.v $(FLOW_DIR)/final.odb flow/views_netlist.tcl)
 	@mkdir -p $(VIEWS_DIR)
-	@cp $< $@.part
+	@cp $(FLOW_DIR)/final_pg.v $@.part
 	$(call flow_run,11_views_netlist_pg,$(VIEW_ENV) NETLIST_VIEW=$@ SUPPLY=1 \
 	  $(OPENROAD) -no_init -threads $(THREADS) -exit flow/views_netlist.tcl)
 	@grep '^VIEW' $(FLOW_LOGS)/11_views_netlist_pg.log
 
 # CONSTRAINTS
 # One flat SDC per mode, from the files that the sign-off config names for it.
-$(VIEWS_DIR)/icefisher_%.sdc: $(CONFIG) $(wildcard $(SDC_DIR)/*.sdc) $(FLOW_DIR)/final.odb flow/views_sdc.tcl flow/setup.tcl
+$(VIEWS_DIR)/icefisher_%.sdc: $(call content,$(CONFIG) $(wildcard $(SDC_DIR)/*.sdc) $(FLOW_DIR)/final.odb flow/views_sdc.tcl flow/setup.tcl)
 	@mkdir -p $(VIEWS_DIR)
 	$(call flow_run,11_views_sdc_$*,$(VIEW_ENV) CONFIG=$(CONFIG) MODE=$* \
 	  $(OPENROAD) -no_init -threads $(THREADS) -exit flow/views_sdc.tcl)
@@ -64,7 +64,7 @@ $(VIEWS_DIR)/icefisher_%.sdc: $(CONFIG) $(wildcard $(SDC_DIR)/*.sdc) $(FLOW_DIR)
 
 # PARASITICS AND TIMING MODELS
 # One session per corner writes its SPEF and its Liberty model together.
-$(VIEWS_DIR)/icefisher_%.spef $(VIEWS_DIR)/icefisher_%.lib: $(FLOW_DIR)/final.odb $(VIEWS_DIR)/icefisher_func.sdc flow/views_corner.tcl
+$(VIEWS_DIR)/icefisher_%.spef $(VIEWS_DIR)/icefisher_%.lib: $(call content,$(FLOW_DIR)/final.odb $(VIEWS_DIR)/icefisher_func.sdc flow/views_corner.tcl)
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	$(call flow_run,11_views_$*,$(VIEW_ENV) CORNER=$* FUNC_SDC=$(VIEWS_DIR)/icefisher_func.sdc WORK_DIR=$(VIEWS_WORK) \
 	  $(OPENROAD) -no_init -threads $(THREADS) -exit flow/views_corner.tcl)
@@ -90,6 +90,6 @@ PAD_FIXTURES := tests/scripts/pad_list
 PAD_CASES := good swapped_south wrong_cell moved_supply off_middle
 PAD_INTERFACE := --interface $(PAD_FIXTURES)/interface.rst
 
-$(SCRIPT_TESTS)/pads_%.odb: $(PAD_FIXTURES)/%.txt $(PAD_FIXTURES)/make_pad_db.py
+$(SCRIPT_TESTS)/pads_%.odb: $(call content,$(PAD_FIXTURES)/%.txt $(PAD_FIXTURES)/make_pad_db.py)
 	@mkdir -p $(SCRIPT_TESTS)
-	$(OPENROAD_PYTHON) $(PAD_FIXTURES)/make_pad_db.py $< $@ > $@.log 2>&1
+	$(OPENROAD_PYTHON) $(PAD_FIXTURES)/make_pad_db.py $(PAD_FIXTURES)/$*.txt $@ > $@.log 2>&1
