@@ -79,7 +79,9 @@ final: $(FLOW_DIR)/final.odb
 picture: $(FLOW_DIR)/reports/placed.png
 
 # Each mode's SDC is read on the netlist with the checks of read_constraints.
-$(FLOW_DIR)/0_sdc_%.ok: $(call content,$(SDC_DIR)/%.sdc $(NETLIST) flow/setup.tcl flow/check_sdc.tcl)
+# A static pattern rule: make chains no implicit rule twice, and every input goes through the
+# implicit rule of the stamps.
+$(SDC_MODES:%=$(FLOW_DIR)/0_sdc_%.ok): $(FLOW_DIR)/0_sdc_%.ok: $(call content,$(SDC_DIR)/%.sdc $(NETLIST) flow/setup.tcl flow/check_sdc.tcl)
 	$(call flow_run,0_sdc_$*,env MODE=$* $(OPENROAD) -no_init -exit flow/check_sdc.tcl)
 	@cat $^ > $@
 

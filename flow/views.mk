@@ -56,19 +56,24 @@ $(VIEWS_DIR)/icefisher_pg.v: $(call content,$(FLOW_DIR)/final_pg.v $(FLOW_DIR)/f
 
 # CONSTRAINTS
 # One flat SDC per mode, from the files that the sign-off config names for it.
-$(VIEWS_DIR)/icefisher_%.sdc: $(call content,$(CONFIG) $(wildcard $(SDC_DIR)/*.sdc) $(FLOW_DIR)/final.odb flow/views_sdc.tcl flow/setup.tcl)
+$(VIEW_MODES:%=$(VIEWS_DIR)/icefisher_%.sdc): $(VIEWS_DIR)/icefisher_%.sdc: $(call content,$(CONFIG) $(wildcard $(SDC_DIR)/*.sdc) $(FLOW_DIR)/final.odb flow/views_sdc.tcl flow/setup.tcl)
 	@mkdir -p $(VIEWS_DIR)
 	$(call flow_run,11_views_sdc_$*,$(VIEW_ENV) CONFIG=$(CONFIG) MODE=$* \
 	  $(OPENROAD) -no_init -threads $(THREADS) -exit flow/views_sdc.tcl)
 	@grep '^VIEW' $(FLOW_LOGS)/11_views_sdc_$*.log
 
 # PARASITICS AND TIMING MODELS
-# One session per corner writes its SPEF and its Liberty model together.
-$(VIEWS_DIR)/icefisher_%.spef $(VIEWS_DIR)/icefisher_%.lib: $(call content,$(FLOW_DIR)/final.odb $(VIEWS_DIR)/icefisher_func.sdc flow/views_corner.tcl)
+# One session per corner writes its SPEF and its Liberty model together. The rules are written out
+# per corner, since make chains no implicit rule twice and every input goes through the implicit
+# rule of the stamps.
+define view_corner_rule
+$(VIEWS_DIR)/icefisher_$(1).spef $(VIEWS_DIR)/icefisher_$(1).lib &: $(call content,$(FLOW_DIR)/final.odb $(VIEWS_DIR)/icefisher_func.sdc flow/views_corner.tcl)
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
-	$(call flow_run,11_views_$*,$(VIEW_ENV) CORNER=$* FUNC_SDC=$(VIEWS_DIR)/icefisher_func.sdc WORK_DIR=$(VIEWS_WORK) \
+	$$(call flow_run,11_views_$(1),$(VIEW_ENV) CORNER=$(1) FUNC_SDC=$(VIEWS_DIR)/icefisher_func.sdc WORK_DIR=$(VIEWS_WORK) \
 	  $(OPENROAD) -no_init -threads $(THREADS) -exit flow/views_corner.tcl)
-	@grep '^VIEW' $(FLOW_LOGS)/11_views_$*.log
+	@grep '^VIEW' $(FLOW_LOGS)/11_views_$(1).log
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner_rule,$(corner))))
 
 # PAD LIST AND PINOUT
 # The pad table and the picture in doc/ are written from the routed database, and the table is held
