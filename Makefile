@@ -113,6 +113,8 @@ SCRIPT_TESTS := build/script-tests
 SCRIPT_FIXTURES := tests/scripts
 SRAM_CASES := $(SCRIPT_FIXTURES)/sram_slack
 MBIST_LOGS := $(SCRIPT_FIXTURES)/mbist
+SPEF_CASES := $(SCRIPT_FIXTURES)/spef_merge
+SPEF_MERGE = $(PYTHON) flow/spef_merge.py
 comma := ,
 # The sign-off folders of the cases hold no layout, so every run names its netlist.
 SRAM_SLACK = $(PYTHON) scripts/sram_slack.py
@@ -213,6 +215,11 @@ script-tests: $(SCRIPT_TESTS)/chains_balanced.odb $(SCRIPT_TESTS)/chains_unbalan
 	$(call script_test,pad-list-supply,fail,west: the list has 4 x VDD,$(PAD_LIST) $(SCRIPT_TESTS)/pads_moved_supply.odb $(PAD_INTERFACE))
 	$(call script_test,pad-list-middle,fail,sys_clk is at 762.0 um,$(PAD_LIST) $(SCRIPT_TESTS)/pads_off_middle.odb $(PAD_INTERFACE))
 	$(call script_test,pad-list-no-database,fail,cannot read,$(PAD_LIST) $(SCRIPT_TESTS)/none.odb)
+	$(call script_test,spef-merge-good,pass,spef_merge: 1 nets from $(SPEF_CASES)/base.spef$(comma) 2 from $(SPEF_CASES)/overlay.spef,$(SPEF_MERGE) $(SPEF_CASES)/base.spef $(SPEF_CASES)/overlay.spef $(SPEF_CASES)/keep.txt $(SCRIPT_TESTS)/spef_merged.spef)
+	$(call script_test,spef-merge-units,pass,1 u1:Y b\[0\]:1 1500,cat $(SCRIPT_TESTS)/spef_merged.spef)
+	$(call script_test,spef-merge-no-unit,fail,no_unit.spef: no capacitance or resistance unit,$(SPEF_MERGE) $(SPEF_CASES)/base.spef $(SPEF_CASES)/no_unit.spef $(SPEF_CASES)/keep.txt $(SCRIPT_TESTS)/spef_bad.spef)
+	$(call script_test,spef-merge-garbled,fail,garbled.spef: cannot read,$(SPEF_MERGE) $(SPEF_CASES)/base.spef $(SPEF_CASES)/garbled.spef $(SPEF_CASES)/keep.txt $(SCRIPT_TESTS)/spef_bad.spef)
+	$(call script_test,spef-merge-no-base,fail,cannot read $(SCRIPT_TESTS)/none.spef,$(SPEF_MERGE) $(SCRIPT_TESTS)/none.spef $(SPEF_CASES)/overlay.spef $(SPEF_CASES)/keep.txt $(SCRIPT_TESTS)/spef_bad.spef)
 	@awk '/WRONG$$/ { wrong++ } END { print NR " script tests, " wrong + 0 " not as expected"; exit wrong > 0 }' $(SCRIPT_TESTS)/results
 
 help:

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-load_stage 9_12_eco3
+load_stage 9_17_eco4
 set ::clock_tree_built 1
 read_constraints $sdc_dir/func.sdc
 set_propagated_clock [all_clocks]

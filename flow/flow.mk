@@ -74,7 +74,7 @@ place: $(FLOW_DIR)/5_place.odb
 cts: $(FLOW_DIR)/6_cts.odb
 grt: $(FLOW_DIR)/7_grt.odb
 route: $(FLOW_DIR)/8_route.odb
-eco: $(FLOW_DIR)/9_12_eco3.odb
+eco: $(FLOW_DIR)/9_17_eco4.odb
 final: $(FLOW_DIR)/final.odb
 picture: $(FLOW_DIR)/reports/placed.png
 
@@ -170,7 +170,29 @@ $(FLOW_DIR)/9_11_eco3.odb: $(call content,$(FLOW_DIR)/9_10_eco3.odb flow/eco_rou
 $(FLOW_DIR)/9_12_eco3.odb: $(call content,$(FLOW_DIR)/9_11_eco3.odb flow/eco_antenna.tcl)
 	$(call flow_run,9_12_eco3_antenna,env THREADS=$(ECO3_ROUTE_THREADS) ECO_ROUND=3 $(OPENROAD) -no_init -exit flow/eco_antenna.tcl)
 
-$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(call content,$(FLOW_DIR)/9_12_eco3.odb flow/final.tcl)
+# Fourth ECO round on the third round's routed database, by scripts of its own: repair of data
+# nets on extracted wires without pin swaps; electrical and hold repair in scan mode; global routes
+# for the changed nets with the detours of the earlier rounds' routing cut, timing on those routes
+# merged with the extraction of the kept nets, and repair there if it falls short; detailed routing
+# on the stored guides; antennas and fill (flow/eco4*.tcl).
+ECO4_THREADS ?= 6
+ECO4_ROUTE_THREADS ?= 8
+$(FLOW_DIR)/9_13_eco4.odb: $(call content,$(FLOW_DIR)/9_12_eco3.odb flow/eco4.tcl flow/eco_lib.tcl flow/eco4_lib.tcl flow/clock_report.tcl flow/spef_merge.py)
+	$(call flow_run,9_13_eco4,env THREADS=$(ECO4_THREADS) PYTHON=$(PYTHON) $(OPENROAD) -no_init -exit flow/eco4.tcl)
+
+$(FLOW_DIR)/9_14_eco4.odb: $(call content,$(FLOW_DIR)/9_13_eco4.odb flow/eco4_scan.tcl flow/eco_lib.tcl flow/eco4_lib.tcl flow/clock_report.tcl flow/spef_merge.py)
+	$(call flow_run,9_14_eco4_scan,env THREADS=$(ECO4_THREADS) PYTHON=$(PYTHON) $(OPENROAD) -no_init -exit flow/eco4_scan.tcl)
+
+$(FLOW_DIR)/9_15_eco4.odb: $(call content,$(FLOW_DIR)/9_14_eco4.odb flow/eco4_grt.tcl flow/eco_lib.tcl flow/spef_merge.py)
+	$(call flow_run,9_15_eco4_grt,env THREADS=$(ECO4_THREADS) PYTHON=$(PYTHON) $(OPENROAD) -no_init -exit flow/eco4_grt.tcl)
+
+$(FLOW_DIR)/9_16_eco4.odb: $(call content,$(FLOW_DIR)/9_15_eco4.odb flow/eco4_route.tcl)
+	$(call flow_run,9_16_eco4_route,env THREADS=$(ECO4_ROUTE_THREADS) $(OPENROAD) -no_init -exit flow/eco4_route.tcl)
+
+$(FLOW_DIR)/9_17_eco4.odb: $(call content,$(FLOW_DIR)/9_16_eco4.odb flow/eco4_antenna.tcl)
+	$(call flow_run,9_17_eco4_antenna,env THREADS=$(ECO4_ROUTE_THREADS) $(OPENROAD) -no_init -exit flow/eco4_antenna.tcl)
+
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(call content,$(FLOW_DIR)/9_17_eco4.odb flow/final.tcl)
 	$(call flow_run,9_final,env THREADS=$(FINAL_THREADS) $(OPENROAD) -no_init -exit flow/final.tcl)
 
 $(FLOW_DIR)/reports/placed.png: $(call content,$(FLOW_DIR)/5_place.odb flow/picture.py)
