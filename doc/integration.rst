@@ -89,7 +89,7 @@ section Pad list):
 The pads stage prints the same order with instance names in its log
 (``build/flow/logs/1_2_pads.log``), and the LEF abstract gives the bond pad positions.
 
-Sign-off of ``route-9`` reports 72.6 mW for the chip in func mode at the typical corner, with the
+Sign-off of ``route-10`` reports 72.6 mW for the chip in func mode at the typical corner, with the
 switching activity of the functional workload, and a static IR drop within 2.5% per rail. An MBIST
 run switches all ten macros at 133 MHz at once. The IR check does not see that case, so the core supply and its decoupling should be sized
 for it.
@@ -252,7 +252,7 @@ The scan constraints time the tester's inputs (``adc_d``, ``spi_cs_n``, ``spi_mo
 ``sys_rst_n`` and ``tst_scan_en``) from 5 ns to 12 ns after the rising ``scan_clk`` edge, and strobe
 the outputs 10 ns before the next rising edge, into 10 pF each.
 
-The chains of ``route-4`` and of each ECO round up to ``route-9`` (the ECO rounds add no flop), from the flow's chain list
+The chains of ``route-4`` and of each ECO round up to ``route-10`` (the ECO rounds add no flop), from the flow's chain list
 ``build/flow/reports/scan_chains.json`` (which also gives the flop order of each chain for pattern
 generation):
 
@@ -366,30 +366,26 @@ Views built from a database that has not passed sign-off carry the open items be
 Not signed off
 --------------
 
-The last whole sign-off, ``signoff-7`` on ``route-9`` (release 1.3), ends with SIGNOFF FAIL:
-hold, recovery, removal, clock pin slew and the scan-mode port skew pass in every mode and
-corner, and these items stay open, with their figures from that run:
+The last whole sign-off, ``signoff-8`` on ``route-10`` (release 1.4), ends with SIGNOFF FAIL, only
+because the pending rows of slack and electrical had no failure left to cover (both are removed).
+Setup, hold, recovery, removal, slew, capacitance, clock pin slew and the scan-mode port skew pass
+in every mode and corner (setup +0.039 ns at the slow corner, hold +0.107 ns at the fast one at
+worst), and these items stay open, with their figures from that run:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure in ``signoff-7``
-   * - setup, func and mbist
-     - -0.51 ns at the slow corner (12 of 21,097 endpoints, 11 of them in ``u_decim``); typical
-       and fast pass
-   * - capacitance, scan mode
-     - 2 pins at the slow corner (304 and 303 fF against 300), scan-enable fanout buffers; no slew
-       or capacitance miss in func or MBIST mode
+     - Figure in ``signoff-8``
    * - mutants
      - 25 of 30 caught (83%, bar 85%)
    * - routing above Metal5
-     - 29 nets from pad cells to bond pads named as routed there, though they have no wire (a
-       fault of the check)
+     - the 29 signal ports, which are the bond pads on TopMetal2, counted as signal nets above
+       Metal5; no signal wire lies above Metal5 (a limit that misstates the requirement for a chip
+       with pads)
 
-The verdict is FAIL and not OPEN only because the pending row of the clock figures had nothing
-left to cover; that row is removed. Scan-mode setup passes (``spi_miso`` +0.35 ns at the slow
-corner at worst). The scan shift with the extracted delays of ``route-9`` shifts every bit of
-every chain at the slow and at the fast corner (``runs/scan.rst``). ``runs/route-9.rst`` gives
-the causes, ``runs/route-8.rst`` and ``runs/route-7.rst`` those of releases 1.2 and 1.1, and
-``runs/signoff-3.rst`` those of release 1.0 (``route-4``).
+Scan-mode setup passes (``spi_miso`` +0.40 ns at the slow corner at worst). ``runs/scan.rst``
+gives the scan shift with the extracted delays of ``route-10``. ``runs/route-10.rst`` records the
+round that closed timing, ``runs/route-9.rst``, ``runs/route-8.rst`` and ``runs/route-7.rst`` the
+causes of releases 1.3, 1.2 and 1.1, and ``runs/signoff-3.rst`` those of release 1.0
+(``route-4``).

@@ -250,6 +250,27 @@ otherwise. Records of the deciding runs follow the table.
      - 0
      - DRC 3 of 3, LVS 26 of 26
      - 1,307,564 (cells)
+   * - ``route-10``
+     - fourth ECO round on ``route-9``'s database: repair without pin swaps with the wireless nets
+       timed on their estimates, electrical and hold repair in scan mode, global routes for the
+       changed nets with lower layer adjustments timed before detailed routing, routing on the
+       stored guides, antennas; final stage and GDS
+     - func (``9_16_eco4`` extracted, both corners)
+     - +0.06 (sys_clk)
+     - 0
+     - +0.11
+     - 0 (global routing)
+     - 0 router violations, 0 antenna nets
+     - 2,156,301 (design area)
+   * - ``signoff-8``
+     - whole sign-off of ``route-10`` (``make signoff``)
+     - func, mbist, scan (extracted, one corner a session)
+     - +0.039 (slow), +2.80 (typical)
+     - 0
+     - +0.33 (slow), +0.20 (typical), +0.107 (fast)
+     - 0
+     - DRC 3 of 3, LVS 26 of 26
+     - 1,309,879 (cells)
 
 Figures that rest on placement are estimates. The records of ``cts-1``, the global routing runs and
 ``route-1`` are in ``clock-tree-and-routing.rst``; the first whole sign-off run is in
@@ -264,7 +285,9 @@ sign-off run ``signoff-5``, on which release 1.1 rests. ``route-8.rst`` records 
 round on ``route-7``'s database, its trial run, its sign-off run ``signoff-6``, on which release
 1.2 rests, and a clean-checkout build of release 1.1 that stopped at global routing.
 ``route-9.rst`` records the third ECO round, its trial, its sign-off run ``signoff-7``, on which
-release 1.3 rests, the netlist of record and the clean-checkout rebuild of ``route-4`` from it. ``mbist.rst``, ``scan.rst`` and ``test-logic.rst`` record MBIST, the scan shift and the
+release 1.3 rests, the netlist of record and the clean-checkout rebuild of ``route-4`` from it.
+``route-10.rst`` records the fourth ECO round, which times its changed nets on their global routes
+before detailed routing, and its sign-off run ``signoff-8``, on which release 1.4 rests. ``mbist.rst``, ``scan.rst`` and ``test-logic.rst`` record MBIST, the scan shift and the
 cost of the test logic on the final netlist. ``signoff.csv`` is written by ``signoff run --record``
 (``make signoff``), not by hand; sign-off's ``record`` check compares each later run with it.
 

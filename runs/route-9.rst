@@ -150,10 +150,14 @@ most 18 um outside (12 of 659). Over the 180 changed nets of 100 um or more, rou
 times at the bank column's east edge, where the changed nets' fresh global routes run beside the
 stored ones of the others.
 
-Extracted in a session of the flow's own (both corners, func mode): ``9_11_eco3`` -0.30 ns setup
-(-1.59 ns TNS, all in ``u_decim``), +0.09 ns hold, 3 slew pins on one net and 1 capacitance pin
-(0.01 over, both); ``9_12_eco3`` -0.51 ns setup (-3.62 ns TNS) and +0.07 ns hold, as sign-off.
-The antenna stage's diodes and reroutes of 34 nets cost the ``u_decim`` paths 0.2 ns. Scan mode
+Extracted in a session of the flow's own (both corners, func mode): ``9_12_eco3`` -0.51 ns setup
+(-3.62 ns TNS) and +0.07 ns hold, as sign-off. This record first gave ``9_11_eco3`` -0.30 ns setup
+and put 0.2 ns of the loss on the antenna stage; that extraction was of an earlier database of the
+routing stage, which the run of the record replaced (its SPEF names hold buffers that the recorded
+``9_11_eco3`` does not have). Extracted again in the same way, the recorded ``9_11_eco3`` reads
+-0.505 ns at ``u_decim.sum_q[121]``, as ``9_12_eco3`` and sign-off: the antenna stage cost nothing
+measurable, and the whole loss lies in the routes of the changed nets (``u_decim._1595_``, 109 fF of
+wire extracted). Scan mode
 on ``9_11_eco3`` with this flow's count: port skew 0.993 ns on the early side
 (``u_out_clk_buf.clk_in``; steer's registers at 0.913 ns) and 1.104 ns on the late side
 (``mbist_ctrl``); ``fifo_q[4][60]``'s clock pin 0.045 ns of slew at the slow corner.

@@ -139,3 +139,30 @@ Not checked
   such pins).
 - The cost of the port selection inside the macro cannot be measured with the kit's views.
 - ``route-3`` is not routed in detail, so these figures are those of ``route-2`` only.
+
+Release 1.4 (``route-10``, ``signoff-8``)
+---------------------------------------
+
+The project's SRAM slack step of ``make signoff`` (``scripts/sram_slack.py``) on ``signoff-8``'s
+slow-corner timing in func mode, with the final netlist's constants (copied from its log,
+``build/own-checks/sram-slack.log``):
+
+.. code-block:: text
+
+   macro   timed  tied  inputs  worst input  reads  worst read  worst read endpoint
+   bank0      75    65     140        2.690     64       2.366  ...g_bank[0].u_bank_slice.rdata_q[60]
+   bank1      75    65     140        3.000     64       2.409  ...g_bank[1].u_bank_slice.rdata_q[32]
+   bank2      75    65     140        4.937     64       2.368  ...g_bank[2].u_bank_slice.rdata_q[63]
+   bank3      75    65     140        4.570     64       2.331  ...g_bank[3].u_bank_slice.rdata_q[63]
+   bank4      75    65     140        4.369     64       2.356  ...g_bank[4].u_bank_slice.rdata_q[62]
+   bank5      75    65     140        4.480     64       2.384  ...g_bank[5].u_bank_slice.rdata_q[31]
+   bank6      75    65     140        2.346     64       2.452  ...g_bank[6].u_bank_slice.rdata_q[62]
+   bank7      75    65     140        2.984     64       2.429  ...g_bank[7].u_bank_slice.rdata_q[63]
+   tmem       66    72     138        3.696     64       2.311  u_core.u_tmem_slice.rdata[63]
+   wmem       73    65     138        4.008     64       2.314  u_core.u_wmem_slice.rdata[3]
+   worst input 2.346 ns, worst read-data register 2.311 ns, 657 inputs tied, target 0.5 ns
+   SRAM SLACK PASS
+
+Every timed functional SRAM input and read-data register keeps more than 2.3 ns against the
+0.5 ns target. The collar's delay and the scan muxes were measured on ``route-2`` only (above); the
+later layouts keep the same collar and scan cells.

@@ -10,72 +10,69 @@ over SPI and four scan chains.
 
 ![Routed layout](doc/img/routed.png)
 
-The picture is the routed database of `route-9`: the bank column and `tmem` on the west, `wmem` in
+The picture is the routed database of `route-10`: the bank column and `tmem` on the west, `wmem` in
 the north-east corner, the pad ring, and the channel wiring (Metal3 and Metal5, in yellow) running
 east from each macro's pins. It was drawn by `flow/picture.py` from `build/flow/final.def`. The
 placed database is in `doc/img/placed.png` and the pinout in `doc/img/pinout.png`.
 
-**Status: not signed off.** Release 1.3 (git tag `v1.3`) rests on `signoff-7`, the whole sign-off
-of `route-9` (`runs/route-9.rst`): the routing stage's database of `route-4` with the three ECO
+**Status: not signed off.** Release 1.4 (git tag `v1.4`) rests on `signoff-8`, the whole sign-off
+of `route-10` (`runs/route-10.rst`): the routing stage's database of `route-4` with the four ECO
 rounds (`make eco`) on it, signed off with `make signoff THREADS=10`: SIGNOFF FAIL, only because
-the pending row of the clock figures had no failure left to cover (the row is now removed), which
-leaves the items below open. DRC, LVS,
-antennas, the RTL equivalence, gate-level simulation, IR drop, power, crossings, constraints, the
-bench and coverage pass; hold, recovery and removal pass in every mode and corner; clock pin slew
-and the scan-mode port skew pass; every project script passes. These stay open, each in
-`signoff/pending` with its figure and cause:
+the pending rows of slack and electrical had no failure left to cover (both rows are now removed).
+Setup, hold, recovery and removal pass in every mode and corner (setup +0.039 ns at the slow
+corner, hold +0.107 ns at the fast one); slew and capacitance pass in every mode and corner; clock
+pin slew and the scan-mode port skew pass; DRC, LVS, antennas, the RTL equivalence, gate-level
+simulation, IR drop, power, crossings, constraints, the bench and coverage pass; every project
+script passes. Two items stay open, each in `signoff/pending` with its figure and cause:
 
-- setup -0.51 ns at the slow corner in func and MBIST mode (12 endpoints, 3.62 ns in all, 11 of
-  them in `u_decim`), on nets that the third ECO round changed and that routed up to four times
-  their bounding box at the bank column's east edge; typical and fast pass;
-- 2 capacitance violations in scan mode at the slow corner (304 and 303 fF against 300), on two
-  scan-enable fanout buffers that the ECO rounds never see switching; none in func or MBIST mode;
-- mutants 25 of 30 against a bar of 26;
-- the routing check above Metal5, a fault of the check (below).
+- mutants 25 of 30 against a bar of 26 (the same five survivors since `signoff-5`);
+- the routing check's top layer: the chip's signal ports are its bond pads on TopMetal2, which the
+  check counts as signal nets above Metal5; the limit misstates the requirement for a chip with
+  pads (below).
 
-Against release 1.2 (`route-8`, `signoff-6`, tag `v1.2`): clock pin slew went from 184.5 ps on 1
-pin to a pass, the scan-mode port skew from 1.27 ns to a pass, slew and capacitance in func and
-MBIST mode from 2 and 4 pins to none, and in scan mode from 6 capacitance pins to 2; setup went
-from -0.75 ns on 7 endpoints (1.91 ns in all) to -0.51 ns on 12 (3.62 ns in all). Release 1.1 is
-`route-7` (`signoff-5`, tag `v1.1`), release 1.0 `route-4` (`signoff-3`, tag `v1.0`).
+Against release 1.3 (`route-9`, `signoff-7`, tag `v1.3`): setup went from -0.51 ns on 12 endpoints
+(3.62 ns in all) to +0.039 ns, the two scan-mode capacitance pins to none, and the fast-corner hold
+from +0.065 to +0.107 ns. Release 1.2 is `route-8` (`signoff-6`, tag `v1.2`), release 1.1 `route-7`
+(`signoff-5`, tag `v1.1`), release 1.0 `route-4` (`signoff-3`, tag `v1.0`).
 
 The layout starts from a committed netlist, `flow/netlist/icefisher.v.gz`: `route-4`'s
 synthesized netlist, since synthesis does not repeat run to run. From a clean checkout with it,
 make rebuilt `route-4`'s databases up to and including detailed routing identical to the recorded
-ones, instance for instance and net for net (`runs/route-9.rst`). The three ECO rounds, the final
-stage and the sign-off of `route-9` ran in the working tree on copies of the earlier rounds'
-databases, from the committed flow; a whole `make signoff` from a clean checkout takes about seven
-hours on this machine and was not run. `make ci` was run from a clean checkout with an empty HOME.
+ones, instance for instance and net for net (`runs/route-9.rst`). The four ECO rounds, the final
+stage and the sign-off of `route-10` ran in the working tree on copies of the earlier rounds'
+databases, from the committed flow; a whole `make signoff` from a clean checkout takes about eight
+hours on this machine and has not been run to its end: one was started from a clean clone and had
+reached detailed routing when this record was written. `make ci` was run from a clean checkout with an empty HOME.
 
 RTL freeze: the RTL of commit bede74c is frozen. Later RTL changes need a reason from a report, a
 review or a failing test.
 
 ## Targets and results
 
-Figures are from `signoff-7` on `route-9` unless the run column says otherwise.
+Figures are from `signoff-8` on `route-10` unless the run column says otherwise.
 
 | Target (statement of work) | Limit | Measured | Run |
 |---|---|---|---|
 | MBIST March of all ten macros | at most 4,000 cycles | 2,584 cycles on the final netlist | `runs/mbist.rst` |
 | per-macro MBIST pass and fail over SPI | each macro | inject on each of the 10 macros sets exactly its fail bit | `runs/mbist.rst` |
 | MBIST entered in mid-traffic | stacking resumes | every record after MBIST equals the reference model (16 of 16) | `runs/mbist.rst` |
-| MBIST mode at 133 MHz | closes | setup -0.51 ns (slow), +2.63 ns (typical), as func; hold passes | `signoff-7` |
-| functional SRAM inputs and read-data registers | at least 0.5 ns setup slack | inputs 2.368 ns, read-data registers 2.312 ns | `signoff-7`, `scripts/sram_slack.py` |
-| setup and hold in every mode, slow and fast corners | no violation | setup -0.51 ns (slow, 12 endpoints); hold passes, +0.065 ns (fast) at worst | `signoff-7` |
-| recovery and removal | no violation | pass | `signoff-7` |
-| clock pin slew (typical) and scan-mode port skew | at most 150 ps and 1.2 ns | 136 ps and 1.07 ns | `signoff-7` |
-| scan chain lengths | within 2% | 2,447 to 2,451 flops | `signoff-7`, `scripts/scan_chains.py` |
+| MBIST mode at 133 MHz | closes | setup +0.039 ns (slow), +2.80 ns (typical), as func; hold passes | `signoff-8` |
+| functional SRAM inputs and read-data registers | at least 0.5 ns setup slack | inputs 2.346 ns, read-data registers 2.311 ns | `signoff-8`, `scripts/sram_slack.py` |
+| setup and hold in every mode, slow and fast corners | no violation | setup +0.039 ns (slow) at worst; hold +0.107 ns (fast) at worst | `signoff-8` |
+| recovery and removal | no violation | pass | `signoff-8` |
+| clock pin slew (typical) and scan-mode port skew | at most 150 ps and 1.2 ns | 131.5 ps and 1.05 ns | `signoff-8` |
+| scan chain lengths | within 2% | 2,447 to 2,451 flops | `signoff-8`, `scripts/scan_chains.py` |
 | scan shift through every chain | every bit out as shifted in | 0 mismatches without delays and with the extracted delays at the slow and the fast corner | `runs/scan.rst` |
 | engine pass, scaled to four multipliers | at most 352 cycles | 648 x 2 / 4 = 324 | bench `+test=workload` |
 | stack updates of one sample | at most 333 cycles | 38 | bench `+test=workload` |
-| die area | at most 6,588,000 um2 | 2,250 x 2,928 um | `signoff-7` |
-| routing | no overflow, no violation | 0 overflow in the third ECO round's global routing, 0 router violations, 0 antenna nets | `route-9` |
-| static IR drop | 2.5% per rail | 0.59% | `signoff-7` |
-| DRC and LVS | clean | DRC 3 of 3, LVS 26 of 26 | `signoff-7` |
-| DC current density | within the LEF limits | 46.2% of the limit at most | `signoff-7` |
+| die area | at most 6,588,000 um2 | 2,250 x 2,928 um | `signoff-8` |
+| routing | no overflow, no violation | 0 overflow in the fourth ECO round's global routing, 0 router violations, 0 antenna nets | `route-10` |
+| static IR drop | 2.5% per rail | 0.59% | `signoff-8` |
+| DRC and LVS | clean | DRC 3 of 3, LVS 26 of 26 | `signoff-8` |
+| DC current density | within the LEF limits | 46.2% of the limit at most | `signoff-8` |
 
-Core 1,549.92 x 2,226.42 um, 51.95% starting and 62.42% final utilization. Sign-off counts
-57,456 synthesized cells and 74,887 placed cells (the planned size was 30,000; see
+Core 1,549.92 x 2,226.42 um, 51.95% starting and 62.49% final utilization. Sign-off counts
+57,456 synthesized cells and 75,027 placed cells (the planned size was 30,000; see
 `runs/synthesis-multipliers.rst`). Power is 72.6 mW in func mode at the typical corner.
 
 ## Tools
@@ -95,7 +92,7 @@ platform folder only supplies the kit's views.
 | `make place picture` | the netlist of record `flow/netlist/icefisher.v.gz` (`make netlist-record` writes it), floorplan, scan replacement, power grid, placement, scan stitching and the layout picture under `build/flow/` |
 | `make cts grt route eco final` | clock tree with the channel clock sources, the macro offset and repair, global routing, detailed routing with antenna repair and fill cells, the ECO stages, and the final database with its extracted report |
 | `make build/flow/final.gds` | the GDS with seal ring and fill |
-| `make eco` | the three ECO rounds on the routed database, ending in `build/flow/9_12_eco3.odb`, which the final stage reads. Round 1: output clock tree, test clock taps, long clock leaves, repair on extracted wires in func and scan mode, detailed routing again on the stored global routes of the unchanged nets, antenna repair and fill. Round 2, on round 1's routed database: tree buffers with over 0.2 ns of slew made buf_16, repair of data nets only on extracted wires, scan-mode hold repair that leaves the functional setup paths alone, routing and antennas as in round 1. Round 3, on round 2's routed database, by the same scripts: diodes left far from their nets go, a slow register clock pin gets a buffer of its own, early channel branches get delay buffers, repair with wider margins |
+| `make eco` | the four ECO rounds on the routed database, ending in `build/flow/9_17_eco4.odb`, which the final stage reads. Round 1: output clock tree, test clock taps, long clock leaves, repair on extracted wires in func and scan mode, detailed routing again on the stored global routes of the unchanged nets, antenna repair and fill. Round 2, on round 1's routed database: tree buffers with over 0.2 ns of slew made buf_16, repair of data nets only on extracted wires, scan-mode hold repair that leaves the functional setup paths alone, routing and antennas as in round 1. Round 3, on round 2's routed database, by the same scripts: diodes left far from their nets go, a slow register clock pin gets a buffer of its own, early channel branches get delay buffers, repair with wider margins. Round 4, on round 3's routed database, by scripts of its own: repair without pin swaps, with the nets that have no wire timed on their estimates; electrical and hold repair in scan mode; global routes for the changed nets with lower layer adjustments, timed before detailed routing; detailed routing on the stored guides; antennas and fill |
 | `make scan-check scan-sim` | the chain trace check and a shift simulation through every chain |
 | `make reset-x` | Icarus four-state simulation: no control output unknown after reset |
 | `make script-tests` | each own sign-off script on a good sample and on bad inputs |
@@ -105,6 +102,11 @@ platform folder only supplies the kit's views.
 | `make unit` | the ten unit benches, with assertions on |
 | `make mbist-record scan-record` | MBIST on the final netlist into `runs/mbist.rst`, and the shift through every chain with the extracted delays at the slow and fast corners into `runs/scan.rst` (about an hour) |
 | `make signoff` | rebuilds everything, runs the whole `signoff run --record` (which writes its figures to `runs/signoff.csv`) and then the own scripts (scan chains and shift, reset-x, SRAM slack, utilization, current density, MBIST record) |
+
+Make rebuilds a result when the content of one of its inputs changes, not its date: each rule names
+its inputs through hash stamps under `build/stamps` (`Makefile`, content stamps). A checkout or a
+copy that leaves the files as they were rebuilds nothing. Since every stamp is checked on each call,
+`make -n` lists every stage whose inputs exist; `make --trace` shows what a real run does and why.
 
 `build/` may be a link to a cache folder; every result is rebuilt from the committed files.
 
@@ -127,11 +129,14 @@ platform folder only supplies the kit's views.
 - Scan shift through every chain, chain balance, the four-state reset run, the SRAM slack target,
   utilization, DC current density and the MBIST record are project scripts (`make signoff`),
   because sign-off does not measure them. Each is run on bad inputs by `make script-tests`.
-- Routing, top layer: sign-off names the 29 nets from the pad cells to their bond pads as routed
-  above Metal5, though they have no wire and the pad pin meets the bond pad on TopMetal2 by
-  abutment. The item stays open in `signoff/pending` as a fault of the check (seen on `route-1`,
-  `route-2`, `route-4`, `route-7`, `route-8` and `route-9`, signoff 1.6d); the final stage's own check that
-  every other signal net has wires stands in for it.
+- Routing, top layer: the check counts ports too, and every signal port of the chip is its bond
+  pad, the kit's bondpad_70x70 on TopMetal2, so it names the 29 pad nets as signal nets above
+  Metal5. They have no wire; the pad cell's pin abuts the bond pad. The statement of work gives
+  Metal1 to Metal5 for signal routing, and no signal wire lies above Metal5 (the floorplan check
+  and the routing check's other items). The item stays open in `signoff/pending` as a limit that
+  misstates the requirement for a chip with pads (seen on `route-2` to `route-10`, signoff 1.6d);
+  earlier records called it a fault of the check, which the check's own description does not bear
+  out.
 - MISO carries an 8 pF board load in the constraints, the other outputs 10 pF. The statement of
   work gives 10 pF for the output port only, and no tri-state pad of the kit is characterised
   beyond 10 pF, which MISO's pad with its own net would pass.
@@ -147,11 +152,17 @@ platform folder only supplies the kit's views.
   estimated from placement; routed, that tree was up to 0.86 ns later and sign-off read -0.81 and
   -0.25 ns. Round 2 changes no clock wire and repaired to +0.13 and +0.12 ns; routed, its changed
   data nets came out longer than estimated, and sign-off read -0.75 ns setup with hold passing.
-  Round 3 repaired to +0.11 and +0.12 ns; routed, -0.30 ns setup, and after its antenna stage
-  -0.51 ns (`signoff-7`). The nets that a round changes get fresh global routes beside the stored
-  ones of the others, and at the bank column's east edge some ran up to four times their bounding
-  box; the antenna diodes that rounds 1 and 2 put back on buffered nets made such detours worse
-  (`runs/route-9.rst`).
+  Round 3 repaired to +0.11 and +0.12 ns; routed, -0.51 ns setup (`signoff-7`): the nets that a
+  round changes got fresh global routes beside the stored ones of the others, and at the bank
+  column's east edge some ran up to four times their bounding box (`runs/route-9.rst`). Round 4
+  gives the changed nets their global routes with lower layer adjustments (1.17 times their boxes,
+  against 1.36 with the routing stage's), times them on those routes before detailed routing, and
+  routes them in detail on those guides: +0.06 ns routed in the flow's own extraction, +0.039 ns in
+  `signoff-8` (`runs/route-10.rst`). The ECO stages' timing had a flaw that round 4 removes: OpenSTA's
+  `read_spef` drops the estimates of every net that its file does not name, so that rounds 1 to 3
+  timed the nets without wires (the functional stage's changes, in their scan-mode stages, and
+  round 1's and 3's clock edits) as bare pins; round 4 merges the estimate and the extraction into
+  one SPEF before reading it (`flow/spef_merge.py`).
 - The scan shift with extracted delays (`make scan-record`, `runs/scan.rst`) shifts every bit of
   every chain of `route-9`'s netlist at the slow and at the fast corner, as on `route-8` (on `route-7`, chain 3
   lost 3 flops at the fast corner).
