@@ -197,3 +197,5 @@ Hand-off on route-10
 - ``make pad-list``: the pad table and the pinout came out as committed; the pads did not move.
 - ``make signoff``'s MBIST step rewrote the result block of ``runs/mbist.rst`` on ``route-10``'s
   netlist with the same results.
+- ``make scan-record THREADS=4`` on ``route-10``: every bit of every chain shifts with the
+  extracted delays at the slow and the fast corner, and without delays (``runs/scan.rst``).

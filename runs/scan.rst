@@ -5,8 +5,8 @@ Every flop of the chip is a scan flop on one of four chains, stitched on the pla
 through all four chains of the final netlist at 25 MHz, with no delays and with the delays of the
 sign-off extraction at the slow and the fast corner. The method and the comparison with sign-off's
 scan-mode hold misses below were worked out on ``route-2`` (``build/flow6/final.v``, judged by
-``signoff-2``); the result block is that of ``route-9`` (``build/flow/final.v`` with ``build/flow``
-linked to ``build/flow15``, judged by ``signoff-7``).
+``signoff-2``); the result block is that of ``route-10`` (``build/flow/final.v`` with ``build/flow``
+linked to ``build/flow16``, judged by ``signoff-8``).
 
 Chains
 ------
@@ -132,19 +132,19 @@ reorder a clock edge and a data change at a flop, which is what a hold failure o
 Results
 -------
 
-The block below was written by ``make scan-record THREADS=6`` on ``route-9`` (``build/flow``
-linked to ``build/flow15``), with the final stage's SPEF of each corner, which is extracted and
+The block below was written by ``make scan-record THREADS=4`` on ``route-10`` (``build/flow``
+linked to ``build/flow16``), with the final stage's SPEF of each corner, which is extracted and
 scaled as sign-off's:
 
 .. code-block:: text
 
-   SCAN_RECORD=runs/scan.rst THREADS=6 scripts/scan_shift.sh build/flow/final.v \
+   SCAN_RECORD=runs/scan.rst THREADS=4 scripts/scan_shift.sh build/flow/final.v \
      build/flow/reports/scan_chains.json build/scan/record \
      slow_1p08V_125C=build/flow/final_slow.spef fast_1p32V_m40C=build/flow/final_fast.spef
 
-On ``route-9``, as on ``route-8``, every chain shifts every bit at the slow and at the fast
-corner; sign-off's scan mode has no hold miss (``signoff-7``: +0.065 ns at the fast corner at
-worst; ``signoff-6``: +0.03 ns). On ``route-7`` the
+On ``route-10``, as on ``route-9`` and ``route-8``, every chain shifts every bit at the slow and at
+the fast corner; sign-off's scan mode has no hold miss (``signoff-8``: +0.107 ns at the fast corner
+at worst; ``signoff-7``: +0.065 ns; ``signoff-6``: +0.03 ns). On ``route-7`` the
 same run shifted every bit at the slow corner, and at the fast corner chain 3 came out as a chain
 of 2,447 flops in place of 2,450, three of its shift paths racing their capture clock
 (``signoff-5``: scan-mode hold -0.24 ns, 119 endpoints). On ``route-4`` (``signoff-3``, hold -0.50 ns at the slow corner at scan inputs of
@@ -174,20 +174,20 @@ Netlist ``build/flow/final.v``, 25 MHz, seed 1, written by ``scripts/scan_shift.
      - 0.000 ns
      - pass
    * - slow_1p08V_125C
-     - late values, 77,583 cell outputs, 163,911 wires
+     - late values, 77,705 cell outputs, 164,051 wires
      - 2,447 of 2,447 bits, 0 wrong
      - 2,450 of 2,450 bits, 0 wrong
      - 2,451 of 2,451 bits, 0 wrong
      - 2,450 of 2,450 bits, 0 wrong
-     - 8.600 ns
+     - 8.609 ns
      - pass
    * - fast_1p32V_m40C
-     - early values, 77,583 cell outputs, 163,911 wires
+     - early values, 77,705 cell outputs, 164,051 wires
      - 2,447 of 2,447 bits, 0 wrong
      - 2,450 of 2,450 bits, 0 wrong
      - 2,451 of 2,451 bits, 0 wrong
      - 2,450 of 2,450 bits, 0 wrong
-     - 3.774 ns
+     - 3.777 ns
      - pass
 
 .. END SCAN RESULT

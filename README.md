@@ -164,5 +164,5 @@ copy that leaves the files as they were rebuilds nothing. Since every stamp is c
   round 1's and 3's clock edits) as bare pins; round 4 merges the estimate and the extraction into
   one SPEF before reading it (`flow/spef_merge.py`).
 - The scan shift with extracted delays (`make scan-record`, `runs/scan.rst`) shifts every bit of
-  every chain of `route-9`'s netlist at the slow and at the fast corner, as on `route-8` (on `route-7`, chain 3
+  every chain of `route-10`'s netlist at the slow and at the fast corner, as on `route-9` and `route-8` (on `route-7`, chain 3
   lost 3 flops at the fast corner).
