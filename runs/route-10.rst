@@ -189,6 +189,45 @@ The mutants check was run again alone with ``patience`` raised from 4 to 30
 survivor's equivalence proof ran under the same limit of 20 s of CPU time, so the setting does not
 reach it. ``patience`` is back at 4.
 
+Worst paths by mode
+-------------------
+
+Sign-off's worst path of each timing item at the slow and fast corners in ``signoff-8`` (from its
+``report.json``):
+
+.. code-block:: text
+
+   recovery/func/slow_1p08V_125C        0.46917 ns, u_core.u_clocks_resets.u_sys_reset_sync.release_q$_DFF_PN0_/Q to u_core.u_stack.g_bank[4].u_bank_slice.add_update_q$_DFF_PN0_/RESET_B
+   setup/func/slow_1p08V_125C           0.039224 ns, u_core.u_stack.g_bank[0].u_bank_slice.sample_ew[10]$_DFFE_PP_/Q to u_core.u_stack.g_bank[6].u_bank_slice.operand_ew_q[10]$_DFF_P_/D
+   output_setup/func/slow_1p08V_125C    4.0835 ns, u_core.u_out_port.out_d[0]$_DFF_NN0_/Q to out_d[0]
+   removal/func/slow_1p08V_125C         0.9439 ns, spi_cs_n to u_core.u_spi_slave.miso_shift_q[15]$_DFF_NN0_/RESET_B
+   hold/func/slow_1p08V_125C            0.32999 ns, u_core.u_regs.constraint_flat[459]$_DFFE_PN0P_/Q to u_core.u_steer.next_mu_q[1]$_DFFE_PP_/SCD
+   recovery/func/fast_1p32V_m40C        4.9552 ns, u_core.u_clocks_resets.u_sys_reset_sync.release_q$_DFF_PN0_/Q to u_core.u_steer.in_flight_q[4]$_DFF_PN0_/RESET_B
+   setup/func/fast_1p32V_m40C           3.5678 ns, u_core.u_stack.g_bank[0].u_bank_slice.rdata_q[62]$_DFF_P_/Q to scan_lockup_0_1/D
+   output_setup/func/fast_1p32V_m40C    5.7824 ns, u_core.u_out_port.out_d[0]$_DFF_NN0_/Q to out_d[0]
+   removal/func/fast_1p32V_m40C         0.23464 ns, spi_cs_n to u_core.u_spi_slave.miso_shift_q[15]$_DFF_NN0_/RESET_B
+   hold/func/fast_1p32V_m40C            0.10727 ns, u_core.u_tmem_slice.u_collar.odd_q$_DFF_P_/Q to u_core.u_tmem_slice.rdata[63]$_DFF_P_/SCD
+   recovery/mbist/slow_1p08V_125C       0.46917 ns, u_core.u_clocks_resets.u_sys_reset_sync.release_q$_DFF_PN0_/Q to u_core.u_stack.g_bank[4].u_bank_slice.add_update_q$_DFF_PN0_/RESET_B
+   setup/mbist/slow_1p08V_125C          0.039224 ns, u_core.u_stack.g_bank[0].u_bank_slice.sample_ew[10]$_DFFE_PP_/Q to u_core.u_stack.g_bank[6].u_bank_slice.operand_ew_q[10]$_DFF_P_/D
+   output_setup/mbist/slow_1p08V_125C   4.0835 ns, u_core.u_out_port.out_d[0]$_DFF_NN0_/Q to out_d[0]
+   removal/mbist/slow_1p08V_125C        0.9439 ns, spi_cs_n to u_core.u_spi_slave.miso_shift_q[15]$_DFF_NN0_/RESET_B
+   hold/mbist/slow_1p08V_125C           0.32999 ns, u_core.u_regs.constraint_flat[459]$_DFFE_PN0P_/Q to u_core.u_steer.next_mu_q[1]$_DFFE_PP_/SCD
+   recovery/mbist/fast_1p32V_m40C       4.9552 ns, u_core.u_clocks_resets.u_sys_reset_sync.release_q$_DFF_PN0_/Q to u_core.u_steer.in_flight_q[4]$_DFF_PN0_/RESET_B
+   setup/mbist/fast_1p32V_m40C          3.5678 ns, u_core.u_stack.g_bank[0].u_bank_slice.rdata_q[62]$_DFF_P_/Q to scan_lockup_0_1/D
+   output_setup/mbist/fast_1p32V_m40C   5.7824 ns, u_core.u_out_port.out_d[0]$_DFF_NN0_/Q to out_d[0]
+   removal/mbist/fast_1p32V_m40C        0.23464 ns, spi_cs_n to u_core.u_spi_slave.miso_shift_q[15]$_DFF_NN0_/RESET_B
+   hold/mbist/fast_1p32V_m40C           0.10727 ns, u_core.u_tmem_slice.u_collar.odd_q$_DFF_P_/Q to u_core.u_tmem_slice.rdata[63]$_DFF_P_/SCD
+   recovery/scan/slow_1p08V_125C        5.3582 ns, sys_rst_n to u_core.u_out_port.out_d[3]$_DFF_NN0_/RESET_B
+   output_setup/scan/slow_1p08V_125C    0.40383 ns, u_core.u_spi_slave.spi_miso$_DFF_NN0_/Q to spi_miso
+   setup/scan/slow_1p08V_125C           2.5725 ns, tst_scan_en to u_core.u_adc_if.pair_ew_q[7]$_DFF_N_/SCE
+   removal/scan/slow_1p08V_125C         2.6089 ns, sys_rst_n to u_core.u_clocks_resets.u_sys_reset_sync.release_q$_DFF_PN0_/RESET_B
+   hold/scan/slow_1p08V_125C            0.30076 ns, u_core.u_spi_slave.wdata[2]$_DFFE_PP_/Q to u_core.u_regs.cfg_data[2]$_DFFE_PP_/D
+   recovery/scan/fast_1p32V_m40C        7.1462 ns, sys_rst_n to u_core.u_out_port.out_d[2]$_DFF_NN0_/RESET_B
+   output_setup/scan/fast_1p32V_m40C    5.7655 ns, u_core.u_spi_slave.spi_miso$_DFF_NN0_/Q to spi_miso
+   setup/scan/fast_1p32V_m40C           6.177 ns, tst_scan_en to u_core.u_adc_if.pair_ew_q[7]$_DFF_N_/SCE
+   removal/scan/fast_1p32V_m40C         4.0001 ns, sys_rst_n to u_core.u_clocks_resets.u_sys_reset_sync.release_q$_DFF_PN0_/RESET_B
+   hold/scan/fast_1p32V_m40C            0.10727 ns, u_core.u_tmem_slice.u_collar.odd_q$_DFF_P_/Q to u_core.u_tmem_slice.rdata[63]$_DFF_P_/SCD
+
 Hand-off on route-10
 --------------------
 
