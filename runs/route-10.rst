@@ -60,7 +60,9 @@ Changes against route-9
   net's route against its box (``reports/eco4_detours.rpt``); timing with the changed nets on
   their global routes' estimates and the kept nets on their extraction, merged as above; a repair
   on those values if setup falls under 0.1 ns or hold under 0.05 ns; the kept nets' stored guides
-  back.
+  back. The repair branch (with its rewrite of the guides through ``write_guides`` and
+  ``read_guides``) did not run in ``route-10``, since the timing stayed above both thresholds, and
+  has not been exercised.
 - ``flow/eco4_route.tcl`` (``9_16_eco4``): detailed routing on the stored guides of every net, with
   no global routing in the session.
 - ``flow/eco4_antenna.tcl`` (``9_17_eco4``): the antenna stage and fill of the earlier rounds.
