@@ -163,6 +163,10 @@ copy that leaves the files as they were rebuilds nothing. Since every stamp is c
   timed the nets without wires (the functional stage's changes, in their scan-mode stages, and
   round 1's and 3's clock edits) as bare pins; round 4 merges the estimate and the extraction into
   one SPEF before reading it (`flow/spef_merge.py`).
+- Round 4's timing on global routes is optimistic: +0.23 ns before detailed routing, +0.06 ns
+  routed (flow's own extraction) and +0.039 ns in `signoff-8`, with the detailed router free inside
+  each net's guides. Its repair branch, which would run under 0.1 ns of setup or 0.05 ns of hold,
+  did not run in `route-10` and has not been exercised (`runs/route-10.rst`).
 - The scan shift with extracted delays (`make scan-record`, `runs/scan.rst`) shifts every bit of
   every chain of `route-10`'s netlist at the slow and at the fast corner, as on `route-9` and `route-8` (on `route-7`, chain 3
   lost 3 flops at the fast corner).
