@@ -43,8 +43,9 @@ netlist-record: $(NETLIST_SOURCE)
 # A layout stage repeats exactly only at the thread count that it ran with, so each stage runs with
 # the count that built the recorded databases, whatever THREADS is: route-4 up to global routing
 # with 4 and routing with 10, route-7's first ECO round with 14, route-8's second round with 6
-# (repair) and 8 (routing and antennas), route-9's third round with 6 and 8, and route-9's final
-# stage with 8. With the netlist of record, a clean checkout rebuilt route-4's databases exactly at
+# (repair) and 8 (routing and antennas), route-9's third round with 6 and 8, route-10's fourth
+# round with 6 (repair and global routing) and 8 (routing and antennas), and the final stage
+# with 8. With the netlist of record, a clean checkout rebuilt route-4's databases exactly at
 # these counts (runs/route-9.rst).
 PLACE_THREADS ?= 4
 ROUTE_THREADS ?= 10
