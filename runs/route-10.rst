@@ -240,3 +240,34 @@ Hand-off on route-10
   netlist with the same results.
 - ``make scan-record THREADS=4`` on ``route-10``: every bit of every chain shifts with the
   extracted delays at the slow and the fast corner, and without delays (``runs/scan.rst``).
+
+Clean-checkout build in progress
+--------------------------------
+
+A clean clone of 4e61609 (``/var/cache/icefisher/release``, the netlist of record, pinned thread
+counts, ``make eco``) was started beside the round and later updated to the commit of this record;
+between the two commits no input of the stages that it had built changed. It was stopped
+(SIGSTOP) while ``signoff-8`` and a CI run used the cores, so its logged run times include those
+pauses. Each stage that it had finished was compared with the recorded one in ``build/flow16``
+(instances with master, place and orientation; nets with their pins; for routed stages every
+net's routed length):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Against ``build/flow16``
+   * - ``8_route``
+     - identical: 201,934 instances, 82,242 nets, 5,252,917 um routed
+   * - ``9_1_eco``, ``9_2_eco``
+     - identical instances and nets
+   * - ``9_eco`` (round 1 routed)
+     - identical: 5,273,235 um routed
+   * - ``9_4_eco``
+     - identical: 202,209 instances, 5,267,994 um routed
+   * - ``9_5_eco2``, ``9_6_eco2``
+     - identical instances and nets
+
+It was in round 2's detailed routing when this record was written; the rest of the chain (rounds
+2 to 4, final stage, GDS, ``make signoff``) has not run from the clean checkout yet.
+

@@ -41,8 +41,9 @@ make rebuilt `route-4`'s databases up to and including detailed routing identica
 ones, instance for instance and net for net (`runs/route-9.rst`). The four ECO rounds, the final
 stage and the sign-off of `route-10` ran in the working tree on copies of the earlier rounds'
 databases, from the committed flow; a whole `make signoff` from a clean checkout takes about eight
-hours on this machine and has not been run to its end: one was started from a clean clone and had
-reached detailed routing when this record was written. `make ci` was run from a clean checkout with an empty HOME.
+hours on this machine and has not been run to its end: one was started from a clean clone, and every
+stage that it finished up to the second ECO round's scan-mode stage (`9_6_eco2`) equals the
+recorded one (`runs/route-10.rst`). `make ci` was run from a clean checkout with an empty HOME.
 
 RTL freeze: the RTL of commit bede74c is frozen. Later RTL changes need a reason from a report, a
 review or a failing test.
