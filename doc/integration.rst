@@ -366,17 +366,19 @@ Views built from a database that has not passed sign-off carry the open items be
 Not signed off
 --------------
 
-The last whole sign-off, ``signoff-8`` on ``route-10`` (release 1.4), ends with SIGNOFF FAIL, only
-because the pending rows of slack and electrical had no failure left to cover (both are removed).
-Setup, hold, recovery, removal, slew, capacitance, clock pin slew and the scan-mode port skew pass
-in every mode and corner (setup +0.039 ns at the slow corner, hold +0.107 ns at the fast one at
-worst), and these items stay open, with their figures from that run:
+The last whole sign-off, ``signoff-9`` (release 1.5), is ``make signoff`` from a clean checkout,
+which rebuilt ``route-10``'s layout from the committed netlist and signed it off. It ends with
+SIGNOFF OPEN: only the two items below fail, both under rows in ``signoff/pending``, and every
+timing, electrical and layout figure equals that of ``signoff-8``, the earlier sign-off of the same
+layout. Setup, hold, recovery, removal, slew, capacitance, clock pin slew and the scan-mode port
+skew pass in every mode and corner (setup +0.039 ns at the slow corner, hold +0.107 ns at the fast
+one at worst), and these items stay open, with their figures from that run:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure in ``signoff-8``
+     - Figure in ``signoff-9``
    * - mutants
      - 25 of 30 caught (83%, bar 85%)
    * - routing above Metal5
@@ -387,5 +389,5 @@ worst), and these items stay open, with their figures from that run:
 Scan-mode setup passes (``spi_miso`` +0.40 ns at the slow corner at worst). ``runs/scan.rst``
 gives the scan shift with the extracted delays of ``route-10``. ``runs/route-10.rst`` records the
 round that closed timing, ``runs/route-9.rst``, ``runs/route-8.rst`` and ``runs/route-7.rst`` the
-causes of releases 1.3, 1.2 and 1.1, and ``runs/signoff-3.rst`` those of release 1.0
+causes of releases 1.3, 1.2 and 1.1, and the clean-checkout build of release 1.5, and ``runs/signoff-3.rst`` those of release 1.0
 (``route-4``).

@@ -271,6 +271,16 @@ otherwise. Records of the deciding runs follow the table.
      - 0
      - DRC 3 of 3, LVS 26 of 26
      - 1,309,879 (cells)
+   * - ``signoff-9``
+     - ``make signoff`` from a clean checkout of 6f21c3b: the whole layout from the committed
+       netlist (equal to ``route-10`` stage for stage), then the whole sign-off
+     - func, mbist, scan (extracted, one corner a session)
+     - +0.039 (slow), +2.80 (typical)
+     - 0
+     - +0.33 (slow), +0.20 (typical), +0.107 (fast)
+     - 0
+     - DRC 3 of 3, LVS 26 of 26
+     - 1,309,879 (cells)
 
 Figures that rest on placement are estimates. The records of ``cts-1``, the global routing runs and
 ``route-1`` are in ``clock-tree-and-routing.rst``; the first whole sign-off run is in
@@ -287,7 +297,9 @@ round on ``route-7``'s database, its trial run, its sign-off run ``signoff-6``, 
 ``route-9.rst`` records the third ECO round, its trial, its sign-off run ``signoff-7``, on which
 release 1.3 rests, the netlist of record and the clean-checkout rebuild of ``route-4`` from it.
 ``route-10.rst`` records the fourth ECO round, which times its changed nets on their global routes
-before detailed routing, and its sign-off run ``signoff-8``, on which release 1.4 rests. ``mbist.rst``, ``scan.rst`` and ``test-logic.rst`` record MBIST, the scan shift and the
+before detailed routing, its sign-off run ``signoff-8``, on which release 1.4 rests, and
+``signoff-9``, the whole ``make signoff`` from a clean checkout, which rebuilt the same layout and
+on which release 1.5 rests. ``mbist.rst``, ``scan.rst`` and ``test-logic.rst`` record MBIST, the scan shift and the
 cost of the test logic on the final netlist. ``signoff.csv`` is written by ``signoff run --record``
 (``make signoff``), not by hand; sign-off's ``record`` check compares each later run with it.
 

@@ -71,8 +71,10 @@ cycle counts, fail words, START and done positions and all 30 records (8 in the 
      - about 20 s
 
 The result block at the end is written again by the own MBIST step of each ``make signoff``; the
-last such run is that of ``signoff-8``, on the final netlist of ``route-10`` (``build/flow/final.v``
-with ``build/flow`` linked to ``build/flow16``), with the same results as the table above.
+last such run is that of ``signoff-9``, in a clean checkout, on the final netlist that it rebuilt
+(byte for byte ``route-10``'s); it left this file as committed. The one before, ``signoff-8``, ran
+on the final netlist of ``route-10`` (``build/flow/final.v`` with ``build/flow`` linked to
+``build/flow16``), with the same results as the table above.
 
 The mid-traffic run takes 3,707 of the 4,000 cycles, because entry waits for the engine to finish
 its pass. The 4,000-cycle goal of the statement of work is for the March of all ten macros, which

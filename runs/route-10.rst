@@ -241,16 +241,22 @@ Hand-off on route-10
 - ``make scan-record THREADS=4`` on ``route-10``: every bit of every chain shifts with the
   extracted delays at the slow and the fast corner, and without delays (``runs/scan.rst``).
 
-Clean-checkout build in progress
---------------------------------
+Clean-checkout build and sign-off (signoff-9)
+---------------------------------------------
 
-A clean clone of 4e61609 (``/var/cache/icefisher/release``, the netlist of record, pinned thread
-counts, ``make eco``) was started beside the round and later updated to the commit of this record;
-between the two commits no input of the stages that it had built changed. It was stopped
-(SIGSTOP) while ``signoff-8`` and a CI run used the cores, so its logged run times include those
-pauses. Each stage that it had finished was compared with the recorded one in ``build/flow16``
-(instances with master, place and orientation; nets with their pins; for routed stages every
-net's routed length):
+A clean clone (``/var/cache/icefisher/release``, pinned thread counts) built the whole chain from
+the committed netlist of record to the GDS and ran ``make signoff THREADS=10`` on it: ``signoff-9``.
+It was started at 4e61609 with ``make eco`` and updated to 6f21c3b, the commit that release 1.5
+names, while it ran; between the two commits no input of the stages that it had built changed.
+Round 2's detailed routing (``9_7_eco2``) was cut off by the end of a session, and ``make signoff``
+at 6f21c3b, which rebuilds by content, ran it again and everything after it. The commits after
+6f21c3b change records only. The run was stopped (SIGSTOP) at times while other runs used the
+cores, so some logged times, ``8_route``'s among them, include those pauses. The
+stages' logged times add up to 7.8 hours (detailed routing 2.0, the four ECO rounds 4.5); the
+sign-off and the project's steps took 37 minutes more.
+
+Each stage was compared with the recorded one in ``build/flow16`` (instances with master, place
+and orientation; nets with their pins; for routed stages every net's routed length):
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +273,33 @@ net's routed length):
      - identical: 202,209 instances, 5,267,994 um routed
    * - ``9_5_eco2``, ``9_6_eco2``
      - identical instances and nets
+   * - ``9_7_eco2``, ``9_8_eco2`` (round 2 routed, antennas)
+     - identical: 5,278,485 um and 5,273,853 um routed; 202,276 instances after antennas
+   * - ``9_9_eco3``, ``9_10_eco3``
+     - identical instances and nets
+   * - ``9_11_eco3``, ``9_12_eco3`` (round 3 routed, antennas)
+     - identical: 5,278,581 um and 5,274,056 um routed; 202,298 instances after antennas
+   * - ``9_13_eco4`` to ``9_15_eco4``
+     - identical instances and nets
+   * - ``9_16_eco4`` (round 4 routed)
+     - identical: 5,273,077 um routed
+   * - ``9_17_eco4``, ``final``
+     - identical: 202,334 instances, 84,300 nets, 5,272,080 um routed
+   * - ``final.v``, ``final.def``
+     - byte for byte the same
+   * - ``final.spef``, ``final_slow.spef``, ``final_fast.spef``
+     - the same but for the ``*DATE`` line
+   * - ``final.gds``
+     - the same (``strmcmp``, exit status 0); the files differ only in their time stamps
 
-It was in round 2's detailed routing when this record was written; the rest of the chain (rounds
-2 to 4, final stage, GDS, ``make signoff``) has not run from the clean checkout yet.
-
+``signoff-9`` gave SIGNOFF OPEN: 26 checks pass, and mutants (25 of 30) and the routing check's
+top layer fail, both under their rows in ``signoff/pending``. Every item's status and text equals
+``signoff-8``'s (report paths aside), and so does every figure but the RTL simulation's run time;
+the 19 figures that ``--record`` wrote to ``runs/signoff.csv`` are the committed ones. Two checks
+read differently, for reasons outside the design: ``lock`` is N/A in the clone, which has no
+locked limits beside it (``signoff lock`` in the working tree gave LOCK PASS, with the same
+``signoff`` files), and the slack and electrical pending rows that ``signoff-8`` flagged as empty
+are gone. The project's seven steps pass with ``signoff-8``'s figures (scan chains 2,447 to
+2,451, scan shift, reset-x 254 and 4,398 checks, SRAM slack 2.346 / 2.311 ns, utilization
+62.49%, EM 46.2%, MBIST 14 runs); the ``make signoff`` target ends in error because its first
+step is PASS only on SIGNOFF PASS.

@@ -140,8 +140,11 @@ Not checked
 - The cost of the port selection inside the macro cannot be measured with the kit's views.
 - ``route-3`` is not routed in detail, so these figures are those of ``route-2`` only.
 
-Release 1.4 (``route-10``, ``signoff-8``)
----------------------------------------
+Releases 1.4 and 1.5 (``route-10``, ``signoff-8`` and ``signoff-9``)
+-------------------------------------------------------------------
+
+``signoff-9``, the clean-checkout sign-off of the same layout (release 1.5), gave the same
+figures in its SRAM slack step (worst input 2.346 ns, worst read-data register 2.311 ns).
 
 The project's SRAM slack step of ``make signoff`` (``scripts/sram_slack.py``) on ``signoff-8``'s
 slow-corner timing in func mode, with the final netlist's constants (copied from its log,

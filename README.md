@@ -15,62 +15,67 @@ the north-east corner, the pad ring, and the channel wiring (Metal3 and Metal5, 
 east from each macro's pins. It was drawn by `flow/picture.py` from `build/flow/final.def`. The
 placed database is in `doc/img/placed.png` and the pinout in `doc/img/pinout.png`.
 
-**Status: not signed off.** Release 1.4 (git tag `v1.4`) rests on `signoff-8`, the whole sign-off
-of `route-10` (`runs/route-10.rst`): the routing stage's database of `route-4` with the four ECO
-rounds (`make eco`) on it, signed off with `make signoff THREADS=10`: SIGNOFF FAIL, only because
-the pending rows of slack and electrical had no failure left to cover (both rows are now removed).
-Setup, hold, recovery and removal pass in every mode and corner (setup +0.039 ns at the slow
-corner, hold +0.107 ns at the fast one); slew and capacitance pass in every mode and corner; clock
-pin slew and the scan-mode port skew pass; DRC, LVS, antennas, the RTL equivalence, gate-level
-simulation, IR drop, power, crossings, constraints, the bench and coverage pass; every project
-script passes. Two items stay open, each in `signoff/pending` with its figure and cause:
+**Status: not signed off.** Release 1.5 (git tag `v1.5`) rests on `signoff-9`: `make signoff
+THREADS=10` run once from a clean checkout of 6f21c3b, which built the layout from the committed
+netlist through the four ECO rounds (`make eco`), the final stage and the GDS, and then signed it
+off: SIGNOFF OPEN (`runs/route-10.rst`). The commits after 6f21c3b change records only. That build
+equals `route-10`, the layout of record, stage for stage (instances, nets and every net's routed
+length; the final netlist and DEF byte for byte, the GDS by `strmcmp`), and every item of
+`signoff-9`, and every figure but the RTL simulation's run time, equals `signoff-8`'s, the sign-off
+of `route-10` in the working tree. Setup, hold, recovery and removal pass in every mode and corner
+(setup +0.039 ns at the slow corner, hold +0.107 ns at the fast one); slew and capacitance pass in
+every mode and corner; clock pin slew and the scan-mode port skew pass; DRC, LVS, antennas, the RTL
+equivalence, gate-level simulation, IR drop, power, crossings, constraints, the bench and coverage
+pass; every project script passes. Two items stay open, each in `signoff/pending` with its figure
+and cause:
 
 - mutants 25 of 30 against a bar of 26 (the same five survivors since `signoff-5`);
 - the routing check's top layer: the chip's signal ports are its bond pads on TopMetal2, which the
   check counts as signal nets above Metal5; the limit misstates the requirement for a chip with
   pads (below).
 
+The clean clone has no locked limits beside it, so `lock` was N/A in `signoff-9`; `signoff lock` in
+the working tree, with the same `signoff` files, gave LOCK PASS. In the whole `make signoff` from a
+clean checkout the stages' logged times add up to 7.8 hours on this machine, some with pauses in
+them, and the sign-off with the project's steps took 37 minutes more. `make ci` was run from a clean
+checkout with an empty HOME.
+
 Against release 1.3 (`route-9`, `signoff-7`, tag `v1.3`): setup went from -0.51 ns on 12 endpoints
 (3.62 ns in all) to +0.039 ns, the two scan-mode capacitance pins to none, and the fast-corner hold
-from +0.065 to +0.107 ns. Release 1.2 is `route-8` (`signoff-6`, tag `v1.2`), release 1.1 `route-7`
-(`signoff-5`, tag `v1.1`), release 1.0 `route-4` (`signoff-3`, tag `v1.0`).
+from +0.065 to +0.107 ns. Release 1.4 is the same layout (`route-10`, `signoff-8`, tag `v1.4`),
+before its clean-checkout run. Release 1.2 is `route-8` (`signoff-6`, tag `v1.2`), release 1.1
+`route-7` (`signoff-5`, tag `v1.1`), release 1.0 `route-4` (`signoff-3`, tag `v1.0`).
 
 The layout starts from a committed netlist, `flow/netlist/icefisher.v.gz`: `route-4`'s
-synthesized netlist, since synthesis does not repeat run to run. From a clean checkout with it,
-make rebuilt `route-4`'s databases up to and including detailed routing identical to the recorded
-ones, instance for instance and net for net (`runs/route-9.rst`). The four ECO rounds, the final
-stage and the sign-off of `route-10` ran in the working tree on copies of the earlier rounds'
-databases, from the committed flow; a whole `make signoff` from a clean checkout takes about eight
-hours on this machine and has not been run to its end: one was started from a clean clone, and every
-stage that it finished up to the second ECO round's scan-mode stage (`9_6_eco2`) equals the
-recorded one (`runs/route-10.rst`). `make ci` was run from a clean checkout with an empty HOME.
+synthesized netlist, since synthesis does not repeat run to run.
 
 RTL freeze: the RTL of commit bede74c is frozen. Later RTL changes need a reason from a report, a
 review or a failing test.
 
 ## Targets and results
 
-Figures are from `signoff-8` on `route-10` unless the run column says otherwise.
+Figures are from `signoff-9`, the clean-checkout sign-off of `route-10`'s layout, unless the run
+column says otherwise; `signoff-8` gave the same.
 
 | Target (statement of work) | Limit | Measured | Run |
 |---|---|---|---|
 | MBIST March of all ten macros | at most 4,000 cycles | 2,584 cycles on the final netlist | `runs/mbist.rst` |
 | per-macro MBIST pass and fail over SPI | each macro | inject on each of the 10 macros sets exactly its fail bit | `runs/mbist.rst` |
 | MBIST entered in mid-traffic | stacking resumes | every record after MBIST equals the reference model (16 of 16) | `runs/mbist.rst` |
-| MBIST mode at 133 MHz | closes | setup +0.039 ns (slow), +2.80 ns (typical), as func; hold passes | `signoff-8` |
-| functional SRAM inputs and read-data registers | at least 0.5 ns setup slack | inputs 2.346 ns, read-data registers 2.311 ns | `signoff-8`, `scripts/sram_slack.py` |
-| setup and hold in every mode, slow and fast corners | no violation | setup +0.039 ns (slow) at worst; hold +0.107 ns (fast) at worst | `signoff-8` |
-| recovery and removal | no violation | pass | `signoff-8` |
-| clock pin slew (typical) and scan-mode port skew | at most 150 ps and 1.2 ns | 131.5 ps and 1.05 ns | `signoff-8` |
-| scan chain lengths | within 2% | 2,447 to 2,451 flops | `signoff-8`, `scripts/scan_chains.py` |
+| MBIST mode at 133 MHz | closes | setup +0.039 ns (slow), +2.80 ns (typical), as func; hold passes | `signoff-9` |
+| functional SRAM inputs and read-data registers | at least 0.5 ns setup slack | inputs 2.346 ns, read-data registers 2.311 ns | `signoff-9`, `scripts/sram_slack.py` |
+| setup and hold in every mode, slow and fast corners | no violation | setup +0.039 ns (slow) at worst; hold +0.107 ns (fast) at worst | `signoff-9` |
+| recovery and removal | no violation | pass | `signoff-9` |
+| clock pin slew (typical) and scan-mode port skew | at most 150 ps and 1.2 ns | 131.5 ps and 1.05 ns | `signoff-9` |
+| scan chain lengths | within 2% | 2,447 to 2,451 flops | `signoff-9`, `scripts/scan_chains.py` |
 | scan shift through every chain | every bit out as shifted in | 0 mismatches without delays and with the extracted delays at the slow and the fast corner | `runs/scan.rst` |
 | engine pass, scaled to four multipliers | at most 352 cycles | 648 x 2 / 4 = 324 | bench `+test=workload` |
 | stack updates of one sample | at most 333 cycles | 38 | bench `+test=workload` |
-| die area | at most 6,588,000 um2 | 2,250 x 2,928 um | `signoff-8` |
+| die area | at most 6,588,000 um2 | 2,250 x 2,928 um | `signoff-9` |
 | routing | no overflow, no violation | 0 overflow in the fourth ECO round's global routing, 0 router violations, 0 antenna nets | `route-10` |
-| static IR drop | 2.5% per rail | 0.59% | `signoff-8` |
-| DRC and LVS | clean | DRC 3 of 3, LVS 26 of 26 | `signoff-8` |
-| DC current density | within the LEF limits | 46.2% of the limit at most | `signoff-8` |
+| static IR drop | 2.5% per rail | 0.59% | `signoff-9` |
+| DRC and LVS | clean | DRC 3 of 3, LVS 26 of 26 | `signoff-9` |
+| DC current density | within the LEF limits | 46.2% of the limit at most | `signoff-9` |
 
 Core 1,549.92 x 2,226.42 um, 51.95% starting and 62.49% final utilization. Sign-off counts
 57,456 synthesized cells and 75,027 placed cells (the planned size was 30,000; see
