@@ -101,6 +101,7 @@ signoff: $(SYNTH_DIR)/icefisher.v $(SYNTH_DIR)/stat.txt $(FLOW_DIR)/final.odb $(
 	$(call own_step,sram-slack,$(PYTHON) scripts/sram_slack.py $(SIGNOFF_OUT))
 	$(call own_step,utilization,$(OPENROAD_PYTHON) scripts/utilization.py $(SYNTH_DIR)/stat.txt $(FLOW_DIR)/final.odb)
 	$(call own_step,em,$(OPENROAD_PYTHON) scripts/em_check.py $(SIGNOFF_OUT) $(FLOW_DIR)/final.odb)
+	$(call own_step,signal-layers,$(OPENROAD_PYTHON) scripts/signal_layers.py $(FLOW_DIR)/final.odb)
 	$(call own_step,mbist,$(PYTHON) scripts/mbist_record.py --netlist $(FLOW_DIR)/final.v --work build/mbist --record runs/mbist.rst --threads $(THREADS))
 	@echo "SUMMARY"
 	@cat $(OWN_DIR)/summary
@@ -115,6 +116,7 @@ SRAM_CASES := $(SCRIPT_FIXTURES)/sram_slack
 MBIST_LOGS := $(SCRIPT_FIXTURES)/mbist
 SPEF_CASES := $(SCRIPT_FIXTURES)/spef_merge
 SPEF_MERGE = $(PYTHON) flow/spef_merge.py
+LAYER_CASES := good top empty
 comma := ,
 # The sign-off folders of the cases hold no layout, so every run names its netlist.
 SRAM_SLACK = $(PYTHON) scripts/sram_slack.py
@@ -140,12 +142,16 @@ $(SCRIPT_TESTS)/rows.odb: $(call content,tests/scripts/make_rows_db.py)
 	@mkdir -p $(SCRIPT_TESTS)
 	$(OPENROAD_PYTHON) tests/scripts/make_rows_db.py $@ > $@.log 2>&1
 
+$(SCRIPT_TESTS)/layers_%.odb: $(call content,tests/scripts/make_layers_db.py)
+	@mkdir -p $(SCRIPT_TESTS)
+	$(OPENROAD_PYTHON) tests/scripts/make_layers_db.py $* $@ > $@.log 2>&1
+
 $(SCRIPT_TESTS)/grid.odb: $(call content,tests/scripts/make_grid_db.py)
 	@mkdir -p $(SCRIPT_TESTS)
 	$(OPENROAD_PYTHON) tests/scripts/make_grid_db.py $@ > $@.log 2>&1
 
 script-tests: $(SCRIPT_TESTS)/chains_balanced.odb $(SCRIPT_TESTS)/chains_unbalanced.odb $(SCRIPT_TESTS)/rows.odb \
-  $(SCRIPT_TESTS)/grid.odb $(PAD_CASES:%=$(SCRIPT_TESTS)/pads_%.odb)
+  $(SCRIPT_TESTS)/grid.odb $(PAD_CASES:%=$(SCRIPT_TESTS)/pads_%.odb) $(LAYER_CASES:%=$(SCRIPT_TESTS)/layers_%.odb)
 	@rm -f $(SCRIPT_TESTS)/results
 	$(call script_test,sram-good,pass,SRAM SLACK PASS,$(SRAM_SLACK) $(SRAM_NETLIST) $(SRAM_CASES)/good)
 	$(call script_test,sram-tied,pass,tied in tmem: A_BM[1:0]=1 (tie cell)$(comma) A_DIN[1]=0 (tie cell$(comma) 2 stages),$(SRAM_SLACK) $(SRAM_NETLIST) $(SRAM_CASES)/good)
@@ -190,6 +196,10 @@ script-tests: $(SCRIPT_TESTS)/chains_balanced.odb $(SCRIPT_TESTS)/chains_unbalan
 	$(call script_test,em-garbled,fail,cannot read: Metal1,$(OPENROAD_PYTHON) scripts/em_check.py $(SCRIPT_FIXTURES)/em/garbled $(SCRIPT_TESTS)/grid.odb)
 	$(call script_test,em-other-header,fail,does not start with the header,$(OPENROAD_PYTHON) scripts/em_check.py $(SCRIPT_FIXTURES)/em/other_header $(SCRIPT_TESTS)/grid.odb)
 	$(call script_test,em-no-run,fail,holds no NET.current.csv,$(OPENROAD_PYTHON) scripts/em_check.py $(SCRIPT_TESTS)/no-such-run $(SCRIPT_TESTS)/grid.odb)
+	$(call script_test,layers-good,pass,SIGNAL LAYERS PASS,$(OPENROAD_PYTHON) scripts/signal_layers.py $(SCRIPT_TESTS)/layers_good.odb)
+	$(call script_test,layers-top-metal,fail,b (TopMetal1),$(OPENROAD_PYTHON) scripts/signal_layers.py $(SCRIPT_TESTS)/layers_top.odb)
+	$(call script_test,layers-unrouted,fail,has no routed signal net,$(OPENROAD_PYTHON) scripts/signal_layers.py $(SCRIPT_TESTS)/layers_empty.odb)
+	$(call script_test,layers-no-database,fail,cannot read,$(OPENROAD_PYTHON) scripts/signal_layers.py $(SCRIPT_TESTS)/none.odb)
 	@cp $(SCRIPT_FIXTURES)/mbist/record.rst $(SCRIPT_TESTS)/mbist.rst
 	$(call script_test,mbist-good,pass,MBIST RECORD PASS,$(PYTHON) scripts/mbist_record.py --log $(MBIST_LOGS)/good.log $(MBIST_LOGS)/good_traffic.log --record $(SCRIPT_TESTS)/mbist.rst)
 	$(call script_test,mbist-missing-macro,fail,tmem has no run with an injected fault,$(PYTHON) scripts/mbist_record.py --log $(MBIST_LOGS)/missing_macro.log $(MBIST_LOGS)/good_traffic.log --record $(SCRIPT_TESTS)/mbist.rst)

@@ -21,7 +21,8 @@ rc = "min"
 ir_drop_pct = 2.5
 
 [routing]
-top_layer = "Metal5"
+# The check counts ports, and this chip's signal ports are its bond pads on TopMetal2.
+# Signal and clock wires stay on Metal1 to Metal5, which the project checks on the routed database.
 top_supply_layer = "TopMetal2"
 
 [decks]

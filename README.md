@@ -26,13 +26,11 @@ of `route-10` in the working tree. Setup, hold, recovery and removal pass in eve
 (setup +0.039 ns at the slow corner, hold +0.107 ns at the fast one); slew and capacitance pass in
 every mode and corner; clock pin slew and the scan-mode port skew pass; DRC, LVS, antennas, the RTL
 equivalence, gate-level simulation, IR drop, power, crossings, constraints, the bench and coverage
-pass; every project script passes. Two items stay open, each in `signoff/pending` with its figure
-and cause:
-
-- mutants 25 of 30 against a bar of 26 (the same five survivors since `signoff-5`);
-- the routing check's top layer: the chip's signal ports are its bond pads on TopMetal2, which the
-  check counts as signal nets above Metal5; the limit misstates the requirement for a chip with
-  pads (below).
+pass; every project script passes. One item stays open, in `signoff/pending` with its figure and
+cause: mutants 25 of 30 against a bar of 26 (the same five survivors since `signoff-5`). The
+locked limits no longer set a top routing layer, since the routing check counts ports and the
+chip's signal ports are its bond pads on TopMetal2; the project's signal-layer step checks the
+requirement on the final database instead (below).
 
 The clean clone has no locked limits beside it, so `lock` was N/A in `signoff-9`; `signoff lock` in
 the working tree, with the same `signoff` files, gave LOCK PASS. In the whole `make signoff` from a
@@ -76,6 +74,7 @@ column says otherwise; `signoff-8` gave the same.
 | static IR drop | 2.5% per rail | 0.59% | `signoff-9` |
 | DRC and LVS | clean | DRC 3 of 3, LVS 26 of 26 | `signoff-9` |
 | DC current density | within the LEF limits | 46.2% of the limit at most | `signoff-9` |
+| signal and clock routing layers | Metal1 to Metal5 | 75,109 routed signal and clock nets, 1,763,387 wire and via shapes, none above Metal5 | `scripts/signal_layers.py` on `route-10`'s final database |
 
 Core 1,549.92 x 2,226.42 um, 51.95% starting and 62.49% final utilization. Sign-off counts
 57,456 synthesized cells and 75,027 placed cells (the planned size was 30,000; see
@@ -107,7 +106,7 @@ platform folder only supplies the kit's views.
 | `make pad-list` | the pad table `doc/pads.rst` and the pinout `doc/img/pinout.png` from the routed database, held to the pad list and Ports table of `doc/interface.rst` |
 | `make unit` | the ten unit benches, with assertions on |
 | `make mbist-record scan-record` | MBIST on the final netlist into `runs/mbist.rst`, and the shift through every chain with the extracted delays at the slow and fast corners into `runs/scan.rst` (about an hour) |
-| `make signoff` | rebuilds everything, runs the whole `signoff run --record` (which writes its figures to `runs/signoff.csv`) and then the own scripts (scan chains and shift, reset-x, SRAM slack, utilization, current density, MBIST record) |
+| `make signoff` | rebuilds everything, runs the whole `signoff run --record` (which writes its figures to `runs/signoff.csv`) and then the own scripts (scan chains and shift, reset-x, SRAM slack, utilization, current density, signal layers, MBIST record) |
 
 Make rebuilds a result when the content of one of its inputs changes, not its date: each rule names
 its inputs through hash stamps under `build/stamps` (`Makefile`, content stamps). A checkout or a
@@ -133,16 +132,14 @@ copy that leaves the files as they were rebuilds nothing. Since every stamp is c
   board input; sign-off notes it as needing the project's own argument, which is in the
   specification's section on status outputs.
 - Scan shift through every chain, chain balance, the four-state reset run, the SRAM slack target,
-  utilization, DC current density and the MBIST record are project scripts (`make signoff`),
+  utilization, DC current density, the signal layers and the MBIST record are project scripts (`make signoff`),
   because sign-off does not measure them. Each is run on bad inputs by `make script-tests`.
-- Routing, top layer: the check counts ports too, and every signal port of the chip is its bond
-  pad, the kit's bondpad_70x70 on TopMetal2, so it names the 29 pad nets as signal nets above
-  Metal5. They have no wire; the pad cell's pin abuts the bond pad. The statement of work gives
-  Metal1 to Metal5 for signal routing, and no signal wire lies above Metal5 (the floorplan check
-  and the routing check's other items). The item stays open in `signoff/pending` as a limit that
-  misstates the requirement for a chip with pads (seen on `route-2` to `route-10`, signoff 1.6d);
-  earlier records called it a fault of the check, which the check's own description does not bear
-  out.
+- Signal layers: the statement of work keeps signal and clock routing on Metal1 to Metal5. The
+  sign-off's routing check counts ports, and every signal port of the chip is its bond pad on
+  TopMetal2, so the locked limits set no top layer. `scripts/signal_layers.py`, a step of
+  `make signoff`, reads every wire and via of every signal and clock net in the final database and
+  the database's routing layer settings; it fails on a database with a signal wire on TopMetal1,
+  on one without routed nets and on a missing file (`make script-tests`).
 - MISO carries an 8 pF board load in the constraints, the other outputs 10 pF. The statement of
   work gives 10 pF for the output port only, and no tri-state pad of the kit is characterised
   beyond 10 pF, which MISO's pad with its own net would pass.
