@@ -5,6 +5,18 @@ set out $::env(SYNTH_DIR)
 set threads $::env(THREADS)
 set stdcells $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
+# ORDER
+# splitnets makes its single-bit wires in the order of a map keyed by the old wires' memory
+# addresses, so two runs of one commit put the same wires in a different order, and ABC, which
+# reads the logic in that order, then gave a different netlist (about 240,000 differing lines, at
+# one thread and also with address-space randomization off). Yosys no longer sorts a design by
+# itself; 'write_rtlil -sort' sorts it in place by name. The design is sorted after each
+# splitnets and before the cells are numbered, and the sorted checkpoint is kept in the build
+# folder.
+proc sort_design {checkpoint} {
+  write_rtlil -sort $checkpoint
+}
+
 # KIT CELLS AND MACROS
 read_liberty -lib $stdcells
 read_liberty -lib $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
@@ -54,6 +66,7 @@ techmap -map $platform/cells_latch.v
 # Each flop takes the name of the register bit that it drives, which the equivalence check and the
 # scan stitcher rely on.
 splitnets
+sort_design $out/split.il
 yosys rename -wire t:*DFF*
 
 # FLOPS
@@ -77,6 +90,7 @@ abc -liberty $stdcells -constr $out/abc.constr {*}[concat {*}[lmap cell $abc_don
   -script "+strash;dch;map,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c"
 
 splitnets
+sort_design $out/mapped.il
 opt_clean -purge
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 insbuf -buf sg13g2_buf_1 A X
@@ -126,6 +140,7 @@ close $report
 
 # NETLIST
 # Cells and nets get public names before flattening, so that each keeps its unit's path.
+sort_design $out/named.il
 yosys rename -enumerate
 setattr -mod -unset keep_hierarchy
 flatten
