@@ -88,7 +88,7 @@ mbist-record: $(FLOW_DIR)/final.v
 scan-record: $(FLOW_DIR)/final.v $(SCAN_CHAINS_JSON)
 	SCAN_RECORD=runs/scan.rst THREADS=$(THREADS) scripts/scan_shift.sh $(FLOW_DIR)/final.v $(SCAN_CHAINS_JSON) build/scan/record $(SCAN_CORNER_SPEFS)
 
-signoff: $(SYNTH_DIR)/icefisher.v $(SYNTH_DIR)/stat.txt $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds
+signoff: $(SYNTH_DIR)/icefisher.v $(SYNTH_DIR)/stat.txt $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(FLOW_DIR)/reports/stage_timing.txt
 	@rm -rf $(OWN_DIR)
 	@mkdir -p $(OWN_DIR)
 	@status=0; $(SIGNOFF) run $(CONFIG) -j $(THREADS) --record --out $(SIGNOFF_OUT) 2>&1 | tee $(OWN_DIR)/signoff.log || status=$$?; \

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/clock_lib.tcl
 load_stage 5_place
 read_constraints $sdc_dir/func.sdc
 
@@ -10,7 +11,7 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 # Placement repair buffers the clock nets behind inverters and the divider like data nets. Those
 # buffers go, so that the tree builder sees every clock net whole.
 set block [ord::get_db_block]
-set divider {u_core.u_clocks_resets.u_out_clk_buf.clk_in$_DFF_PN0_}
+set divider [output_clock_divider]
 set nets {}
 foreach pad {u_pad_sys_clk u_pad_adc_clk u_pad_spi_sclk} {
   lappend nets [[[$block findInst $pad] findITerm p2c] getNet]
@@ -29,7 +30,7 @@ while {[llength $nets] > 0} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_(buf|inv|mux2|slgcp)_} $master] || [$inst getName] eq $divider} {
+    if {[regexp {^sg13g2_(buf|inv|mux2|slgcp)_} $master] || $inst eq $divider} {
       if {[regexp {^sg13g2_buf_} $master] && ![string match u_core.* [$inst getName]]} {
         lappend repair_buffers [$inst getName]
       }
@@ -182,6 +183,7 @@ foreach net $clock_nets {
 global_connect
 puts "CHANNEL CLOCK $gates_moved clock gates at their channel's mouth, $channel_buffers channel buffers"
 
+set before_tree [instance_set]
 clock_tree_synthesis \
   -root_buf sg13g2_buf_8 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
@@ -191,6 +193,7 @@ clock_tree_synthesis \
   -macro_clustering_size 8 \
   -distance_between_buffers 100 \
   -repair_clock_nets
+mark_clock_tree $before_tree
 
 foreach gate $held_gates {
   $gate setPlacementStatus PLACED

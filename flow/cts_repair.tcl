@@ -1,5 +1,5 @@
 source flow/setup.tcl
-load_stage 6_2_skew
+load_stage 6_3_clock
 
 # TIMING REPAIR
 # The port budgets count from the clock arrival at the registers, so the constraints are read
@@ -7,10 +7,17 @@ load_stage 6_2_skew
 set ::clock_tree_built 1
 read_constraints $sdc_dir/func.sdc
 set_propagated_clock [all_clocks]
+# With both corners loaded, paths into and out of the generated output clocks read wrong (the fast
+# corner takes the slow latency up to their divider): in a trial the session read out_d -0.66 ns
+# and out_clk hold -1.23 ns where each corner alone reads +4.05 ns and no hold miss. Repair here
+# leaves them out; the stage's timing reports time each corner alone (flow/stage_timing.tcl).
+set_false_path -from [get_clocks {out_clk out_stb}]
+set_false_path -to [get_clocks {out_clk out_stb}]
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
-repair_timing -setup -max_passes 5 -max_utilization 70
+# Setup keeps 0.3 ns in hand for the wires that placement estimates short.
+repair_timing -setup -setup_margin 0.3 -max_passes 10 -max_utilization 70
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
 join_fences
 detailed_placement
@@ -24,4 +31,4 @@ report_worst_slack -min
 report_tns
 report_design_area
 
-save_stage 6_3_repair
+save_stage 6_4_repair

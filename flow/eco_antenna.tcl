@@ -1,34 +1,30 @@
 source flow/setup.tcl
-# ECO_ROUND 1 (the default) is the first ECO round, from 9_eco to 9_4_eco; ECO_ROUND 2 the second,
-# from 9_7_eco2 to 9_8_eco2 (flow/eco2.tcl).
-set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-switch -- $eco_round {
-  1 { lassign {9_eco 9_4_eco eco} eco_in eco_out eco_tag }
-  2 { lassign {9_7_eco2 9_8_eco2 eco2} eco_in eco_out eco_tag }
-  3 { lassign {9_11_eco3 9_12_eco3 eco3} eco_in eco_out eco_tag }
-  default { utl::error FLW 121 "unknown ECO round $eco_round" }
-}
-load_stage $eco_in
+source flow/eco_lib.tcl
+load_stage 9_4_eco
 set ::clock_tree_built 1
 read_constraints $sdc_dir/func.sdc
 set_propagated_clock [all_clocks]
 
+if {[changes_made] == 0} {
+  puts "ECO ANTENNAS: no net changed"
+  save_stage 9_eco
+  exit
+}
+
 # ANTENNAS AFTER THE ECO ROUTING
 # Up to three rounds of diodes, each with detailed routing of the nets that they change: in
-# route-5, two rounds left one net over the limit on Metal3 and a third cleared it. Fill cells, if
-# any, leave a diode no site, so they go first and come back after the last round.
-remove_fillers
+# route-5, two rounds left one net over the limit on Metal3 and a third cleared it.
 set fences [lift_fences]
 set rounds 0
 while {[check_antennas] > 0 && $rounds < 3} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
   detailed_route \
-    -output_drc $flow_dir/reports/${eco_tag}_antenna_drc.rpt \
+    -output_drc $flow_dir/reports/eco_antenna_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1
   incr rounds
 }
-check_antennas -report_file $flow_dir/reports/${eco_tag}_antenna_final.rpt
+check_antennas -report_file $flow_dir/reports/eco_antenna_final.rpt
 restore_fences $fences
 # A diode that the repair put at a channel's edge can reach past the fence, and nothing legalizes
 # it after the last round (ANTENNA_83 failed the placement check so in route-7). Such a cell leaves
@@ -49,7 +45,7 @@ foreach region [$block getRegions] {
 }
 puts "FENCES $released cells reaching past their fence left its group"
 
-set file [open $flow_dir/reports/${eco_tag}_antenna_drc.rpt a+]
+set file [open $flow_dir/reports/eco_antenna_drc.rpt a+]
 seek $file 0
 set violations [regexp -all -line {^violation type} [read $file]]
 close $file
@@ -59,5 +55,5 @@ if {$violations > 0} {
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-check_placement -verbose -report_file_name $flow_dir/reports/${eco_tag}_antenna_placement.rpt
-save_stage $eco_out
+check_placement -verbose -report_file_name $flow_dir/reports/eco_antenna_placement.rpt
+save_stage 9_eco

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-load_stage 9_17_eco4
+load_stage 9_eco
 set ::clock_tree_built 1
 read_constraints $sdc_dir/func.sdc
 set_propagated_clock [all_clocks]
@@ -56,5 +56,5 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -forma
 report_checks -path_delay max -group_path_count 5 -fields {cap slew fanout} -digits 3 > $flow_dir/reports/final_setup_paths.rpt
 report_checks -path_delay min -group_path_count 5 -fields {cap slew fanout} -digits 3 > $flow_dir/reports/final_hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/final_electrical.rpt
-source flow/clock_report.tcl
+source flow/clock_lib.tcl
 report_clock_branches $flow_dir/reports/clock_branches.rpt

@@ -3,23 +3,20 @@ load_stage 6_cts
 set ::clock_tree_built 1
 read_constraints $sdc_dir/func.sdc
 set_propagated_clock [all_clocks]
+# Paths into and out of the generated output clocks read wrong with both corners loaded and are
+# left out of this stage's repair (flow/cts_repair.tcl); the stage's timing reports time each
+# corner alone (flow/stage_timing.tcl).
+set_false_path -from [get_clocks {out_clk out_stb}]
+set_false_path -to [get_clocks {out_clk out_stb}]
 
 # GLOBAL ROUTING
-# Metal2 carries most pin access, so it keeps the most spare capacity; the detailed router then
-# needs far fewer passes. Every net of a bank channel leaves it at its east end, and with 0.5 on
-# Metal3 the strip in front of the channel mouths overflowed on 210 cells, 196 of them horizontal,
-# so Metal3 and Metal5 keep more. (Region adjustments only reduce capacity further, and over the
-# macros' zero-capacity cells they wrapped round to huge figures.)
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.35
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.10
+source flow/grt_layers.tcl
 # Congestion stops the stage. GRT_ALLOW_CONGESTION=1 lets a congested result through to detailed
 # routing, with the overflow in the log and in the congestion reports: a clean checkout of release
 # 1.1 with a netlist of its own ended with GRT-0232 here and routed in detail to 0 violations when
 # let through (runs/route-8.rst). The option changes the result even without congestion: with it,
 # route-4's netlist gave another 7_grt (3,381 cells placed otherwise); without it, route-4's own
-# (runs/route-9.rst). The layout starts from route-4's netlist (flow/flow.mk), so it stays off.
+# (runs/route-9.rst). It therefore stays off.
 set congestion_args {}
 if {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION)} {
   set congestion_args {-allow_congestion}
@@ -42,12 +39,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_design.rpt
 
-# Hold stays with the repairs after the tree. Here its 1,427 endpoints, most of them output clock
-# captures that only a session with both corners loaded sees (the divided clock takes the slow
-# latency up to its divider at the fast corner too), crowded the incremental routing into
-# GRT-0232.
+# The repair keeps in hand the gap between the global routes' estimate and the routed chip's
+# extraction, 0.2 ns, and hold 0.05 ns.
 estimate_parasitics -global_routing
-repair_timing -setup -max_passes 5 -max_utilization 70
+repair_timing -setup -setup_margin 0.2 -max_passes 10 -max_utilization 70
+repair_timing -hold -hold_margin 0.05 -max_utilization 70
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_timing.rpt

@@ -23,7 +23,8 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports {tst_mode tst_scan_en}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {tst_mode tst_scan_en}]
-repair_timing -setup -max_passes 5 -max_utilization 70
+# Setup keeps 0.3 ns in hand for the clock tree and the wires that placement estimates short.
+repair_timing -setup -setup_margin 0.3 -max_passes 10 -max_utilization 70
 
 # LEGALIZATION
 join_fences

@@ -1,6 +1,6 @@
 # SCAN CHAINS
 # The chains are stitched on the globally placed database, ahead of repair and detailed placement,
-# with the placement stages' pinned thread count (flow/flow.mk).
+# with the layout thread count (flow/flow.mk).
 THREADS ?= 4
 SCAN_PLACED ?= $(FLOW_DIR)/4_gpl.odb
 SCAN_STITCHED ?= $(FLOW_DIR)/4_scan.odb
@@ -17,7 +17,7 @@ scan-stitch: $(SCAN_STITCHED)
 
 $(SCAN_STITCHED) $(SCAN_NETLIST) $(SCAN_CHAINS_JSON) &: $(call content,$(SCAN_PLACED) flow/scan_stitch.py)
 	mkdir -p $(dir $(SCAN_STITCHED)) $(SCAN_REPORTS)
-	openroad -python -no_splash -no_init -threads $(PLACE_THREADS) -exit flow/scan_stitch.py $(SCAN_PLACED) $(SCAN_STITCHED) \
+	openroad -python -no_splash -no_init -threads $(LAYOUT_THREADS) -exit flow/scan_stitch.py $(SCAN_PLACED) $(SCAN_STITCHED) \
 	  --report $(SCAN_REPORTS)/scan_chains.rpt --json $(SCAN_CHAINS_JSON) --netlist $(SCAN_NETLIST)
 
 # Any later database can be checked too: make scan-check SCAN_DB=build/flow/5_place.odb

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-load_stage 6_3_repair
+load_stage 6_6_hold_slow
 
 # SCAN MODE HOLD
 # In scan mode every register takes scan_clk, so capture paths between the functional clock
@@ -9,7 +9,11 @@ set ::clock_tree_built 1
 read_constraints $sdc_dir/scan.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_worst_slack -max
 report_worst_slack -min
+# MISO's scan-mode output budget is a setup path of this mode only (-0.035 ns in a trial after the
+# test clock taps), so setup is repaired here too.
+repair_timing -setup -setup_margin 0.1 -max_passes 5 -max_utilization 70
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
 join_fences
 detailed_placement

@@ -18,27 +18,38 @@ foreach macro $macros {
 }
 
 # LIBERTY
-define_corners slow fast
-
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+# CORNERS=slow or CORNERS=fast loads one corner alone, for timing reports: with both corners loaded,
+# OpenSTA takes the fast corner's latency for the generated output clocks (out_clk, out_stb) from
+# the slow one at their divider, so paths into and out of those clocks read wrong in a session
+# with both.
+set ::flow_corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
+define_corners {*}$::flow_corners
+set libraries {
+  slow {sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C}
+}
+set macro_corners {slow slow_1p08V_125C fast fast_1p32V_m55C}
+foreach corner $::flow_corners {
+  foreach library [dict get $libraries $corner] {
+    read_liberty -corner $corner $platform/lib/$library.lib
+  }
+}
 
 # The SRAM views give A_DOUT a max_capacitance of 6.4e-14 in a library whose unit is 1 pF, which
 # stops repair_design (RSZ-0169). Run-time copies take 0.064 pF, the end of the pin's load tables.
 file mkdir $flow_dir/lib
 foreach macro $macros {
-  foreach corner {slow_1p08V_125C fast_1p32V_m55C} {
-    set source [open $platform/lib/${macro}_$corner.lib]
+  foreach corner $::flow_corners {
+    set view ${macro}_[dict get $macro_corners $corner]
+    set source [open $platform/lib/$view.lib]
     set text [read $source]
     close $source
     regsub -all {max_capacitance\s*:\s*"6.4e-14"} $text {max_capacitance : 0.064} text
-    set copy [open $flow_dir/lib/${macro}_$corner.lib.[pid] w]
+    set copy [open $flow_dir/lib/$view.lib.[pid] w]
     puts -nonewline $copy $text
     close $copy
-    file rename -force $flow_dir/lib/${macro}_$corner.lib.[pid] $flow_dir/lib/${macro}_$corner.lib
-    read_liberty -corner [lindex [split $corner _] 0] $flow_dir/lib/${macro}_$corner.lib
+    file rename -force $flow_dir/lib/$view.lib.[pid] $flow_dir/lib/$view.lib
+    read_liberty -corner $corner $flow_dir/lib/$view.lib
   }
 }
 
@@ -57,7 +68,7 @@ proc load_stage {name} {
 set ::wire_resistance 4.4e-4
 set ::via_resistance 0.020
 set ::wire_capacitance {Metal1 1.44e-4 Metal2 1.44e-4 Metal3 1.70e-4 Metal4 1.70e-4 Metal5 1.91e-4}
-set ::corner_scale {slow 1.12 fast 0.88}
+set ::corner_scale [dict filter {slow 1.12 fast 0.88} script {corner scale} {expr {$corner in $::flow_corners}}]
 
 proc set_wire_values {} {
   dict for {corner scale} $::corner_scale {
@@ -264,6 +275,30 @@ proc restore_fences {saved} {
   join_fences
 }
 
+# CLOCK TREE CELLS
+# The cells that the tree builder adds carry a property, so that later stages find them by it and
+# not by the names that the builder gives them.
+proc mark_clock_tree {before} {
+  set marked 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before $inst]} {
+      odb::dbBoolProperty_create $inst clock_tree 1
+      incr marked
+    }
+  }
+  puts "CLOCK TREE $marked cells added by the tree builder"
+}
+proc instance_set {} {
+  set found [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set found $inst 1
+  }
+  return $found
+}
+proc clock_tree_cell {inst} {
+  return [expr {[odb::dbBoolProperty_find $inst clock_tree] ne "NULL"}]
+}
+
 # CLOCK FANOUT
 # Loads of a clock net beyond the kit's fanout of 8 are split by place into groups of at most 8,
 # each behind a buffer of its own, so every load keeps the same depth.
@@ -459,7 +494,7 @@ proc buffer_long_clock_wires {prefix max_length} {
       lassign $entry net driver loads
       set source [$driver getInst]
       lassign [centre_of $source] x y
-      if {![string match clkbuf* [$source getName]] || ![in_clock_column $x $y]} {
+      if {![clock_tree_cell $source] || ![in_clock_column $x $y]} {
         continue
       }
       set source_channel [channel_of $fences $x $y]

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/clock_lib.tcl
 load_stage 6_1_cts
 read_constraints $sdc_dir/func.sdc
 set_propagated_clock [all_clocks]
@@ -6,13 +7,14 @@ set block [ord::get_db_block]
 
 # INVERTED OUTPUT CLOCK
 # The builder treats the inverter ahead of the output port's falling-edge registers as one sink,
-# and clock net repair strings long-wire buffers behind it. Those go, and the inverted net gets a
-# tree of its own.
-set nets [list [[[$block findInst u_core.u_clocks_resets.u_out_clk_mux.u_mux] findITerm X] getNet]]
+# and clock net repair strings long-wire buffers behind it. Every buffer below the inverter goes,
+# and the inverted net gets a tree of its own; the builder's tree above the inverter stays.
+set nets [list [list [[[$block findInst u_core.u_clocks_resets.u_out_clk_mux.u_mux] findITerm X] getNet] 0]]
 set inverted {}
 set wire_buffers {}
 while {[llength $nets] > 0} {
-  set nets [lassign $nets net]
+  set nets [lassign $nets entry]
+  lassign $entry net below_inverter
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
@@ -22,13 +24,13 @@ while {[llength $nets] > 0} {
     if {[regexp {^sg13g2_inv_} $master]} {
       set output [[$inst findITerm Y] getNet]
       lappend inverted [$output getName]
-      lappend nets $output
+      lappend nets [list $output 1]
     } elseif {[regexp {^sg13g2_buf_} $master]} {
       set output [[$inst findITerm X] getNet]
-      if {![string match clkbuf* [$inst getName]]} {
+      if {$below_inverter} {
         lappend wire_buffers [$inst getName]
       }
-      lappend nets $output
+      lappend nets [list $output $below_inverter]
     }
   }
 }
@@ -37,6 +39,7 @@ if {[llength $wire_buffers] > 0} {
   remove_buffers {*}$wire_buffers
 }
 if {[llength $inverted] > 0} {
+  set before_tree [instance_set]
   clock_tree_synthesis \
     -clk_nets $inverted \
     -root_buf sg13g2_buf_8 \
@@ -45,15 +48,13 @@ if {[llength $inverted] > 0} {
     -sink_clustering_size 8 \
     -sink_clustering_max_diameter 60 \
     -distance_between_buffers 100
+  mark_clock_tree $before_tree
 }
 
 estimate_parasitics -placement
 set stage_master [[ord::get_db] findMaster sg13g2_buf_4]
-set divider [$block findInst {u_core.u_clocks_resets.u_out_clk_buf.clk_in$_DFF_PN0_}]
+set divider [output_clock_divider]
 set out_clk_mux u_core.u_clocks_resets.u_out_clk_mux.u_mux
-if {$divider eq "NULL"} {
-  utl::error FLW 61 "output clock divider register not found"
-}
 
 # TREE WALKING
 # Buffers and inverters of the tree are passed through, and so is the output clock's test mux on
@@ -109,7 +110,7 @@ proc sinks_below {net} {
         lappend roots $inst
       } elseif {[$master isBlock]} {
         lappend macro_pins "[$inst getName]/[[$iterm getMTerm] getName]"
-      } elseif {[$master isSequential]} {
+      } elseif {[$master isSequential] && [register_clock_pin $iterm]} {
         lappend registers "[$inst getName]/[[$iterm getMTerm] getName]"
       }
     }

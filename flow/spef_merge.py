@@ -12,7 +12,7 @@ both kinds of reference, which SPEF allows.
 
 OpenSTA's read_spef drops every parasitic that the file does not name, so an extraction of the
 nets that still have wires cannot be read over estimates of the others: the others would be timed
-with no wire at all. The ECO stages read the merged file instead (flow/eco4_grt.tcl).
+with no wire at all. The ECO steps read the merged file instead (flow/eco_lib.tcl, flow/eco_grt.tcl).
 """
 import re
 import sys

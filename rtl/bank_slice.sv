@@ -158,16 +158,18 @@ module bank_slice
     data_first_q <= access_first_q;
     add_negate_q <= data_negate_q;
     add_first_q <= data_first_q;
-    operand_ns_q <= data_negate_q ? ~sample_ns : sample_ns;
-    operand_ew_q <= data_negate_q ? ~sample_ew : sample_ew;
+    operand_ns_q <= sample_ns;
+    operand_ew_q <= sample_ew;
   end
 
   // ADD
   // Negation is the inverted sample plus a carry in. The first window of a group drops the old sum.
+  // The sample goes into the operand register as it comes and is inverted here, so that the one
+  // sample register of the stack reaches all eight banks over wire alone.
   assign old_ns = add_first_q ? '0 : rdata_q[63:32];
   assign old_ew = add_first_q ? '0 : rdata_q[31:0];
-  assign sum_ns = old_ns + ACC_BITS'($signed(operand_ns_q)) + ACC_BITS'(add_negate_q);
-  assign sum_ew = old_ew + ACC_BITS'($signed(operand_ew_q)) + ACC_BITS'(add_negate_q);
+  assign sum_ns = old_ns + ({ACC_BITS{add_negate_q}} ^ ACC_BITS'($signed(operand_ns_q))) + ACC_BITS'(add_negate_q);
+  assign sum_ew = old_ew + ({ACC_BITS{add_negate_q}} ^ ACC_BITS'($signed(operand_ew_q))) + ACC_BITS'(add_negate_q);
 
   always_ff @(posedge gclk)
     din_q <= {sum_ns, sum_ew};

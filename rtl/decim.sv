@@ -42,7 +42,7 @@ module decim
 
   logic                       product_valid_q;
   logic                       product_channel_q;
-  logic [1:0]                 product_slot_q;
+  logic [7:0]                 product_select_q;  // one-hot partial sum {channel, slot}
   logic                       product_final_q;
   logic signed [PRODUCT_BITS-1:0] product_q;
 
@@ -116,13 +116,21 @@ module decim
 
   always_ff @(posedge clk) begin
     product_channel_q <= operand_channel_q;
-    product_slot_q <= operand_slot_q;
+    product_select_q <= 8'(1) << {operand_channel_q, operand_slot_q};
     product_final_q <= operand_final_q;
     product_q <= (PRODUCT_BITS'(operand_x_q * operand_byte_q)) <<< (operand_high_q ? 8 : 0);
   end
 
   // ACCUMULATE
-  assign sum_old = sum_q[product_channel_q][product_slot_q];
+  // The partial sum is chosen by a one-hot select decoded a stage early. From the binary channel
+  // and slot registers the select reached the 248 mux bits through six buffer levels, 2.8 ns at the
+  // slow corner, and the path missed by 0.43 ns after placement.
+  always_comb begin
+    sum_old = '0;
+    for (int c = 0; c < 2; c++)
+      for (int s = 0; s < 4; s++)
+        sum_old |= sum_q[c][s] & {SUM_BITS{product_select_q[4*c + s]}};
+  end
   assign sum_new = sum_old + SUM_BITS'(product_q);
 
   // A slot restarts from zero once its output is taken, ready for output q + 4.
@@ -136,7 +144,10 @@ module decim
         for (int s = 0; s < 4; s++)
           sum_q[c][s] <= '0;
     end else if (product_valid_q) begin
-      sum_q[product_channel_q][product_slot_q] <= product_final_q ? '0 : sum_new;
+      for (int c = 0; c < 2; c++)
+        for (int s = 0; s < 4; s++)
+          if (product_select_q[4*c + s])
+            sum_q[c][s] <= product_final_q ? '0 : sum_new;
     end
 
   // OUTPUT

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 source flow/eco_lib.tcl
-load_stage 9_14_eco4
+load_stage 9_2_eco
 set ::clock_tree_built 1
 read_constraints $sdc_dir/func.sdc
 set_propagated_clock [all_clocks]
@@ -9,19 +9,22 @@ set_false_path -to [get_clocks {out_clk out_stb}]
 set block [ord::get_db_block]
 set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
 
-# FOURTH ECO ROUND: GLOBAL ROUTES OF THE CHANGED NETS, TIMED BEFORE DETAILED ROUTING
-# The earlier rounds gave the changed nets their global routes in the detailed routing stage and
-# timed them only after it. In route-9 the third round's changed nets came out 1.30 times their
-# bounding boxes over the 178 of 100 um or more, and up to 4.2 times (u_decim._1595_), against the
-# 1.3 times that the repair had assumed for each; the worst path lost 0.8 ns on such nets. This
-# stage routes the changed nets globally, times the design with the changed nets on their global
-# routes and every other net on its extracted wires, repairs on those values where setup or hold
-# fall short, and stores the guides for the detailed routing stage (flow/eco4_route.tcl).
+# GLOBAL ROUTES OF THE CHANGED NETS, TIMED BEFORE DETAILED ROUTING
+# The changed nets are routed globally, the design is timed with them on their global routes and
+# every other net on its extracted wires, repaired on those values where setup or hold fall short,
+# and the guides are stored for detailed routing (flow/eco_route.tcl). Changed nets routed in
+# detail on guides of their own came out up to 4.2 times their bounding boxes beside the bank
+# column in route-9, against the 1.3 times that the repair had assumed.
+if {[changes_made] == 0} {
+  puts "ECO GRT: no net changed"
+  save_stage 9_3_eco
+  exit
+}
 
 # KEPT AND CHANGED NETS
-# As in the earlier rounds (flow/eco_route.tcl): a net keeps its stored global route when the ECO
-# stages left its wire and its stored guides reach every one of its pins. Every wire goes: kept
-# wires with new cells legalized under them stopped detailed routing in two trials (route-5).
+# A net keeps its stored global route when the repairs left its wire and its stored guides reach
+# every one of its pins. Every wire goes: kept wires with new cells legalized under them stopped
+# detailed routing in two trials (route-5).
 proc covers {boxes iterm} {
   set box [$iterm getBBox]
   foreach guide $boxes {
@@ -66,35 +69,28 @@ foreach net [$block getNets] {
     lappend changed $net
   }
 }
-puts "ECO4 GRT: wires of $removed signal nets removed; [dict size $kept] nets keep their global routes, [llength $changed] take new ones"
+puts "ECO GRT: wires of $removed signal nets removed; [dict size $kept] nets keep their global routes, [llength $changed] take new ones"
 
-# The routing stage's diodes take a name of their own, as in the earlier rounds: antenna repair
-# names its diodes by their count and stops when a name is taken.
+# The routing stage's diodes take a name of their own: antenna repair names its diodes by their
+# count and stops when a name is taken.
 set renamed 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_antennanp" && [string match ANTENNA_* [$inst getName]]} {
-    if {![$inst rename "route4_[$inst getName]"]} {
+    if {![$inst rename "routed_[$inst getName]"]} {
       utl::error FLW 125 "diode [$inst getName] could not be renamed"
     }
     incr renamed
   }
 }
-puts "ECO4 GRT: $renamed diodes of the earlier routing renamed"
+puts "ECO GRT: $renamed diodes of the earlier routing renamed"
 
 # GLOBAL ROUTING
 # The stored guides of the kept nets are put back after this, so its routes of those nets serve
-# only as the congestion that the changed nets see. With the routing stage's layer adjustments
-# (Metal2 0.65, Metal3 0.35, Metal4 0.15, Metal5 0.10), a global routing of route-9's third round
-# ran its changed nets 1.36 times their boxes on average (those of 100 um or more; 58 over 1.5
-# times, u_decim._1595_ 4.3 times), with 0.20, 0.10, 0 and 0 1.12 times (18 over 1.5 times,
-# u_decim._1595_ 1.03 times). Every layer then stays under a third of its tracks on average, and
-# the detailed router has the tracks that the adjustments held back.
-set_global_routing_layer_adjustment Metal2 0.20
-set_global_routing_layer_adjustment Metal3 0.10
-set_global_routing_layer_adjustment Metal4 0.0
-set_global_routing_layer_adjustment Metal5 0.0
+# only as the congestion that the changed nets see. The layer adjustments are the global routing
+# stage's (flow/grt.tcl).
+source flow/grt_layers.tcl
 global_route -congestion_iterations 15 -verbose -allow_congestion \
-  -congestion_report_file $flow_dir/reports/congestion_eco4.rpt
+  -congestion_report_file $flow_dir/reports/congestion_eco.rpt
 
 # DETOURS
 # Each changed net's global route against its pins' box: gcells covered, less one, times the gcell
@@ -167,17 +163,17 @@ proc report_detours {nets file} {
   }
   close $out
   if {$box_sum > 0} {
-    puts "ECO4 GRT: changed nets of 100 um or more run [format %.2f [expr {$extent_sum / $box_sum}]] times their boxes"
+    puts "ECO GRT: changed nets of 100 um or more run [format %.2f [expr {$extent_sum / $box_sum}]] times their boxes"
   }
 }
-report_detours $changed $flow_dir/reports/eco4_detours.rpt
+report_detours $changed $flow_dir/reports/eco_detours.rpt
 
 # TIMING ON THE GLOBAL ROUTES
 # The changed nets take the global routes' estimates and every kept net its extraction from the
-# scan-mode stage (eco4_scan, whose wires this stage has not changed), merged into one file per
+# scan-mode stage (eco_scan, whose wires no step has changed since), merged into one file per
 # corner (flow/spef_merge.py): read_spef drops the estimates of the nets that a file does not
 # name.
-set keep_file $flow_dir/reports/eco4_kept_nets.txt
+set keep_file $flow_dir/reports/eco_kept_nets.txt
 set out [open $keep_file w]
 puts $out [join [dict keys $kept] "\n"]
 close $out
@@ -188,20 +184,20 @@ proc read_merged {tag} {
     if {![file exists $estimate]} {
       utl::error FLW 130 "the estimate of the $corner corner was not written to $estimate"
     }
-    exec $::python flow/spef_merge.py $::flow_dir/eco4_scan_$corner.spef $estimate $::keep_file \
+    exec $::python flow/spef_merge.py $::flow_dir/eco_scan_$corner.spef $estimate $::keep_file \
       $::flow_dir/${tag}_$corner.spef >@ stdout
     read_spef -corner $corner $::flow_dir/${tag}_$corner.spef
   }
 }
-read_merged eco4_grt
+read_merged eco_grt
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
-puts "ECO4 GRT: [format {setup %.3f ns, hold %.3f ns} $setup $hold] with the changed nets on their global routes"
-report_checks -path_delay max -group_path_count 5 -fields {cap slew fanout} -digits 3 > $flow_dir/reports/eco4_grt_setup_paths.rpt
-report_checks -path_delay min -group_path_count 5 -fields {cap slew fanout} -digits 3 > $flow_dir/reports/eco4_grt_hold_paths.rpt
+puts "ECO GRT: [format {setup %.3f ns, hold %.3f ns} $setup $hold] with the changed nets on their global routes"
+report_checks -path_delay max -group_path_count 5 -fields {cap slew fanout} -digits 3 > $flow_dir/reports/eco_grt_setup_paths.rpt
+report_checks -path_delay min -group_path_count 5 -fields {cap slew fanout} -digits 3 > $flow_dir/reports/eco_grt_hold_paths.rpt
 
 # REPAIR ON THE GLOBAL ROUTES
 # Where setup or hold fall short of 0.1 and 0.05 ns, repair on these values: the repair routes the
@@ -212,29 +208,29 @@ if {$setup < 0.1 || $hold < 0.05} {
   repair_timing -setup -setup_margin 0.1 -max_passes 10 -max_utilization 75 -skip_pin_swap
   repair_timing -hold -hold_margin 0.05 -max_utilization 75 -skip_pin_swap
   global_route -start_incremental
-  legalize_changed $flow_dir/reports/eco4_grt_placement.rpt
-  global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_eco4_repair.rpt
+  legalize_changed $flow_dir/reports/eco_grt_placement.rpt
+  global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_eco_repair.rpt
   global_connect
   set touched [touched_nets]
   foreach net $touched {
     dict unset kept [$net getName]
   }
-  puts "ECO4 GRT: the repair changed [llength $touched] nets, [expr {[llength [$block getInsts]] - [dict size $::before]}] cells added"
+  puts "ECO GRT: the repair changed [llength $touched] nets, [expr {[llength [$block getInsts]] - [dict size $::before]}] cells added"
   # every net's guides from the router's current routes, the kept nets' own put back below
-  write_guides $flow_dir/eco4_guides.txt
-  read_guides $flow_dir/eco4_guides.txt
+  write_guides $flow_dir/eco_guides.txt
+  read_guides $flow_dir/eco_guides.txt
   set out [open $keep_file w]
   puts $out [join [dict keys $kept] "\n"]
   close $out
-  read_merged eco4_grt_repaired
+  read_merged eco_grt_repaired
   report_worst_slack -max
   report_worst_slack -min
   report_tns
-  puts "ECO4 GRT: [format {setup %.3f ns, hold %.3f ns} [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]] after the repair"
-  report_checks -path_delay max -group_path_count 5 -fields {cap slew fanout} -digits 3 > $flow_dir/reports/eco4_grt_setup_paths.rpt
-  report_checks -path_delay min -group_path_count 5 -fields {cap slew fanout} -digits 3 > $flow_dir/reports/eco4_grt_hold_paths.rpt
+  puts "ECO GRT: [format {setup %.3f ns, hold %.3f ns} [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]] after the repair"
+  report_checks -path_delay max -group_path_count 5 -fields {cap slew fanout} -digits 3 > $flow_dir/reports/eco_grt_setup_paths.rpt
+  report_checks -path_delay min -group_path_count 5 -fields {cap slew fanout} -digits 3 > $flow_dir/reports/eco_grt_hold_paths.rpt
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/eco4_grt_electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/eco_grt_electrical.rpt
 
 # STORED GUIDES BACK
 set restored 0
@@ -251,5 +247,5 @@ dict for {name guides} $kept {
     incr restored
   }
 }
-puts "ECO4 GRT: $restored stored guides of [dict size $kept] nets restored"
-save_stage 9_15_eco4
+puts "ECO GRT: $restored stored guides of [dict size $kept] nets restored"
+save_stage 9_3_eco
