@@ -7,15 +7,21 @@ set ::clock_tree_built 1
 read_constraints $sdc_dir/func.sdc
 set_propagated_clock [all_clocks]
 
-# HOLD AT ONE CORNER
-# The repair after the tree runs with both corners loaded and leaves the paths from and to the
-# generated output clocks out, since that session reads them wrong (flow/cts_repair.tcl). Here each
-# corner is timed alone and every hold miss is repaired, those paths included: in a trial the
-# output port's nibble counter read -0.09 ns at the fast corner and -0.04 ns at the slow one after
-# the repair, which the two-corner session did not see. The margin covers the routes.
+# REPAIR AT ONE CORNER
+# The repair after the tree runs with both corners loaded and leaves hold on the paths from and to
+# the generated output clocks out, since that session reads it wrong (flow/cts_repair.tcl). Here
+# each corner is timed alone and repaired, those paths included: at the slow corner setup and
+# hold, at the fast corner hold. In a trial the output port's nibble counter read -0.09 ns of hold
+# at the fast corner and -0.04 ns at the slow one after the two-corner repair, and the FIFO's read
+# into the output data registers -2.57 ns of setup on global routes. The margins are those of the
+# repair after the tree, with hold at 0.1 ns for the routes.
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad* sg13g2_antennanp}
 estimate_parasitics -placement
+report_worst_slack -max
 report_worst_slack -min
+if {$::flow_corners eq "slow"} {
+  repair_timing -setup -setup_margin 0.3 -max_passes 10 -max_utilization 70
+}
 repair_timing -hold -hold_margin 0.1 -max_utilization 70
 join_fences
 detailed_placement

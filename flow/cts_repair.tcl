@@ -8,11 +8,12 @@ set ::clock_tree_built 1
 read_constraints $sdc_dir/func.sdc
 set_propagated_clock [all_clocks]
 # With both corners loaded, paths into and out of the generated output clocks read wrong (the fast
-# corner takes the slow latency up to their divider): in a trial the session read out_d -0.66 ns
-# and out_clk hold -1.23 ns where each corner alone reads +4.05 ns and no hold miss. Repair here
-# leaves them out; the stage's timing reports time each corner alone (flow/stage_timing.tcl).
-set_false_path -from [get_clocks {out_clk out_stb}]
-set_false_path -to [get_clocks {out_clk out_stb}]
+# corner takes the slow latency up to their divider): in a trial the session read out_clk hold
+# -1.23 ns where each corner alone reads no hold miss, and its hold repair put 2.9 ns of delay cells
+# into the reset tree. Hold repair here leaves those paths out; the next two steps repair each
+# corner alone, those paths included (flow/corner_hold.tcl).
+set_false_path -hold -from [get_clocks {out_clk out_stb}]
+set_false_path -hold -to [get_clocks {out_clk out_stb}]
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/electrical.tcl
 source flow/eco_lib.tcl
 load_stage 8_route
 set ::clock_tree_built 1
@@ -22,15 +23,12 @@ read_extracted eco_routed
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/eco_routed_electrical.rpt
 set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
-set file [open $flow_dir/reports/eco_routed_electrical.rpt]
-set electrical [regexp -all -line {\(VIOLATED\)} [read $file]]
-close $file
-puts [format "ECO routed: setup %.3f ns, hold %.3f ns, %d slew, capacitance or fanout violations" $setup $hold $electrical]
 report_checks -path_delay max -group_path_count 5 -fields {cap slew fanout} -digits 3 > $flow_dir/reports/eco_routed_setup_paths.rpt
 report_checks -path_delay min -group_path_count 5 -fields {cap slew fanout} -digits 3 > $flow_dir/reports/eco_routed_hold_paths.rpt
+lassign [electrical_violations $flow_dir/reports/eco_routed_electrical.rpt] electrical
+puts [format "ECO routed: setup %.3f ns, hold %.3f ns, %d slew, capacitance or fanout violations" $setup $hold $electrical]
 
 if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
   puts "ECO: nothing to repair in functional mode"

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/electrical.tcl
 source flow/eco_lib.tcl
 load_stage 9_1_eco
 set ::clock_tree_built 1
@@ -21,12 +22,9 @@ if {$func_changes == 0} {
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/eco_scan_before_electrical.rpt
 set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
-set file [open $flow_dir/reports/eco_scan_before_electrical.rpt]
-set electrical [regexp -all -line {\(VIOLATED\)} [read $file]]
-close $file
+lassign [electrical_violations $flow_dir/reports/eco_scan_before_electrical.rpt] electrical
 puts [format "ECO scan mode: setup %.3f ns, hold %.3f ns, %d slew, capacitance or fanout violations" $setup $hold $electrical]
 if {$setup >= 0 && $hold >= 0 && $electrical == 0 && $func_changes == 0} {
   puts "ECO: nothing to repair in scan mode"
@@ -41,6 +39,7 @@ if {$func_changes == 0} {
 }
 take_snapshot
 detach_diodes
+read_extracted_with_estimates eco_scan_repair
 set file [open $flow_dir/reports/eco_setup_critical_nets.txt]
 set protected {}
 foreach name [split [string trim [read $file]] "\n"] {

@@ -105,7 +105,7 @@ $(FLOW_DIR)/8_route.odb: $(call content,$(FLOW_DIR)/7_grt.odb flow/route.tcl)
 # functional and in scan mode, global routes for the changed nets timed before detailed routing,
 # detailed routing on the stored guides, antennas and fill (flow/eco*.tcl). A routed database with
 # nothing to repair goes through unchanged.
-ECO_SCRIPTS := flow/eco_lib.tcl flow/spef_merge.py
+ECO_SCRIPTS := flow/eco_lib.tcl flow/electrical.tcl flow/spef_merge.py
 $(FLOW_DIR)/9_1_eco.odb: $(call content,$(FLOW_DIR)/8_route.odb flow/eco.tcl $(ECO_SCRIPTS))
 	$(call flow_run,9_1_eco,env THREADS=$(LAYOUT_THREADS) PYTHON=$(PYTHON) $(OPENROAD) -no_init -exit flow/eco.tcl)
 
@@ -132,7 +132,7 @@ $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(call conten
 TIMING_STAGES := 5_place:placement 6_cts:placement 7_grt:global_routing
 TIMING_REPORTS :=
 define timing_rule
-$(FLOW_DIR)/reports/timing_$(1)_$(3)_$(4).summary: $(call content,$(FLOW_DIR)/$(1).odb flow/stage_timing.tcl)
+$(FLOW_DIR)/reports/timing_$(1)_$(3)_$(4).summary: $(call content,$(FLOW_DIR)/$(1).odb flow/stage_timing.tcl flow/electrical.tcl)
 	$$(call flow_run,timing_$(1)_$(3)_$(4),env STAGE=$(1) ESTIMATE=$(2) MODE=$(3) CORNERS=$(4) THREADS=2 $(OPENROAD) -no_init -exit flow/stage_timing.tcl)
 TIMING_REPORTS += $(FLOW_DIR)/reports/timing_$(1)_$(3)_$(4).summary
 endef

@@ -3,11 +3,11 @@ load_stage 6_cts
 set ::clock_tree_built 1
 read_constraints $sdc_dir/func.sdc
 set_propagated_clock [all_clocks]
-# Paths into and out of the generated output clocks read wrong with both corners loaded and are
-# left out of this stage's repair (flow/cts_repair.tcl); the stage's timing reports time each
+# Hold on paths into and out of the generated output clocks reads wrong with both corners loaded
+# and is left out of this stage's repair (flow/cts_repair.tcl); the stage's timing reports time each
 # corner alone (flow/stage_timing.tcl).
-set_false_path -from [get_clocks {out_clk out_stb}]
-set_false_path -to [get_clocks {out_clk out_stb}]
+set_false_path -hold -from [get_clocks {out_clk out_stb}]
+set_false_path -hold -to [get_clocks {out_clk out_stb}]
 
 # GLOBAL ROUTING
 source flow/grt_layers.tcl
@@ -37,7 +37,7 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {tst_mode tst_scan_en}]
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/congestion_repair_design.rpt
 
 # The repair keeps in hand the gap between the global routes' estimate and the routed chip's
 # extraction, 0.2 ns, and hold 0.05 ns.
@@ -46,7 +46,7 @@ repair_timing -setup -setup_margin 0.2 -max_passes 10 -max_utilization 70
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repair_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/congestion_repair_timing.rpt
 
 # ANTENNAS
 # Diodes go in on the global routes, so that detailed routing starts with them in place. The
@@ -55,8 +55,16 @@ repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 global_route -start_incremental
 restore_fences $fences
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_antennas.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/congestion_antennas.rpt
 check_placement -verbose -report_file_name $flow_dir/reports/grt_placement.rpt
+
+# FINAL GLOBAL ROUTES
+# Incremental routing cannot rip up what it routed before, and after the timing repair of a trial
+# it ended with overflow where the first routing had none (GRT-0116). The repairs therefore route
+# incrementally with congestion allowed, and every net is routed again here, with congestion
+# stopping the stage; detailed routing follows these routes.
+global_route -congestion_iterations 15 -verbose {*}$congestion_args \
+  -congestion_report_file $flow_dir/reports/congestion_final.rpt
 check_antennas -report_file $flow_dir/reports/grt_antennas.rpt
 
 # REPORTS

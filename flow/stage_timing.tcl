@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/electrical.tcl
 set stage $::env(STAGE)
 set mode $::env(MODE)
 set estimate $::env(ESTIMATE)
@@ -44,34 +45,11 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -forma
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end > $name.hold_ends.rpt
 report_checks -path_delay max -group_path_count 3 -fields {cap slew fanout} -digits 3 > $name.setup_paths.rpt
 report_checks -path_delay min -group_path_count 3 -fields {cap slew fanout} -digits 3 > $name.hold_paths.rpt
-# Antenna diodes count as loads in the fanout check, which sign-off leaves them out of, so the
-# fanout is checked with them off their nets (the database is not written back).
-report_check_types -max_slew -max_capacitance -violators > $name.electrical.rpt
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
-    [$inst findITerm A] disconnect
-  }
-}
-report_check_types -max_fanout -violators >> $name.electrical.rpt
-set file [open $name.electrical.rpt]
-set text [read $file]
-close $file
-# The pads' board pins drive the board's load, which passes their own limits in sign-off
-# (signoff/icefisher.toml, timing.macro_pin), so they are counted apart.
-set violations 0
-set board_pins 0
-foreach report_line [split $text "\n"] {
-  if {[regexp {^(\S+)\s.*\(VIOLATED\)} $report_line - pin]} {
-    if {[regexp {^u_pad_[^/]+/pad$} $pin]} {
-      incr board_pins
-    } else {
-      incr violations
-    }
-  }
-}
 set setup [expr {[sta::worst_slack_cmd max] * 1e9}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
 set tns [expr {[sta::total_negative_slack_cmd max] * 1e9}]
+# last, since it takes the diodes off their nets for a moment
+lassign [electrical_violations $name.electrical.rpt] violations board_pins
 set line [format "TIMING %s %s %s (%s): setup %.3f ns (TNS %.3f ns), hold %.3f ns, %d slew, capacitance and fanout violations (%d more on pad board pins)" \
   $stage $mode $corners $estimate $setup $tns $hold $violations $board_pins]
 puts $line
