@@ -232,3 +232,88 @@ and what was done with each:
      - minor
      - the specification's Clock tree section describes them
      - this record
+
+Clock tree stage review
+-----------------------
+
+The clock edits that the ECO rounds had made on routed databases now run in a stage of their own
+on placement estimates (``flow/cts_clock.tcl``), with single-corner repair after the tree and new
+global routing settings. The stages from the tree to global routing were read by a reviewer who
+had not written them, against the specification, the constraints and the logs of a trial run on the
+current netlist. The findings and what was done with each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The skew stage counted every input pin of a register on a clock net as a sink, so the scan
+       data pin of the flop that the output clock divider shifts into entered the divider's mean
+       arrival and the output port's registers were balanced about 1.8 ns late at the slow corner
+     - serious
+     - only pins that the Liberty view marks as register clocks count, in the skew stage and in
+       the clock stage's register walk
+     - skew stage log of the next run: the divider's branch with its 11 registers
+   * - 2
+     - Every repair left the paths from and to ``out_clk`` and ``out_stb`` out, so nothing
+       repaired them before sign-off; the FIFO's read into the output data registers read
+       -2.57 ns at the slow corner on the trial's global routes
+     - serious
+     - both-corner sessions leave only hold on those paths out; two steps after the tree repair
+       setup and hold at the slow corner and hold at the fast one, each corner alone
+       (``flow/corner_hold.tcl``). The ECO still leaves those paths out entirely, and sign-off is
+       the only check of them after routing
+     - stage timing of ``6_cts`` and ``7_grt`` at each corner; sign-off
+   * - 3
+     - MISO's scan-mode output budget read -0.035 ns after the test clock taps, and no stage
+       repaired setup in scan mode
+     - serious
+     - the scan-mode hold step repairs setup too, with 0.1 ns in hand
+     - stage timing in scan mode at the slow corner
+   * - 4
+     - The clock edits are measured on placement estimates and never again before sign-off:
+       port skew, MISO, the test clock taps and clock pin slew can move with the routes
+     - serious
+     - open: no stage after the tree measures them; sign-off's clock checks do
+     - sign-off (clocks, slack in scan mode)
+   * - 5
+     - The output clock rebuild stops (FLW 73) when more than eight output registers fall into
+       one group, which a placement with the nibble counter by the pads would give
+     - minor for this netlist
+     - open; the stage stops rather than build a wrong tree
+     - clock stage log
+   * - 6
+     - Scripts selected tree buffers by the builder's names (``clkbuf*``) and the divider by its
+       synthesized name
+     - minor
+     - cells that the tree builder adds carry a property; the divider is found as the register
+       that drives the RTL's output clock buffer
+     - ``grep`` of the flow scripts for builder names
+   * - 7
+     - The clock pin slew thresholds (0.2 ns for buffers and leaves, 0.18 ns for pins at the slow
+       corner) rest on two different ratios to the typical corner, and leaf buf_4 drivers are never
+       sized
+     - minor
+     - open
+     - sign-off clock pin slew
+   * - 8
+     - The clock stage's before and after slack lines include the output clock's misread paths
+     - minor
+     - open; the stage timing reports time each corner alone
+     - stage timing reports
+   * - 9
+     - A ``CORNERS`` variable left in the environment would build a layout with one corner
+     - minor
+     - make passes no ``CORNERS`` to the layout stages; only the timing reports and the
+       single-corner steps set it
+     - ``flow/flow.mk``
+   * - 10
+     - The specification's clock tree section no longer matched the scripts
+     - minor
+     - the section describes the clock stage, the single-corner steps and the ECO
+     - this record

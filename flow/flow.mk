@@ -94,8 +94,11 @@ $(FLOW_DIR)/6_6_hold_slow.odb: $(call content,$(FLOW_DIR)/6_5_hold_fast.odb flow
 $(FLOW_DIR)/6_cts.odb: $(call content,$(FLOW_DIR)/6_6_hold_slow.odb flow/scan_hold.tcl)
 	$(call flow_run,6_7_scan_hold,env THREADS=$(LAYOUT_THREADS) $(OPENROAD) -no_init -exit flow/scan_hold.tcl)
 
-$(FLOW_DIR)/7_grt.odb: $(call content,$(FLOW_DIR)/6_cts.odb flow/grt.tcl flow/grt_layers.tcl)
-	$(call flow_run,7_grt,env THREADS=$(LAYOUT_THREADS) $(OPENROAD) -no_init -exit flow/grt.tcl)
+$(FLOW_DIR)/7_1_grt.odb: $(call content,$(FLOW_DIR)/6_cts.odb flow/grt.tcl flow/grt_layers.tcl)
+	$(call flow_run,7_1_grt,env THREADS=$(LAYOUT_THREADS) CORNERS=slow $(OPENROAD) -no_init -exit flow/grt.tcl)
+
+$(FLOW_DIR)/7_grt.odb: $(call content,$(FLOW_DIR)/7_1_grt.odb flow/grt_hold.tcl flow/grt_layers.tcl)
+	$(call flow_run,7_2_grt_hold,env THREADS=$(LAYOUT_THREADS) CORNERS=fast $(OPENROAD) -no_init -exit flow/grt_hold.tcl)
 
 $(FLOW_DIR)/8_route.odb: $(call content,$(FLOW_DIR)/7_grt.odb flow/route.tcl)
 	$(call flow_run,8_route,env THREADS=$(LAYOUT_THREADS) $(OPENROAD) -no_init -exit flow/route.tcl)

@@ -3,11 +3,13 @@ load_stage 6_cts
 set ::clock_tree_built 1
 read_constraints $sdc_dir/func.sdc
 set_propagated_clock [all_clocks]
-# Hold on paths into and out of the generated output clocks reads wrong with both corners loaded
-# and is left out of this stage's repair (flow/cts_repair.tcl); the stage's timing reports time each
-# corner alone (flow/stage_timing.tcl).
-set_false_path -hold -from [get_clocks {out_clk out_stb}]
-set_false_path -hold -to [get_clocks {out_clk out_stb}]
+# The stage times the slow corner alone (make sets CORNERS): with both corners loaded the paths
+# from and to the generated output clocks read wrong (flow/setup.tcl), and a trial with both
+# spent its timing repair on a misread -2.1 ns at the output data registers and left u_decim at
+# -0.90 ns. Hold at the fast corner is repaired in the next step (flow/grt_hold.tcl).
+if {$::flow_corners ne "slow"} {
+  utl::error FLW 156 "global routing runs with CORNERS=slow, not '$::flow_corners'"
+}
 
 # GLOBAL ROUTING
 source flow/grt_layers.tcl
@@ -80,4 +82,4 @@ report_checks -path_delay max -group_path_count 5 -fields {cap slew fanout} -dig
 report_checks -path_delay min -group_path_count 5 -fields {cap slew fanout} -digits 3 > $flow_dir/reports/grt_hold_paths.rpt
 report_design_area
 
-save_stage 7_grt
+save_stage 7_1_grt

@@ -281,6 +281,26 @@ otherwise. Records of the deciding runs follow the table.
      - 0
      - DRC 3 of 3, LVS 26 of 26
      - 1,309,879 (cells)
+   * - ``route-11``
+     - repeatable synthesis of the RTL as frozen, placement to global routing of the new flow
+       (trial, working tree)
+     - func (one corner a session)
+     - -0.43 placed; -0.801 on global routes (slow)
+     - -4.03 placed; -12.98 on global routes
+     - +0.010 (fast, global routes)
+     - 0
+     - not routed
+     - not recorded
+   * - ``route-12``
+     - the two RTL changes through global routing and two passes of detailed routing (trial,
+       working tree)
+     - func and scan (one corner a session)
+     - +0.29 placed; -2.568 on global routes (slow, output data registers)
+     - -6.53 on global routes
+     - +0.007 (fast, global routes)
+     - 0
+     - 19,857 after two passes (stopped)
+     - 2,088,430 (design area)
 
 Figures that rest on placement are estimates. The records of ``cts-1``, the global routing runs and
 ``route-1`` are in ``clock-tree-and-routing.rst``; the first whole sign-off run is in
@@ -299,7 +319,9 @@ release 1.3 rests, the netlist of record and the clean-checkout rebuild of ``rou
 ``route-10.rst`` records the fourth ECO round, which times its changed nets on their global routes
 before detailed routing, its sign-off run ``signoff-8``, on which release 1.4 rests, and
 ``signoff-9``, the whole ``make signoff`` from a clean checkout, which rebuilt the same layout and
-on which release 1.5 rests. ``mbist.rst``, ``scan.rst`` and ``test-logic.rst`` record MBIST, the scan shift and the
+on which release 1.5 rests. ``synthesis-repeat.rst`` records why synthesis did not repeat and the
+fix. ``route-11.rst`` and ``route-12.rst`` record the trials of the flow that builds from the RTL
+and closes before detailed routing. ``mbist.rst``, ``scan.rst`` and ``test-logic.rst`` record MBIST, the scan shift and the
 cost of the test logic on the final netlist. ``signoff.csv`` is written by ``signoff run --record``
 (``make signoff``), not by hand; sign-off's ``record`` check compares each later run with it.
 

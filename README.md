@@ -44,11 +44,17 @@ from +0.065 to +0.107 ns. Release 1.4 is the same layout (`route-10`, `signoff-8
 before its clean-checkout run. Release 1.2 is `route-8` (`signoff-6`, tag `v1.2`), release 1.1
 `route-7` (`signoff-5`, tag `v1.1`), release 1.0 `route-4` (`signoff-3`, tag `v1.0`).
 
-The layout starts from a committed netlist, `flow/netlist/icefisher.v.gz`: `route-4`'s
-synthesized netlist, since synthesis does not repeat run to run.
+The main branch builds the chip from its RTL: synthesis gives one netlist for one commit
+(`runs/synthesis-repeat.rst`), and one flow takes it through placement, the clock tree, global
+routing, detailed routing and one ECO stage. Release 1.5 was built from a netlist committed at
+its tag, through four ECO rounds on routed databases, and stays buildable from tag `v1.5`.
 
 RTL freeze: the RTL of commit bede74c is frozen. Later RTL changes need a reason from a report, a
-review or a failing test.
+review or a failing test. Since the freeze, two changes were made for timing, each with the
+placement report as its reason: `decim` selects its partial sum by a one-hot register decoded a
+stage early, and each bank slice takes the stack's sample into its operand register as it comes
+and inverts it at the adder. The unit benches, the bench, coverage and the mutants gave the same
+results after them (mutants 25 of 30 with the same five survivors).
 
 ## Targets and results
 
@@ -94,10 +100,11 @@ platform folder only supplies the kit's views.
 |---|---|
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the own scripts' tests on good and bad inputs, the four-state reset check, the unit benches, synthesis and the flow through placement with scan chains, `signoff run --early` on the placed database, and the floorplan check |
 | `make synth` | synthesis to `build/synth/icefisher.v` |
-| `make place picture` | the netlist of record `flow/netlist/icefisher.v.gz` (`make netlist-record` writes it), floorplan, scan replacement, power grid, placement, scan stitching and the layout picture under `build/flow/` |
-| `make cts grt route eco final` | clock tree with the channel clock sources, the macro offset and repair, global routing, detailed routing with antenna repair and fill cells, the ECO stages, and the final database with its extracted report |
+| `make place picture` | synthesis, floorplan, scan replacement, power grid, placement, scan stitching and the layout picture under `build/flow/` |
+| `make cts grt route eco final` | the clock tree with the channel clock sources, the macro offset, the clock edits and repair (both corners, then each corner alone, then scan mode), global routing with repair, detailed routing with antenna repair and fill cells, the ECO stage, and the final database with its extracted report |
 | `make build/flow/final.gds` | the GDS with seal ring and fill |
-| `make eco` | the four ECO rounds on the routed database, ending in `build/flow/9_17_eco4.odb`, which the final stage reads. Round 1: output clock tree, test clock taps, long clock leaves, repair on extracted wires in func and scan mode, detailed routing again on the stored global routes of the unchanged nets, antenna repair and fill. Round 2, on round 1's routed database: tree buffers with over 0.2 ns of slew made buf_16, repair of data nets only on extracted wires, scan-mode hold repair that leaves the functional setup paths alone, routing and antennas as in round 1. Round 3, on round 2's routed database, by the same scripts: diodes left far from their nets go, a slow register clock pin gets a buffer of its own, early channel branches get delay buffers, repair with wider margins. Round 4, on round 3's routed database, by scripts of its own: repair without pin swaps, with the nets that have no wire timed on their estimates; electrical and hold repair in scan mode; global routes for the changed nets with lower layer adjustments, timed before detailed routing; detailed routing on the stored guides; antennas and fill |
+| `make eco` | one ECO stage on the routed database: repair on extracted wires in func and scan mode, global routes for the changed nets timed before detailed routing, detailed routing on the stored guides, antennas and fill. A routed database with nothing to repair passes through it unchanged |
+| `make timing-record` | each corner alone in func and scan mode after placement, the clock tree and global routing (`flow/stage_timing.tcl`), and the estimates of those stages against the routed database's extraction (`flow/correlate.tcl`), into `build/flow/reports/stage_timing.txt` |
 | `make scan-check scan-sim` | the chain trace check and a shift simulation through every chain |
 | `make reset-x` | Icarus four-state simulation: no control output unknown after reset |
 | `make script-tests` | each own sign-off script on a good sample and on bad inputs |
@@ -106,7 +113,7 @@ platform folder only supplies the kit's views.
 | `make pad-list` | the pad table `doc/pads.rst` and the pinout `doc/img/pinout.png` from the routed database, held to the pad list and Ports table of `doc/interface.rst` |
 | `make unit` | the ten unit benches, with assertions on |
 | `make mbist-record scan-record` | MBIST on the final netlist into `runs/mbist.rst`, and the shift through every chain with the extracted delays at the slow and fast corners into `runs/scan.rst` (about an hour) |
-| `make signoff` | rebuilds everything, runs the whole `signoff run --record` (which writes its figures to `runs/signoff.csv`) and then the own scripts (scan chains and shift, reset-x, SRAM slack, utilization, current density, signal layers, MBIST record) |
+| `make signoff` | rebuilds everything with the stage timing record, runs the whole `signoff run --record` (which writes its figures to `runs/signoff.csv`) and then the own scripts (scan chains and shift, reset-x, SRAM slack, utilization, current density, signal layers, MBIST record) |
 
 Make rebuilds a result when the content of one of its inputs changes, not its date: each rule names
 its inputs through hash stamps under `build/stamps` (`Makefile`, content stamps). A checkout or a
@@ -146,30 +153,23 @@ copy that leaves the files as they were rebuilds nothing. Since every stamp is c
 - The Liberty models give `out_d[3:0]` and `out_stb` no arcs: the output port runs on a clock
   divided inside the chip, which the model writer cannot relate to a pin, so its timing against
   `out_stb` stays in the chip's SDC.
-- The ECO stage (`make eco`) routes every signal net in detail again: the nets that it leaves
-  unchanged keep their stored global routes, and only the changed nets get new ones. Routing only
-  the changed nets with the other wires kept did not work (`runs/route-5.rst`): the kept wires on
-  macro and pad pins are read back as non-orthogonal segments (`DRT-1010`), and new cells under
-  kept wires gave hundreds of thousands of violations. In round 1 the repair before routing read
-  +0.07 ns setup and +0.10 ns hold, with the trunk nets of the macro tree that took test clock taps
-  estimated from placement; routed, that tree was up to 0.86 ns later and sign-off read -0.81 and
-  -0.25 ns. Round 2 changes no clock wire and repaired to +0.13 and +0.12 ns; routed, its changed
-  data nets came out longer than estimated, and sign-off read -0.75 ns setup with hold passing.
-  Round 3 repaired to +0.11 and +0.12 ns; routed, -0.51 ns setup (`signoff-7`): the nets that a
-  round changes got fresh global routes beside the stored ones of the others, and at the bank
-  column's east edge some ran up to four times their bounding box (`runs/route-9.rst`). Round 4
-  gives the changed nets their global routes with lower layer adjustments (1.17 times their boxes,
-  against 1.36 with the routing stage's), times them on those routes before detailed routing, and
-  routes them in detail on those guides: +0.06 ns routed in the flow's own extraction, +0.039 ns in
-  `signoff-8` (`runs/route-10.rst`). The ECO stages' timing had a flaw that round 4 removes: OpenSTA's
-  `read_spef` drops the estimates of every net that its file does not name, so that rounds 1 to 3
-  timed the nets without wires (the functional stage's changes, in their scan-mode stages, and
-  round 1's and 3's clock edits) as bare pins; round 4 merges the estimate and the extraction into
-  one SPEF before reading it (`flow/spef_merge.py`).
-- Round 4's timing on global routes is optimistic: +0.23 ns before detailed routing, +0.06 ns
-  routed (flow's own extraction) and +0.039 ns in `signoff-8`, with the detailed router free inside
-  each net's guides. Its repair branch, which would run under 0.1 ns of setup or 0.05 ns of hold,
-  did not run in `route-10` and has not been exercised (`runs/route-10.rst`).
+- Timing with both corners in one OpenSTA session reads the paths from and to the generated
+  output clocks (`out_clk`, `out_stb`) wrong: the fast corner takes the slow corner's latency up
+  to their divider. In a trial of this flow after the tree the output port read -0.66 ns with both
+  corners loaded and +4.05 ns with the slow corner alone; release 1.5's flow read its -1.88 ns
+  after the tree and -3.61 ns at global routing on the output port in both-corner sessions. The
+  flow's both-corner sessions
+  therefore leave hold on those paths out, single-corner steps after the tree repair them, the
+  stage timing reports time each corner alone, and the ECO leaves those paths out entirely, so
+  that after routing only sign-off times them.
+- The clock edits (output clock tree, test clock taps, clock pin slew) are measured on placement
+  estimates; no stage measures them again before sign-off (`doc/design_review.rst`, clock tree
+  stage review).
+- The ECO stage (`make eco`) routes every signal net in detail again when it changes anything:
+  the nets that it leaves unchanged keep their stored global routes, and only the changed nets
+  get new ones. Routing only the changed nets with the other wires kept did not work
+  (`runs/route-5.rst`). Release 1.5 needed four such rounds (`runs/route-7.rst` to
+  `runs/route-10.rst`).
 - The scan shift with extracted delays (`make scan-record`, `runs/scan.rst`) shifts every bit of
   every chain of `route-10`'s netlist at the slow and at the fast corner, as on `route-9` and `route-8` (on `route-7`, chain 3
   lost 3 flops at the fast corner).
