@@ -10,11 +10,12 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 
 # HOLD AT THE FAST CORNER
 # On the global routes that the slow corner's stage stored; the nets that the repair changes are
-# then routed with every other net again, as the stage before it ended.
+# then routed with every other net again, as the stage before it ended. The margin is twice the
+# target, since routing every net again moved hold by 10 ps in a trial.
 estimate_parasitics -global_routing
 report_worst_slack -min
 set fences [lift_fences]
-repair_timing -hold -hold_margin 0.05 -max_utilization 70
+repair_timing -hold -hold_margin 0.1 -max_utilization 70
 restore_fences $fences
 join_fences
 detailed_placement
