@@ -158,10 +158,11 @@ copy that leaves the files as they were rebuilds nothing. Since every stamp is c
   to their divider. In a trial of this flow after the tree the output port read -0.66 ns with both
   corners loaded and +4.05 ns with the slow corner alone; release 1.5's flow read its -1.88 ns
   after the tree and -3.61 ns at global routing on the output port in both-corner sessions. The
-  flow's both-corner sessions
-  therefore leave hold on those paths out, single-corner steps after the tree repair them, the
-  stage timing reports time each corner alone, and the ECO leaves those paths out entirely, so
-  that after routing only sign-off times them.
+  flow therefore repairs after the tree with both corners loaded but hold on those paths left
+  out, then at each corner alone; global routing times the slow corner alone and a step after it
+  the fast corner's hold; the stage timing reports time each corner alone. The ECO still loads
+  both corners and leaves those paths out entirely, so that after routing only sign-off times
+  them.
 - The clock edits (output clock tree, test clock taps, clock pin slew) are measured on placement
   estimates; no stage measures them again before sign-off (`doc/design_review.rst`, clock tree
   stage review).
