@@ -26,11 +26,11 @@ of `route-10` in the working tree. Setup, hold, recovery and removal pass in eve
 (setup +0.039 ns at the slow corner, hold +0.107 ns at the fast one); slew and capacitance pass in
 every mode and corner; clock pin slew and the scan-mode port skew pass; DRC, LVS, antennas, the RTL
 equivalence, gate-level simulation, IR drop, power, crossings, constraints, the bench and coverage
-pass; every project script passes. One item stays open, in `signoff/pending` with its figure and
-cause: mutants 25 of 30 against a bar of 26 (the same five survivors since `signoff-5`). The
-locked limits no longer set a top routing layer, since the routing check counts ports and the
-chip's signal ports are its bond pads on TopMetal2; the project's signal-layer step checks the
-requirement on the final database instead (below).
+pass; every project script passes. Two items stayed open: mutants 25 of 30 against a bar of 26 (the
+same five survivors since `signoff-5`), still in `signoff/pending`, and the routing check's top
+layer, which counted the bond-pad ports on TopMetal2. The locked limits no longer set a top
+routing layer; the project's signal-layer step checks the requirement on the final database
+instead (below), and found no signal wire above Metal5 in `route-10`.
 
 The clean clone has no locked limits beside it, so `lock` was N/A in `signoff-9`; `signoff lock` in
 the working tree, with the same `signoff` files, gave LOCK PASS. In the whole `make signoff` from a
