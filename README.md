@@ -47,7 +47,12 @@ before its clean-checkout run. Release 1.2 is `route-8` (`signoff-6`, tag `v1.2`
 The main branch builds the chip from its RTL: synthesis gives one netlist for one commit
 (`runs/synthesis-repeat.rst`), and one flow takes it through placement, the clock tree, global
 routing, detailed routing and one ECO stage. Release 1.5 was built from a netlist committed at
-its tag, through four ECO rounds on routed databases, and stays buildable from tag `v1.5`.
+its tag, through four ECO rounds on routed databases, and stays buildable from tag `v1.5`. No
+release rests on the new flow yet. Its first clean-checkout run, `route-13`
+(`runs/route-13.rst`), met the clock tree stage's target (setup +0.314 ns and hold +0.099 ns, each
+corner alone, on placement estimates) and missed global routing's: -1.538 ns of setup at the slow
+corner on the global routes, in `u_decim`'s clear and select fan-out, which placement's repair
+buffers with buf_1 chains. Release 1.5 therefore stays the release of record.
 
 RTL freeze: the RTL of commit bede74c is frozen. Later RTL changes need a reason from a report, a
 review or a failing test. Since the freeze, two changes were made for timing, each with the
