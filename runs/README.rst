@@ -301,6 +301,16 @@ otherwise. Records of the deciding runs follow the table.
      - 0
      - 19,857 after two passes (stopped)
      - 2,088,430 (design area)
+   * - ``route-13``
+     - ``make signoff`` from a clean checkout (resumed at later commits before the stages that
+       they changed), through global routing and detailed routing
+     - func and scan (one corner a session)
+     - +0.314 after the tree; -1.538 on global routes (slow)
+     - -42.21 on global routes
+     - +0.042 (fast, global routes)
+     - 0
+     - see ``route-13.rst``
+     - 2,100,347 (design area, trial of the hold step)
 
 Figures that rest on placement are estimates. The records of ``cts-1``, the global routing runs and
 ``route-1`` are in ``clock-tree-and-routing.rst``; the first whole sign-off run is in
@@ -321,7 +331,7 @@ before detailed routing, its sign-off run ``signoff-8``, on which release 1.4 re
 ``signoff-9``, the whole ``make signoff`` from a clean checkout, which rebuilt the same layout and
 on which release 1.5 rests. ``synthesis-repeat.rst`` records why synthesis did not repeat and the
 fix. ``route-11.rst`` and ``route-12.rst`` record the trials of the flow that builds from the RTL
-and closes before detailed routing. ``mbist.rst``, ``scan.rst`` and ``test-logic.rst`` record MBIST, the scan shift and the
+and closes before detailed routing, ``route-13.rst`` its first clean-checkout run. ``mbist.rst``, ``scan.rst`` and ``test-logic.rst`` record MBIST, the scan shift and the
 cost of the test logic on the final netlist. ``signoff.csv`` is written by ``signoff run --record``
 (``make signoff``), not by hand; sign-off's ``record`` check compares each later run with it.
 
