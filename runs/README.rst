@@ -310,7 +310,7 @@ otherwise. Records of the deciding runs follow the table.
      - +0.042 (fast, global routes)
      - 0
      - see ``route-13.rst``
-     - 2,100,347 (design area, trial of the hold step)
+     - 2,101,305 (design area, 7_grt)
 
 Figures that rest on placement are estimates. The records of ``cts-1``, the global routing runs and
 ``route-1`` are in ``clock-tree-and-routing.rst``; the first whole sign-off run is in
