@@ -94,3 +94,26 @@ routed again) to -1.538 ns. The worst paths are in ``u_decim`` and do not run th
 - the fast corner's hold repair, which does not see setup at the slow corner, and cost 0.61 ns.
 
 Detailed routing went on from this ``7_grt``, as make does not stop on a stage target.
+
+Detailed routing
+----------------
+
+With Metal2 at 0.65 the detailed router converged as in ``route-10``: 4,805 violations after the
+second pass, then 4,197, 211, 15, 5, 3, 3 and 0, in 44 minutes at 8 threads (``route-12``, with
+Metal2 at 0.20: 39,963 and 19,857 after two passes). The first antenna round found 285
+violations; its diodes (``repair_antennas -iterations 5``, which warns GRT-0121 that one
+iteration is meant on detailed routes) made the next routing start from 15,360 violations, and it
+took 36 minutes to reach 0. The second antenna round (29 violations) was routing when the run was
+stopped for the end of the session, so the ECO stage, the final stage, the stage timing record and
+the sign-off did not run, and no routed figure is recorded.
+
+What failed or went unchecked
+-----------------------------
+
+- Global routing's stage target was missed by 1.7 ns of setup; nothing stopped the run there.
+- The ECO stage has not run on any database, so neither its repair branch nor its pass-through has
+  been exercised.
+- The estimates of ``5_place``, ``6_cts`` and ``7_grt`` have not been held against this run's
+  extraction (``make timing-record`` needs ``8_route``).
+- The run time from synthesis to the end of global routing was 82 minutes; detailed routing with
+  the first antenna round 80 minutes more.
