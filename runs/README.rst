@@ -309,7 +309,7 @@ otherwise. Records of the deciding runs follow the table.
      - -42.21 on global routes
      - +0.042 (fast, global routes)
      - 0
-     - see ``route-13.rst``
+     - 0 router violations; stage failed (7 antenna nets, 4 diodes past their fence)
      - 2,101,305 (design area, 7_grt)
 
 Figures that rest on placement are estimates. The records of ``cts-1``, the global routing runs and

@@ -103,9 +103,23 @@ second pass, then 4,197, 211, 15, 5, 3, 3 and 0, in 44 minutes at 8 threads (``r
 Metal2 at 0.20: 39,963 and 19,857 after two passes). The first antenna round found 285
 violations; its diodes (``repair_antennas -iterations 5``, which warns GRT-0121 that one
 iteration is meant on detailed routes) made the next routing start from 15,360 violations, and it
-took 36 minutes to reach 0. The second antenna round (29 violations) was routing when the run was
-stopped for the end of the session, so the ECO stage, the final stage, the stage timing record and
-the sign-off did not run, and no routed figure is recorded.
+took 36 minutes to reach 0. The second antenna round (29 violations) routed to 0 violations too
+(2,782, 487, 47, 0), but the stage then failed, after 6,629 s::
+
+    [INFO ANT-0002] Found 7 net violations.
+    [WARNING DPL-0008] Region placement check failed (4).
+     ANTENNA_1024
+     ANTENNA_1183
+     ANTENNA_411
+     ANTENNA_421
+    [ERROR DPL-0033] detailed placement checks failed.
+
+Seven antenna nets were left after the two rounds that ``flow/route.tcl`` allows, and four diodes
+that the repair put at a channel's edge reached past their fence. Release 1.5's ECO antenna stage
+released such diodes from their group (``route-7``); ``flow/route.tcl`` never had to, since the
+earlier flow's global routing stage had placed the diodes before detailed routing. So the ECO
+stage, the final stage, the stage timing record and the sign-off did not run, and no routed figure
+is recorded.
 
 What failed or went unchecked
 -----------------------------
@@ -116,4 +130,4 @@ What failed or went unchecked
 - The estimates of ``5_place``, ``6_cts`` and ``7_grt`` have not been held against this run's
   extraction (``make timing-record`` needs ``8_route``).
 - The run time from synthesis to the end of global routing was 82 minutes; detailed routing with
-  the first antenna round 80 minutes more.
+  its two antenna rounds 110 minutes more, and it failed at its placement check.

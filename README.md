@@ -52,9 +52,9 @@ release rests on the new flow yet. Its first clean-checkout run, `route-13`
 (`runs/route-13.rst`), met the clock tree stage's target (setup +0.314 ns and hold +0.099 ns, each
 corner alone, on placement estimates) and missed global routing's: -1.538 ns of setup at the slow
 corner on the global routes, in `u_decim`'s clear and select fan-out, which placement's repair
-buffers with buf_1 chains. Detailed routing reached 0 violations; the run stopped during the
-second antenna round, before the ECO stage and the sign-off. Release 1.5 therefore stays the
-release of record.
+buffers with buf_1 chains. Detailed routing reached 0 violations, but the stage failed at its end
+with 7 antenna nets left and 4 diodes past their fence, before the ECO stage and the sign-off.
+Release 1.5 therefore stays the release of record.
 
 RTL freeze: the RTL of commit bede74c is frozen. Later RTL changes need a reason from a report, a
 review or a failing test. Since the freeze, two changes were made for timing, each with the
