@@ -5,8 +5,9 @@ set ::clock_tree_built 1
 read_constraints $sdc_dir/func.sdc
 set_propagated_clock [all_clocks]
 
-if {[changes_made] == 0} {
-  puts "ECO ANTENNAS: no net changed"
+# The routing stage leaves any net that its rounds of diodes did not mend to this step.
+if {[changes_made] == 0 && [check_antennas] == 0} {
+  puts "ECO ANTENNAS: no net changed, no antenna violation"
   save_stage 9_eco
   exit
 }
@@ -14,6 +15,8 @@ if {[changes_made] == 0} {
 # ANTENNAS AFTER THE ECO ROUTING
 # Up to three rounds of diodes, each with detailed routing of the nets that they change: in
 # route-5, two rounds left one net over the limit on Metal3 and a third cleared it.
+# Diodes need free rows: the fillers go, and come back after the last round.
+remove_fillers
 set fences [lift_fences]
 set rounds 0
 while {[check_antennas] > 0 && $rounds < 3} {
@@ -29,21 +32,7 @@ restore_fences $fences
 # A diode that the repair put at a channel's edge can reach past the fence, and nothing legalizes
 # it after the last round (ANTENNA_83 failed the placement check so in route-7). Such a cell leaves
 # its group: a diode belongs to its net, not to a channel.
-set block [ord::get_db_block]
-set released 0
-foreach region [$block getRegions] {
-  set box [lindex [$region getBoundaries] 0]
-  foreach group [$region getGroups] {
-    foreach inst [$group getInsts] {
-      set bbox [$inst getBBox]
-      if {[$bbox xMin] < [$box xMin] || [$bbox xMax] > [$box xMax] || [$bbox yMin] < [$box yMin] || [$bbox yMax] > [$box yMax]} {
-        $group removeInst $inst
-        incr released
-      }
-    }
-  }
-}
-puts "FENCES $released cells reaching past their fence left its group"
+puts "FENCES [release_outside_fences] cells reaching past their fence left their group"
 
 set file [open $flow_dir/reports/eco_antenna_drc.rpt a+]
 seek $file 0

@@ -98,7 +98,7 @@ $(FLOW_DIR)/7_1_grt.odb: $(call content,$(FLOW_DIR)/6_cts.odb flow/grt.tcl flow/
 	$(call flow_run,7_1_grt,env THREADS=$(LAYOUT_THREADS) CORNERS=slow $(OPENROAD) -no_init -exit flow/grt.tcl)
 
 $(FLOW_DIR)/7_grt.odb: $(call content,$(FLOW_DIR)/7_1_grt.odb flow/grt_hold.tcl flow/grt_layers.tcl)
-	$(call flow_run,7_2_grt_hold,env THREADS=$(LAYOUT_THREADS) CORNERS=fast $(OPENROAD) -no_init -exit flow/grt_hold.tcl)
+	$(call flow_run,7_2_grt_hold,env THREADS=$(LAYOUT_THREADS) $(OPENROAD) -no_init -exit flow/grt_hold.tcl)
 
 $(FLOW_DIR)/8_route.odb: $(call content,$(FLOW_DIR)/7_grt.odb flow/route.tcl)
 	$(call flow_run,8_route,env THREADS=$(LAYOUT_THREADS) $(OPENROAD) -no_init -exit flow/route.tcl)

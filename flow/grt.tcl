@@ -29,11 +29,16 @@ global_route -congestion_iterations 15 -verbose {*}$congestion_args \
 # REPAIR ON GLOBAL ROUTES
 # Routed wires are longer than the placement's estimate, and the tree's real skew is known now.
 # The functional SDC holds the test inputs constant, and repair_design leaves constant nets alone;
-# they switch in scan mode, so they are repaired without the case analysis.
+# they switch in scan mode, so they are repaired without the case analysis. The repair works to
+# the flow's data slew limit (flow/setup.tcl, flow_slew_limit). Each repair is routed
+# incrementally, as the flow scripts of the tool do: in route-13 a last routing of every net
+# after the repair took setup from -0.404 ns to -0.926 ns on the same netlist, since the nets that
+# the repair had timed were routed otherwise.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 set fences [lift_fences]
+flow_slew_limit
 unset_case_analysis [get_ports {tst_mode tst_scan_en}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {tst_mode tst_scan_en}]
@@ -51,22 +56,17 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/congestion_repair_timing.rpt
 
 # ANTENNAS
-# Diodes go in on the global routes, so that detailed routing starts with them in place. The
-# repair legalizes its diodes itself too, so the fences come back only after it.
+# Diodes and jumpers go in on the routes that detailed routing will follow, so no net is routed
+# again after them here. The repair legalizes its diodes itself, so the fences come back only
+# after it. The last incremental routing is made without -allow_congestion: overflow stops the
+# stage.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 global_route -start_incremental
 restore_fences $fences
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/congestion_antennas.rpt
+global_route -end_incremental {*}$congestion_args \
+  -congestion_report_file $flow_dir/reports/congestion_antennas.rpt
 check_placement -verbose -report_file_name $flow_dir/reports/grt_placement.rpt
-
-# FINAL GLOBAL ROUTES
-# Incremental routing cannot rip up what it routed before, and after the timing repair of a trial
-# it ended with overflow where the first routing had none (GRT-0116). The repairs therefore route
-# incrementally with congestion allowed, and every net is routed again here, with congestion
-# stopping the stage; detailed routing follows these routes.
-global_route -congestion_iterations 15 -verbose {*}$congestion_args \
-  -congestion_report_file $flow_dir/reports/congestion_final.rpt
 check_antennas -report_file $flow_dir/reports/grt_antennas.rpt
 
 # REPORTS
