@@ -29,16 +29,14 @@ global_route -congestion_iterations 15 -verbose {*}$congestion_args \
 # REPAIR ON GLOBAL ROUTES
 # Routed wires are longer than the placement's estimate, and the tree's real skew is known now.
 # The functional SDC holds the test inputs constant, and repair_design leaves constant nets alone;
-# they switch in scan mode, so they are repaired without the case analysis. The repair works to
-# the flow's data slew limit (flow/setup.tcl, flow_slew_limit). Each repair is routed
-# incrementally, as the flow scripts of the tool do: in route-13 a last routing of every net
+# they switch in scan mode, so they are repaired without the case analysis. Each repair is
+# routed incrementally, as the flow scripts of the tool do: in route-13 a last routing of every net
 # after the repair took setup from -0.404 ns to -0.926 ns on the same netlist, since the nets that
 # the repair had timed were routed otherwise.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 set fences [lift_fences]
-flow_slew_limit
 unset_case_analysis [get_ports {tst_mode tst_scan_en}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {tst_mode tst_scan_en}]

@@ -20,9 +20,6 @@ estimate_parasitics -placement
 
 # The functional SDC holds the test inputs constant, and repair_design leaves constant nets alone;
 # they switch in scan mode, so they are repaired without the case analysis.
-# The repair works to the flow's data slew limit (flow/setup.tcl, flow_slew_limit), so that
-# fan-out trees are not built of buf_1 stages with 1 ns slews.
-flow_slew_limit
 unset_case_analysis [get_ports {tst_mode tst_scan_en}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {tst_mode tst_scan_en}]

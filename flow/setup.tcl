@@ -112,18 +112,6 @@ proc read_extracted {name} {
   }
 }
 
-# DATA SLEW LIMIT OF THE FLOW
-# The kit's cells allow 2.5 ns of transition. Placement repair met that with fan-out trees whose
-# buf_1 and nand2_1 stages drove 0.1 to 0.2 pF at 0.9 to 2.0 ns of slew, and such a stage's delay
-# follows its wire closely: in route-13 every path worse than -0.3 ns after global routing ran
-# through stages like these (rx_clear into u_decim's partial sums, read_ptr_q into out_d). The
-# repair steps work to a tenth of sys_clk's period on the clocks' data paths; pad nets carry no
-# clock and keep the cells' limits. It binds the flow's repair only; sign-off judges the cells'
-# limits.
-proc flow_slew_limit {} {
-  set_max_transition -data_path 0.75 [all_clocks]
-}
-
 # CONSTRAINTS
 # Reads one mode's SDC and stops on any warning (an object that matches nothing), and on any
 # unconstrained endpoint, unclocked register, clash of clocks, loop or bad generated clock. Scan
