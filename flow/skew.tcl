@@ -122,14 +122,30 @@ proc branch_net {root} {
   return [output_net $root]
 }
 
-# Every buffer added or clock pin moved changes wires, so parasitics are estimated afresh before
-# the next measurement. Measured without them, the gated registers came out 0.7 to 0.8 ns late.
-set stale 0
-proc mean_arrival {pins} {
-  if {$::stale} {
-    estimate_parasitics -placement
-    set ::stale 0
+# Every buffer added or clock pin moved changes wires, so the changed nets' parasitics are
+# estimated afresh before the next measurement. Measured without them, the gated registers came
+# out 0.7 to 0.8 ns late. Only the changed nets are estimated again, and every delay is then
+# computed anew: the whole design's estimate before each measurement made this stage take 40
+# minutes (route-13). On route-13's tree this gave the same log lines and a byte-identical
+# database in 12 minutes; without the new delays the arrivals did not follow the edits.
+set changed_nets [dict create]
+proc mark_changed {args} {
+  foreach net $args {
+    dict set ::changed_nets [$net getName] 1
   }
+}
+proc mean_arrival {pins} {
+  dict for {name -} $::changed_nets {
+    set net [get_nets -quiet $name]
+    if {[llength $net] != 1} {
+      utl::error FLW 159 "changed clock net $name not found for its estimate"
+    }
+    est::estimate_parasitic_net $net
+  }
+  if {[dict size $::changed_nets] > 0} {
+    sta::delays_invalid
+  }
+  set ::changed_nets [dict create]
   set total 0.0
   foreach pin $pins {
     set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
@@ -139,8 +155,9 @@ proc mean_arrival {pins} {
 
 # A chain of buffers at the root's place between a net and the given loads.
 proc insert_chain {net loads count x y} {
-  set ::stale 1
+  mark_changed $net
   set downstream [odb::dbNet_create $::block skew_net_$::added]
+  mark_changed $downstream
   $downstream setSigType CLOCK
   foreach iterm $loads {
     $iterm disconnect
@@ -154,6 +171,7 @@ proc insert_chain {net loads count x y} {
     } else {
       set upstream [odb::dbNet_create $::block skew_net_$::added]
       $upstream setSigType CLOCK
+      mark_changed $upstream
     }
     [$buffer findITerm X] connect $downstream
     [$buffer findITerm A] connect $upstream
@@ -250,14 +268,14 @@ foreach root $roots {
     set net [[[$driver getInst] findITerm A] getNet]
     $clock_pin disconnect
     $clock_pin connect $net
-    set stale 1
+    mark_changed $previous $net
     incr steps
     # In scan mode the divider is one more register on the tester's ports, so its own clock pin
     # must stay within the port skew of the mean.
     if {$root eq $divider && $reference - [mean_arrival [list "[$root getName]/CLK"]] > $divider_lead} {
       $clock_pin disconnect
       $clock_pin connect $previous
-      set stale 1
+      mark_changed $previous $net
       break
     }
     set late [branch_late $root]
@@ -270,9 +288,9 @@ foreach root $roots {
     }
   }
   if {[$clock_pin getNet] ne $best_net} {
+    mark_changed [$clock_pin getNet] $best_net
     $clock_pin disconnect
     $clock_pin connect $best_net
-    set stale 1
   }
   puts "SKEW [$root getName] [llength $registers] registers [format %+.3f [expr {-$start}]] ns, [format %+.3f [expr {-[branch_late $root]}]] ns after $steps steps"
 }
