@@ -46,8 +46,10 @@ module decim
   logic                       product_final_q;
   logic signed [PRODUCT_BITS-1:0] product_q;
 
+  logic [7:0]                 operand_select;    // one-hot partial sum of the operands
   logic signed [SUM_BITS-1:0] sum_q [2][4];
-  logic signed [SUM_BITS-1:0] sum_old;
+  logic signed [SUM_BITS-1:0] sum_read;
+  logic signed [SUM_BITS-1:0] sum_old_q;
   logic signed [SUM_BITS-1:0] sum_new;
 
   // INPUT AND STEP SEQUENCE
@@ -114,24 +116,39 @@ module decim
     else
       product_valid_q <= operand_valid_q & ~rx_clear;
 
+  assign operand_select = 8'(1) << {operand_channel_q, operand_slot_q};
+
   always_ff @(posedge clk) begin
     product_channel_q <= operand_channel_q;
-    product_select_q <= 8'(1) << {operand_channel_q, operand_slot_q};
+    product_select_q <= operand_select;
     product_final_q <= operand_final_q;
     product_q <= (PRODUCT_BITS'(operand_x_q * operand_byte_q)) <<< (operand_high_q ? 8 : 0);
   end
 
-  // ACCUMULATE
-  // The partial sum is chosen by a one-hot select decoded a stage early. From the binary channel
-  // and slot registers the select reached the 248 mux bits through six buffer levels, 2.8 ns at the
-  // slow corner, and the path missed by 0.43 ns after placement.
+  // PARTIAL SUM READ
+  // The partial sum that a product adds to is read a stage ahead, beside the multiply, so that
+  // the accumulate stage holds only the add. With the select, the read and the add in one stage
+  // the path from the select register missed by 1.4 ns at the slow corner on the routed chip. The
+  // two bytes of one coefficient add to one slot on consecutive cycles, so a read of the slot that
+  // the accumulate stage writes in the same cycle takes the value written; a clear takes zero, as
+  // every slot does.
   always_comb begin
-    sum_old = '0;
+    sum_read = '0;
     for (int c = 0; c < 2; c++)
       for (int s = 0; s < 4; s++)
-        sum_old |= sum_q[c][s] & {SUM_BITS{product_select_q[4*c + s]}};
+        sum_read |= sum_q[c][s] & {SUM_BITS{operand_select[4*c + s]}};
   end
-  assign sum_new = sum_old + SUM_BITS'(product_q);
+
+  always_ff @(posedge clk)
+    if (rx_clear)
+      sum_old_q <= '0;
+    else if (product_valid_q && product_select_q == operand_select)
+      sum_old_q <= product_final_q ? '0 : sum_new;
+    else
+      sum_old_q <= sum_read;
+
+  // ACCUMULATE
+  assign sum_new = sum_old_q + SUM_BITS'(product_q);
 
   // A slot restarts from zero once its output is taken, ready for output q + 4.
   always_ff @(posedge clk or negedge rst_n)

@@ -57,11 +57,15 @@ with 7 antenna nets left and 4 diodes past their fence, before the ECO stage and
 Release 1.5 therefore stays the release of record.
 
 RTL freeze: the RTL of commit bede74c is frozen. Later RTL changes need a reason from a report, a
-review or a failing test. Since the freeze, two changes were made for timing, each with the
-placement report as its reason: `decim` selects its partial sum by a one-hot register decoded a
+review or a failing test. Since the freeze, three changes were made for timing, each with a
+timing report as its reason: `decim` selects its partial sum by a one-hot register decoded a
 stage early, and each bank slice takes the stack's sample into its operand register as it comes
-and inverts it at the adder. The unit benches, the bench, coverage and the mutants gave the same
-results after them (mutants 25 of 30 with the same five survivors).
+and inverts it at the adder (the placement report); `decim` reads the partial sum a stage ahead,
+beside the multiply, and takes the value written in the same cycle when the accumulate stage
+writes that slot, so that the accumulate stage holds only the add (the routed extraction of
+`route-14`, where the select-read-add path missed by 1.437 ns). The unit benches, the bench,
+coverage, the four-state reset simulation and the mutants gave the same results after each
+(mutants 25 of 30 with the same five survivors).
 
 ## Targets and results
 
