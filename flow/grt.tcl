@@ -43,27 +43,59 @@ set_case_analysis 0 [get_ports {tst_mode tst_scan_en}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+puts "GRT after repair_design:"
+report_worst_slack -max
 
-# The repair keeps in hand the gap between the global routes' estimate and the routed chip's
-# extraction, 0.2 ns, and hold 0.05 ns.
+# The repair keeps 0.2 ns of setup and 0.05 ns of hold in hand. route-14's extraction read setup
+# 0.59 ns below its global routes; a setup margin of 0.6 ns here stopped at the output port's
+# out_d[1] (+0.362 ns) and ended the stage at -0.08 ns, against +0.19 ns with 0.2 ns (route-15).
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.2 -max_passes 10 -max_utilization 70
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/congestion_repair_timing.rpt
+estimate_parasitics -global_routing
+puts "GRT after the timing repair's routing:"
+report_worst_slack -max
 
-# ANTENNAS
-# Diodes and jumpers go in on the routes that detailed routing will follow, so no net is routed
-# again after them here. The repair legalizes its diodes itself, so the fences come back only
-# after it. The last incremental routing is made without -allow_congestion: overflow stops the
-# stage.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+# FENCES BACK, SECOND TIMING REPAIR
+# The fences take the repair's cells back into their channels, and the repair runs again on the
+# routes that follow, its new cells joining their channel's fence before legalization, as in
+# placement. A timing repair after the antenna repair stops with EST-0104 (inconsistent
+# parasitics state), so the diodes go in last.
 global_route -start_incremental
 restore_fences $fences
 detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/congestion_fences.rpt
+estimate_parasitics -global_routing
+puts "GRT after the fences came back:"
+report_worst_slack -max
+repair_timing -setup -setup_margin 0.2 -max_passes 10 -max_utilization 70
+repair_timing -hold -hold_margin 0.05 -max_utilization 70
+global_route -start_incremental
+join_fences
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/congestion_second_repair.rpt
+estimate_parasitics -global_routing
+puts "GRT after the second timing repair:"
+report_worst_slack -max
+
+# ANTENNAS
+# Diodes and jumpers go in last, on the routes that detailed routing will follow: a timing repair
+# after the antenna repair stops with EST-0104 (inconsistent parasitics state). The repair
+# legalizes its diodes itself, with the fences lifted, since a channel's rows can be full; the
+# legalizer then fails on them with the fences in place (DPL-0036). A diode that reaches past its
+# fence leaves its group, as in detailed routing. The last incremental routing is made without
+# -allow_congestion: overflow stops the stage.
+set fences [lift_fences]
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+global_route -start_incremental
 global_route -end_incremental {*}$congestion_args \
   -congestion_report_file $flow_dir/reports/congestion_antennas.rpt
+restore_fences $fences
+puts "FENCES [release_outside_fences] cells reaching past their fence left their group"
 check_placement -verbose -report_file_name $flow_dir/reports/grt_placement.rpt
 check_antennas -report_file $flow_dir/reports/grt_antennas.rpt
 

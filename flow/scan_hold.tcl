@@ -13,7 +13,9 @@ report_worst_slack -max
 report_worst_slack -min
 # MISO's scan-mode output budget is a setup path of this mode only (-0.035 ns in a trial after the
 # test clock taps), so setup is repaired here too.
+set_signal_wire_factor 1.5
 repair_timing -setup -setup_margin 0.1 -max_passes 5 -max_utilization 70
+set_signal_wire_factor 1.0
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
 join_fences
 detailed_placement

@@ -84,6 +84,27 @@ proc set_wire_values {} {
   }
 }
 
+# SIGNAL WIRES ON PLACEMENT ESTIMATES
+# Placement and clock tree estimates gave the large nets about two thirds of their extracted
+# capacitance (route-10's stages against its routing: total ratio 0.66 and 0.68, flow/correlate.tcl),
+# so the setup repair on placement estimates takes signal wires at 1.5 times their per-length
+# values; clock wires and hold repair keep the plain values.
+proc set_signal_wire_factor {factor} {
+  dict for {corner scale} $::corner_scale {
+    dict for {layer capacitance} $::wire_capacitance {
+      set_layer_rc -corner $corner -layer $layer -resistance [expr {$::wire_resistance * $factor}] \
+        -capacitance [expr {$capacitance * $scale * $factor}]
+    }
+    set_wire_rc -corner $corner -signal -layers {Metal2 Metal3 Metal4 Metal5}
+    dict for {layer capacitance} $::wire_capacitance {
+      set_layer_rc -corner $corner -layer $layer -resistance $::wire_resistance \
+        -capacitance [expr {$capacitance * $scale}]
+    }
+  }
+  estimate_parasitics -placement
+  puts "SIGNAL WIRES x$factor"
+}
+
 proc save_stage {name} {
   write_db $::flow_dir/$name.odb
 }
