@@ -37,8 +37,7 @@ if {$pass eq "extracted"} {
 # wrong (flow/setup.tcl, LIBERTY), so they are left out here. flow/stage_timing.tcl times them at
 # each corner alone.
 proc leave_out_output_clocks {} {
-  set_false_path -from [get_clocks {out_clk out_stb}]
-  set_false_path -to [get_clocks {out_clk out_stb}]
+  source flow/output_clock_paths.sdc
 }
 
 # TIMING QUERIES

@@ -143,7 +143,7 @@ $(foreach run,$(TIMING_STAGES),$(foreach mode,func scan,$(foreach corner,slow fa
   $(eval $(call timing_rule,$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run))),$(mode),$(corner))))))
 
 CORRELATION_REPORTS := $(foreach stage,5_place 6_cts 7_grt,$(FLOW_DIR)/reports/correlation_$(stage).rpt)
-$(FLOW_DIR)/reports/correlation_%.rpt: $(call content,$(FLOW_DIR)/%.odb $(FLOW_DIR)/8_route.odb flow/correlate.tcl)
+$(FLOW_DIR)/reports/correlation_%.rpt: $(call content,$(FLOW_DIR)/%.odb $(FLOW_DIR)/8_route.odb flow/correlate.tcl flow/output_clock_paths.sdc)
 	$(call flow_run,correlation_$*,env STAGE=$* ROUTED=8_route CORR_OUT=$@ THREADS=4 $(OPENROAD) -no_init -exit flow/correlate.tcl)
 
 $(FLOW_DIR)/reports/stage_timing.txt: $(TIMING_REPORTS) $(CORRELATION_REPORTS)

@@ -311,6 +311,43 @@ otherwise. Records of the deciding runs follow the table.
      - 0
      - 0 router violations; stage failed (7 antenna nets, 4 diodes past their fence)
      - 2,101,305 (design area, 7_grt)
+   * - ``route-14``
+     - ``route-13``'s tree through global routing with incremental routing of every repair, both-
+       corner hold step, detailed routing, the ECO stage and sign-off (stages run one by one)
+     - func and scan
+     - -0.848 on global routes (slow); -1.437 extracted before the ECO; -0.920 at sign-off (slow, func), +0.152 (slow, scan)
+     - -24.6 on global routes
+     - +0.082 at sign-off (fast)
+     - 0
+     - 0 router violations; sign-off DRC, LVS and antenna pass
+     - 2,114,401 (design area, final)
+   * - ``route-15a``
+     - new ``decim`` RTL, flow of 5e57f23, ``make grt``
+     - func and scan (one corner a session)
+     - +0.318 after the tree; -0.173 on global routes (slow)
+     - -1.59 on global routes
+     - +0.011 (fast, global routes)
+     - 0
+     - not routed
+     - 2,109,214 (design area, 7_grt)
+   * - ``route-15b``
+     - as ``route-15a``, setup repair on placement estimates with signal wires at 1.5 times
+     - func and scan (one corner a session)
+     - +0.973 after the tree; -0.259 on global routes (slow)
+     - -0.26 on global routes
+     - +0.094 (fast, global routes)
+     - 0
+     - not routed
+     - 2,119,277 (design area, 7_grt)
+   * - ``route-15g``
+     - ``route-15b``'s tree, global routing of 0443108 (second repair, diodes last)
+     - func (slow corner alone)
+     - +0.19 on global routes, before the hold step
+     - 0.00
+     - not read
+     - 0
+     - not routed
+     - not read
 
 Figures that rest on placement are estimates. The records of ``cts-1``, the global routing runs and
 ``route-1`` are in ``clock-tree-and-routing.rst``; the first whole sign-off run is in
@@ -331,7 +368,9 @@ before detailed routing, its sign-off run ``signoff-8``, on which release 1.4 re
 ``signoff-9``, the whole ``make signoff`` from a clean checkout, which rebuilt the same layout and
 on which release 1.5 rests. ``synthesis-repeat.rst`` records why synthesis did not repeat and the
 fix. ``route-11.rst`` and ``route-12.rst`` record the trials of the flow that builds from the RTL
-and closes before detailed routing, ``route-13.rst`` its first clean-checkout run. ``mbist.rst``, ``scan.rst`` and ``test-logic.rst`` record MBIST, the scan shift and the
+and closes before detailed routing, ``route-13.rst`` its first clean-checkout run, ``route-14.rst``
+the first run of the new flow through the ECO stage to sign-off, and ``route-15.rst`` the runs of
+``decim``'s read stage, placement repair on longer wires and global routing's order. ``mbist.rst``, ``scan.rst`` and ``test-logic.rst`` record MBIST, the scan shift and the
 cost of the test logic on the final netlist. ``signoff.csv`` is written by ``signoff run --record``
 (``make signoff``), not by hand; sign-off's ``record`` check compares each later run with it.
 

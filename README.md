@@ -48,12 +48,23 @@ The main branch builds the chip from its RTL: synthesis gives one netlist for on
 (`runs/synthesis-repeat.rst`), and one flow takes it through placement, the clock tree, global
 routing, detailed routing and one ECO stage. Release 1.5 was built from a netlist committed at
 its tag, through four ECO rounds on routed databases, and stays buildable from tag `v1.5`. No
-release rests on the new flow yet. Its first clean-checkout run, `route-13`
-(`runs/route-13.rst`), met the clock tree stage's target (setup +0.314 ns and hold +0.099 ns, each
-corner alone, on placement estimates) and missed global routing's: -1.538 ns of setup at the slow
-corner on the global routes, in `u_decim`'s clear and select fan-out, which placement's repair
-buffers with buf_1 chains. Detailed routing reached 0 violations, but the stage failed at its end
-with 7 antenna nets left and 4 diodes past their fence, before the ECO stage and the sign-off.
+release rests on the new flow yet:
+
+- `route-13` (`runs/route-13.rst`), its first clean-checkout run, met the clock tree stage's
+  target and missed global routing's (-1.538 ns of setup at the slow corner), and its detailed
+  routing stage failed at its end (7 antenna nets, 4 diodes past their fence).
+- `route-14` (`runs/route-14.rst`) took `route-13`'s tree through global routing with every
+  repair routed incrementally (-0.848 ns), detailed routing with one-iteration antenna rounds
+  (0 violations, 0 antenna nets), the ECO stage and sign-off: SIGNOFF FAIL, on setup in
+  `u_decim` at the slow corner in func and mbist mode (-0.920 ns, 134 endpoints) and on 6 slew
+  and 1 capacitance pins; DRC, LVS, antennas, IR drop, equivalence, gate-level simulation, clock
+  pin slew, the scan-mode port skew and hold (+0.082 ns at the fast corner) passed, with one ECO
+  stage where release 1.5 took four rounds.
+- `route-15` (`runs/route-15.rst`) ran the RTL change in `decim` below, placement repair on
+  longer signal wires and a new order of global routing's steps: +0.19 ns of setup at the slow
+  corner after global routing, against the stage target of +0.2 ns. It has not been routed in
+  detail or signed off.
+
 Release 1.5 therefore stays the release of record.
 
 RTL freeze: the RTL of commit bede74c is frozen. Later RTL changes need a reason from a report, a
@@ -170,10 +181,19 @@ copy that leaves the files as they were rebuilds nothing. Since every stamp is c
   corners loaded and +4.05 ns with the slow corner alone; release 1.5's flow read its -1.88 ns
   after the tree and -3.61 ns at global routing on the output port in both-corner sessions. The
   flow therefore repairs after the tree with both corners loaded but hold on those paths left
-  out, then at each corner alone; global routing times the slow corner alone and a step after it
-  the fast corner's hold; the stage timing reports time each corner alone. The ECO still loads
+  out, then at each corner alone; global routing times the slow corner alone, and the hold step
+  after it loads both corners with the output clocks' hold left out, so that its buffers keep off
+  slow-corner setup paths; the stage timing reports time each corner alone. The ECO still loads
   both corners and leaves those paths out entirely, so that after routing only sign-off times
   them.
+- Placement and clock tree estimates gave large nets about two thirds of their extracted
+  capacitance (`flow/correlate.tcl` on `route-10`), so setup repair on placement estimates takes
+  signal wires at 1.5 times their per-length values; hold repair and clock wires keep the plain
+  ones. Global routing repairs, routes the changes incrementally, brings the fences back, repairs
+  again, and puts diodes and jumpers in last: in this OpenROAD a timing repair after
+  `repair_antennas` stops with EST-0104 (`runs/route-15.rst`). After routing, `route-14`'s
+  extraction read setup 0.59 ns below its global routes; the global routing margin (0.2 ns) does
+  not cover that gap yet.
 - The clock edits (output clock tree, test clock taps, clock pin slew) are measured on placement
   estimates; no stage measures them again before sign-off (`doc/design_review.rst`, clock tree
   stage review).
