@@ -12,7 +12,7 @@ alone, with two to four other runs on the machine, so run times are not those of
 - ``route-15c`` to ``route-15g``: global routing alone (``7_1_grt``) on ``route-15b``'s
   ``6_cts.odb``, in five stage orders.
 
-Both synthesized the new RTL from the same netlist. The skew stage took 1,133 s and 1,092 s with
+Both synthesized the same netlist from the new RTL (md5 8b14145e…). The skew stage took 1,133 s and 1,092 s with
 three other runs on the machine; on ``route-13``'s ``6_1_cts`` alone it wrote the same SKEW lines
 and a byte-identical ``6_2_skew.odb`` in 732 s, against 2,406 s in ``route-13``.
 
