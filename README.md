@@ -61,9 +61,10 @@ release rests on the new flow yet:
   pin slew, the scan-mode port skew and hold (+0.082 ns at the fast corner) passed, with one ECO
   stage where release 1.5 took four rounds.
 - `route-15` (`runs/route-15.rst`) ran the RTL change in `decim` below, placement repair on
-  longer signal wires and a new order of global routing's steps: +0.19 ns of setup at the slow
-  corner after global routing, against the stage target of +0.2 ns. It has not been routed in
-  detail or signed off.
+  longer signal wires and a new order of global routing's steps. After global routing and its
+  hold step, each corner alone, setup read +0.158 ns (func) and +0.065 ns (scan) at the slow
+  corner and hold -0.043 ns at the fast one, against the stage target of +0.2 ns and +0.05 ns.
+  It has not been routed in detail or signed off.
 
 Release 1.5 therefore stays the release of record.
 
