@@ -36,7 +36,18 @@ global_route -congestion_iterations 15 -verbose {*}$congestion_args \
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
+# WIRES FOR THE SETUP AND ELECTRICAL REPAIRS
+# route-14's global routes gave the nets of its 60 worst extracted paths 0.86 of their extracted
+# capacitance (median of 904 nets; 0.80 to 0.85 for nets of 10 to 80 fF) and read its setup
+# 0.69 ns hopeful, 0.62 ns of it in cell delay from those loads. The setup repairs and
+# repair_design here therefore take wires at 1.2 times their per-length values: on route-14's
+# global routes that read the same 60 paths 0.2 ns worse than their extraction (1.4 times read
+# them 1.1 ns worse). The hold repairs keep the plain values, on which hold read 0.12 ns
+# pessimistic.
+set grt_factor 1.2
 set fences [lift_fences]
+set_grt_wire_factor $grt_factor
 unset_case_analysis [get_ports {tst_mode tst_scan_en}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {tst_mode tst_scan_en}]
@@ -44,20 +55,22 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
-puts "GRT after repair_design:"
+puts "GRT after repair_design (wires x$grt_factor):"
 report_worst_slack -max
 
-# The repair keeps 0.2 ns of setup and 0.05 ns of hold in hand. route-14's extraction read setup
-# 0.59 ns below its global routes; a setup margin of 0.6 ns here stopped at the output port's
-# out_d[1] (+0.362 ns) and ended the stage at -0.08 ns, against +0.19 ns with 0.2 ns (route-15).
+# The repair keeps 0.2 ns of setup and 0.05 ns of hold in hand. A setup margin of 0.6 ns with
+# the plain wire values stopped at the output port's out_d[1] (+0.362 ns) and ended the stage at
+# -0.08 ns, against +0.19 ns with 0.2 ns (route-15): a margin covers paths that wires do not
+# slow, while the wire factor above weighs each path by its loads.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.2 -max_passes 10 -max_utilization 70
+set_grt_wire_factor 1.0
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/congestion_repair_timing.rpt
-estimate_parasitics -global_routing
-puts "GRT after the timing repair's routing:"
+set_grt_wire_factor $grt_factor
+puts "GRT after the timing repair's routing (wires x$grt_factor):"
 report_worst_slack -max
 
 # FENCES BACK, SECOND TIMING REPAIR
@@ -70,17 +83,20 @@ restore_fences $fences
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/congestion_fences.rpt
 estimate_parasitics -global_routing
-puts "GRT after the fences came back:"
+puts "GRT after the fences came back (wires x$grt_factor):"
 report_worst_slack -max
 repair_timing -setup -setup_margin 0.2 -max_passes 10 -max_utilization 70
+set_grt_wire_factor 1.0
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
 global_route -start_incremental
 join_fences
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/congestion_second_repair.rpt
-estimate_parasitics -global_routing
-puts "GRT after the second timing repair:"
+set_grt_wire_factor $grt_factor
+puts "GRT after the second timing repair (wires x$grt_factor):"
 report_worst_slack -max
+report_tns
+set_grt_wire_factor 1.0
 
 # ANTENNAS
 # Diodes and jumpers go in last, on the routes that detailed routing will follow: a timing repair

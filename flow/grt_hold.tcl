@@ -13,7 +13,8 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 # their hold is left out here, as in the repair after the tree; the steps that time each corner
 # alone after the tree (flow/corner_hold.tcl) repaired it with 0.1 ns in hand. The changed nets are
 # routed incrementally, and overflow stops the stage. The margin is twice the target, for the
-# detailed routes.
+# detailed routes. Endpoints that the repair leaves below it get a delay cell each where their
+# setup allows (mend_hold, flow/setup.tcl): route-15 ended this step at -0.043 ns.
 set_false_path -hold -from [get_clocks {out_clk out_stb}]
 set_false_path -hold -to [get_clocks {out_clk out_stb}]
 estimate_parasitics -global_routing
@@ -21,6 +22,7 @@ report_worst_slack -max
 report_worst_slack -min
 set fences [lift_fences]
 repair_timing -hold -hold_margin 0.1 -max_utilization 70
+puts "HOLD [mend_hold 0.1 1.0 grt_hold_mend] endpoints mended after the repair"
 source flow/grt_layers.tcl
 global_route -start_incremental
 restore_fences $fences
