@@ -26,7 +26,7 @@ The gap is in the cells' delays, from their loads: on ``route-14``'s worst path 
 times their estimated wire capacitance, and the slews grew with them (``_3698_``, an ``a21oi``
 driving 97 fF: 1.98 ns of slew extracted, 1.76 ns estimated). Nets under 5 fF were estimated high
 (median ratio 1.30) and the longest nets (over 80 fF) at 0.88. With every layer's wire values at
-1.4 times the estimate read the same paths 1.07 ns worse than extracted (a probe, not committed).
+1.4 times the estimate read the same paths 1.131 ns worse than extracted (mean; ``WIRE_FACTOR=1.4``).
 
 Commit 12f9a88 therefore runs global routing's repair_design and both setup repairs on wires at
 1.2 times (``set_grt_wire_factor``, ``flow/setup.tcl``) and the hold repairs on the plain values,
