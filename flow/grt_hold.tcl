@@ -13,16 +13,29 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 # their hold is left out here, as in the repair after the tree; the steps that time each corner
 # alone after the tree (flow/corner_hold.tcl) repaired it with 0.1 ns in hand. The changed nets are
 # routed incrementally, and overflow stops the stage. The margin is twice the target, for the
-# detailed routes. Endpoints that the repair leaves below it get a delay cell each where their
-# setup allows (mend_hold, flow/setup.tcl): route-15 ended this step at -0.043 ns.
+# detailed routes.
 set_false_path -hold -from [get_clocks {out_clk out_stb}]
 set_false_path -hold -to [get_clocks {out_clk out_stb}]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 set fences [lift_fences]
-repair_timing -hold -hold_margin 0.1 -max_utilization 70
-puts "HOLD [mend_hold 0.1 1.0 grt_hold_mend] endpoints mended after the repair"
+# The SRAMs' input pins take 0.1 ns more: route-16's extraction read hold on wmem's data pins
+# 0.11 to 0.13 ns below its global routes (A_DIN[47]: +0.101 ns on global routes, -0.023 ns
+# extracted), where the other endpoints' gap was 0.12 ns at most (route-14). The extra hold
+# uncertainty on the macros' clock pins holds only in this session, for the repair. The repair
+# keeps 0.3 ns of setup: without it, route-16a's hold step put three delay cells (2 ns) on steer's
+# clock gate enable for mbist_ctrl's all_idle_q, whose path shares its first four cells, and took
+# that enable from +0.81 ns to +0.158 ns.
+set macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_clock_pins [get_pins [$inst getName]/A_CLK]
+  }
+}
+set_clock_uncertainty -hold [expr {0.05 + 0.1}] $macro_clock_pins
+repair_timing -hold -hold_margin 0.1 -setup_margin 0.3 -max_utilization 70
+unset_clock_uncertainty -hold $macro_clock_pins
 source flow/grt_layers.tcl
 global_route -start_incremental
 restore_fences $fences

@@ -105,63 +105,6 @@ proc set_signal_wire_factor {factor {estimate placement}} {
   puts "SIGNAL WIRES x$factor ($estimate)"
 }
 
-# HOLD ENDPOINTS THAT REPAIR LEFT
-# repair_timing -hold can leave an endpoint short while its path has setup to spare: route-15's
-# hold step ended with bank 2's cmd_select at -0.043 ns at the fast corner, with 2.17 ns of setup
-# slack at the slow one. Each endpoint of a register below the margin whose setup slack is at least
-# min_setup gets one delay cell in front of its pin: dlygate4sd3_1 (about 0.8 ns at the slow corner)
-# where the setup slack is 1.5 ns or more, dlygate4sd1_1 otherwise. The cells are named PREFIX_N.
-# Returns the count.
-proc mend_hold {margin min_setup prefix} {
-  set block [ord::get_db_block]
-  set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max $margin -sort_by_slack]
-  # The path ends are copied out first: a later timing query frees them.
-  set found {}
-  foreach end $ends {
-    set pin [get_property $end endpoint]
-    lappend found [list [get_full_name $pin] [get_property $end slack] [get_property $pin is_port]]
-  }
-  set pins {}
-  foreach entry $found {
-    lassign $entry name slack is_port
-    if {$is_port} {
-      continue
-    }
-    set setup [get_property [get_pins $name] slack_max]
-    if {$setup eq "INF" || $setup < $min_setup} {
-      puts "HOLD $name: [format %.3f $slack] ns, setup slack $setup ns, left"
-      continue
-    }
-    lappend pins [list $name $slack $setup]
-  }
-  # The cells are made in the database (insert_buffer stopped in the legalizer, dpl's
-  # pointOffMacro, in a session with no detailed placement) and legalized with the stage's cells.
-  set short [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
-  set long [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
-  set count 0
-  foreach entry $pins {
-    lassign $entry name slack setup
-    set iterm [sta::sta_to_db_pin [get_pins $name]]
-    set net [$iterm getNet]
-    lassign [[$iterm getInst] getLocation] x y
-    incr count
-    set delay [odb::dbInst_create $block [expr {$setup >= 1.5 ? $long : $short}] ${prefix}_$count]
-    set delayed [odb::dbNet_create $block ${prefix}_net_$count]
-    $iterm disconnect
-    $iterm connect $delayed
-    [$delay findITerm A] connect $net
-    [$delay findITerm X] connect $delayed
-    $delay setLocation $x $y
-    $delay setPlacementStatus PLACED
-    puts "HOLD $name: [format %.3f $slack] ns, setup slack [format %.3f $setup] ns, a delay cell added"
-  }
-  if {$count > 0} {
-    global_connect
-  }
-  return $count
-}
-
 # WIRES ON GLOBAL ROUTES
 # Estimates on global routes take each segment's layer values, so the factor scales every layer
 # (signal and clock wires alike); 1.0 restores the plain values.
