@@ -102,3 +102,67 @@ mostly the pad; the wire factor does not move them. Against the stage target (se
 measured gap, at least +0.2 ns, and hold +0.05 ns), hold is met, ``decim`` is met with the factor,
 and setup misses by 0.042 ns in func mode and 0.135 ns in scan mode on those two endpoints. The
 run went no further: the same flow runs from a clean checkout below.
+
+``route-16``: the clean-checkout run of 12f9a88
+-----------------------------------------------
+
+``make signoff THREADS=8`` in a fresh clone of 12f9a88 (``build`` a link to an empty folder under
+``/var/cache``), started at 18:39. It rebuilt ``route-15``'s ``6_cts.odb`` and ``route-16a``'s
+``7_1_grt.odb`` and ``7_grt.odb`` byte for byte (sha1), so its global routing is ``route-16a``'s.
+Other runs shared the machine with it (``route-15g``'s detailed routing and the trials below, at
+8 threads, one of them at a lower priority), so its run times are not those of a quiet machine.
+
+Stage times from the flow's logs:
+
+RELEASE_TIMES
+
+Extraction of the routed database (``9_1_eco``, both corners loaded, the output clocks' paths left
+out)::
+
+    ECO routed: setup 0.013 ns, hold -0.026 ns, 0 slew, capacitance or fanout violations
+
+Setup: bank 0's clock gate enable from ``u_mbist_ctrl.mb_bist_en`` (+0.013 ns; +0.702 ns on the
+plain global routes), then ``decim`` at +0.179 ns. Hold: ``wmem``'s ``A_DIN[50]``, ``[47]``,
+``[37]``, ``[53]`` and ``[57]``, -0.026 to -0.014 ns, each about +0.10 ns on the global routes. So
+``route-15g``'s extracted setup miss (-0.019 ns, a clock gate enable after three hold buffers) and
+its four slew pins are gone; the write data into ``wmem`` still reads 0.11 to 0.13 ns worse
+extracted than on the global routes, in both runs. The hold miss made the ECO stage do its work:
+912 nets changed and 415 cells added in functional mode, 58 nets and 29 cells in scan mode; on the
+changed nets' global routes setup read +0.320 ns and hold +0.064 ns.
+
+RELEASE_RESULT
+
+Trials after ``route-16``: the hold step
+----------------------------------------
+
+On ``route-16a``'s ``7_1_grt.odb``, with ``route-16`` on the machine. ``route-16a``'s hold step
+had put three ``dlygate4sd3_1`` cells (2 ns at the slow corner) on the path from ``u_steer``'s
+``reserved_q[3]`` that feeds both ``u_mbist_ctrl.all_idle_q`` (hold -0.041 ns) and steer's clock
+gate enable, before the two paths part, and so took that enable from +0.81 ns to +0.158 ns, the
+stage's worst setup.
+
+- ``route-16b``: the hold step's margin at 0.2 ns, with ``-setup_margin 0.3``. The repair found
+  10,943 endpoints under the margin and had inserted a few hundred cells in 27 minutes; it was
+  stopped. A uniform margin that covers the 0.12 ns gap is out of reach.
+- ``route-16c``: margin 0.1 ns with ``-setup_margin 0.3``, then ``mend_hold`` with 0.2 ns on
+  macro pins. It gave 109 pins a delay cell (all SRAM data pins, from +0.100 ns up), and the stage
+  then stopped with signal 11 in global routing's callback (``GlobalRouter::addDirtyNet``), first
+  in ``join_fences`` (cells placed on the macro pins) and, with the cells placed on their nets'
+  drivers, in ``detailed_placement``. A session that ran only the mend, without the repair before
+  it, ran through (1,177 cells at 0.2 ns); with ``repair_timing -hold`` before it, signal 11 came
+  again, with or without a new estimate in between. So in 12f9a88 the mend after the repair stops
+  the stage whenever it acts; in ``route-16`` it had no endpoint to act on.
+- ``route-16d``: the mend on macro pins first (106 pins), then the repair with
+  ``-setup_margin 0.3``: the repair stopped with EST-0104 (inconsistent parasitics state), also
+  with the new cells routed incrementally and estimated again before it. So cells made in the
+  database before a repair stop it, as the diodes did in ``route-15d``.
+- ``route-16e``: no mend. The repair runs with ``-setup_margin 0.3``, and the SRAMs' clock pins
+  take a hold uncertainty of 0.15 ns in place of 0.05 ns for its duration only, so that their
+  input pins are repaired to 0.1 ns more than the rest. The repair found 486 endpoints and put in
+  500 hold buffers; the session read hold +0.10 ns after it. ``wmem``'s ``A_DIN[47]``, ``[50]``,
+  ``[37]``, ``[53]`` and ``[57]`` read +0.307 to +0.345 ns of hold on the plain values (+0.101 ns
+  in ``route-16a``), and both clock gate enables +0.70 ns of setup. Stage timing of ``7_grt``, each
+  corner alone: func slow setup +0.280 ns (``decim``), scan slow +0.065 ns (``spi_miso``), hold
+  +0.100 ns at the fast corner in both modes, no slew, capacitance or fanout violation; design
+  area 2,123,909 um2 (62%). Commit 619ec84 takes this step into
+  ``flow/grt_hold.tcl`` and drops ``mend_hold``. It has not been routed.

@@ -64,7 +64,14 @@ release rests on the new flow yet:
   longer signal wires and a new order of global routing's steps. After global routing and its
   hold step, each corner alone, setup read +0.158 ns (func) and +0.065 ns (scan) at the slow
   corner and hold -0.043 ns at the fast one, against the stage target of +0.2 ns and +0.05 ns.
-  It has not been routed in detail or signed off.
+  It was routed in detail (`route-15g`); its extraction read setup -0.019 ns (a clock gate
+  enable behind three hold delay cells), hold -0.065 ns and 4 slew pins, and it went no further.
+- `route-16` (`runs/route-16.rst`) is a clean-checkout `make signoff` of 12f9a88, whose global
+  routing repairs setup, slew and capacitance on wires at 1.2 times their per-length values
+  (`route-14`'s worst paths read 0.67 ns better on global routes than extracted, and 0.23 ns worse
+  at 1.2 times; `flow/path_gap.tcl`). Its extraction after detailed routing read setup +0.013 ns,
+  hold -0.026 ns (the write data pins of `wmem`) and no slew or capacitance violation, so the ECO
+  stage did its work. ROUTE16_STATUS
 
 Release 1.5 therefore stays the release of record.
 
@@ -192,9 +199,11 @@ copy that leaves the files as they were rebuilds nothing. Since every stamp is c
   signal wires at 1.5 times their per-length values; hold repair and clock wires keep the plain
   ones. Global routing repairs, routes the changes incrementally, brings the fences back, repairs
   again, and puts diodes and jumpers in last: in this OpenROAD a timing repair after
-  `repair_antennas` stops with EST-0104 (`runs/route-15.rst`). After routing, `route-14`'s
-  extraction read setup 0.59 ns below its global routes; the global routing margin (0.2 ns) does
-  not cover that gap yet.
+  `repair_antennas` stops with EST-0104 (`runs/route-15.rst`). Global routing's setup and
+  electrical repairs take wires at 1.2 times their per-length values, from `route-14`'s paths
+  (`runs/route-16.rst`); in `route-16` the extraction then read setup +0.013 ns after the stage
+  had read +0.158 ns on the plain values. Hold on the SRAMs' data pins reads 0.11 to 0.13 ns worse
+  extracted than on global routes, more than the hold step's margin of 0.1 ns covers.
 - The clock edits (output clock tree, test clock taps, clock pin slew) are measured on placement
   estimates; no stage measures them again before sign-off (`doc/design_review.rst`, clock tree
   stage review).
