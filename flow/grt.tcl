@@ -43,8 +43,8 @@ report_worst_slack -min
 # 0.69 ns hopeful, 0.62 ns of it in cell delay from those loads. The setup repairs and
 # repair_design here therefore take wires at 1.2 times their per-length values: on route-14's
 # global routes that read the same 60 paths 0.2 ns worse than their extraction (1.4 times read
-# them 1.1 ns worse). The hold repairs keep the plain values, on which hold read 0.12 ns
-# pessimistic.
+# them 1.1 ns worse). The hold repairs keep the plain values, on which hold read up to 0.12 ns
+# better than extracted (flow/grt_hold.tcl).
 set grt_factor 1.2
 set fences [lift_fences]
 set_grt_wire_factor $grt_factor

@@ -30,9 +30,10 @@ driving 97 fF: 1.98 ns of slew extracted, 1.76 ns estimated). Nets under 5 fF we
 
 Commit 12f9a88 therefore runs global routing's repair_design and both setup repairs on wires at
 1.2 times (``set_grt_wire_factor``, ``flow/setup.tcl``) and the hold repairs on the plain values.
-The comment in ``flow/grt.tcl`` says that hold read 0.12 ns pessimistic on them; ``route-14``'s
-correlation gave the opposite sign (hold 0.118 ns better on global routes than extracted), which is
-what the hold step's margin of 0.1 ns has to cover. It also gives each endpoint that the hold
+12f9a88's comment in ``flow/grt.tcl`` said that hold read 0.12 ns pessimistic on them;
+``route-14``'s correlation gave the opposite sign (hold 0.118 ns better on global routes than
+extracted), which is what the hold step's margin of 0.1 ns has to cover, and the comment now says
+so. It also gives each endpoint that the hold
 step's repair leaves below its 0.1 ns margin one delay cell, where its setup slack is 1.0 ns or
 more (``mend_hold``): on ``route-15g``'s ``7_grt``, in a session that was not saved, that took
 bank 2's ``cmd_select`` from -0.043 ns to +0.224 ns (a ``dlygate4sd3_1``) and two endpoints at
