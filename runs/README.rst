@@ -348,6 +348,35 @@ otherwise. Records of the deciding runs follow the table.
      - 0
      - not routed
      - not read
+   * - ``route-16a``
+     - ``route-15b``'s tree, global routing of 12f9a88 (setup and electrical repair on wires at 1.2
+       times)
+     - func and scan (one corner a session)
+     - +0.158 on global routes (slow; steer's clock gate enable), +0.28 at the end of ``7_1_grt``
+     - 0.00
+     - +0.100 (fast, global routes)
+     - 0
+     - not routed
+     - 2,121,214 (design area, 7_grt)
+   * - ``route-16``
+     - clean-checkout ``make signoff`` of 12f9a88 (``route-16a``'s global routing, byte for byte),
+       detailed routing, the ECO stage
+     - func, both corners (extraction before the ECO)
+     - +0.013 extracted after detailed routing (slow; bank 0's clock gate enable)
+     - 0.00
+     - -0.026 extracted (fast; ``wmem``'s write data pins)
+     - 0
+     - ROUTE16_DRC
+     - ROUTE16_AREA
+   * - ``route-16e``
+     - ``route-16a``'s ``7_1_grt``, hold step of 619ec84 (setup margin 0.3 ns, SRAM pins 0.1 ns more)
+     - func and scan (one corner a session)
+     - +0.280 on global routes (slow, ``decim``)
+     - 0.00
+     - +0.100 (fast, global routes)
+     - 0
+     - not routed
+     - 2,123,909 (design area, 7_grt)
 
 Figures that rest on placement are estimates. The records of ``cts-1``, the global routing runs and
 ``route-1`` are in ``clock-tree-and-routing.rst``; the first whole sign-off run is in
@@ -369,8 +398,10 @@ before detailed routing, its sign-off run ``signoff-8``, on which release 1.4 re
 on which release 1.5 rests. ``synthesis-repeat.rst`` records why synthesis did not repeat and the
 fix. ``route-11.rst`` and ``route-12.rst`` record the trials of the flow that builds from the RTL
 and closes before detailed routing, ``route-13.rst`` its first clean-checkout run, ``route-14.rst``
-the first run of the new flow through the ECO stage to sign-off, and ``route-15.rst`` the runs of
-``decim``'s read stage, placement repair on longer wires and global routing's order. ``mbist.rst``, ``scan.rst`` and ``test-logic.rst`` record MBIST, the scan shift and the
+the first run of the new flow through the ECO stage to sign-off, ``route-15.rst`` the runs of
+``decim``'s read stage, placement repair on longer wires and global routing's order, and
+``route-16.rst`` the gap between global routes and extraction path by path, global routing's
+repair on longer wires, the clean-checkout run of that flow and the hold step's trials. ``mbist.rst``, ``scan.rst`` and ``test-logic.rst`` record MBIST, the scan shift and the
 cost of the test logic on the final netlist. ``signoff.csv`` is written by ``signoff run --record``
 (``make signoff``), not by hand; sign-off's ``record`` check compares each later run with it.
 
