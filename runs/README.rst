@@ -366,8 +366,8 @@ otherwise. Records of the deciding runs follow the table.
      - 0.00
      - -0.026 extracted (fast; ``wmem``'s write data pins)
      - 0
-     - ROUTE16_DRC
-     - ROUTE16_AREA
+     - sign-off DRC 3 of 3, LVS 26 of 26, antenna pass; setup +0.051, hold +0.077 at sign-off
+     - 2,130,680 (design area, final)
    * - ``route-16e``
      - ``route-16a``'s ``7_1_grt``, hold step of 619ec84 (setup margin 0.3 ns, SRAM pins 0.1 ns more)
      - func and scan (one corner a session)

@@ -115,7 +115,28 @@ Other runs shared the machine with it (``route-15g``'s detailed routing and the 
 
 Stage times from the flow's logs:
 
-RELEASE_TIMES
+.. list-table::
+   :header-rows: 1
+
+   * - Steps
+     - Time
+   * - synthesis (its outputs written 77 s after the start)
+     - 77 s
+   * - constraints checks to placement (``0_sdc`` to ``5_place``)
+     - 978 s
+   * - clock tree (``6_1_cts`` to ``6_7_scan_hold``; the skew stage 965 s)
+     - 1,502 s
+   * - global routing (``7_1_grt`` 664 s, ``7_2_grt_hold`` 774 s)
+     - 1,438 s
+   * - detailed routing (``8_route``)
+     - 4,781 s
+   * - ECO stage (``9_1`` 305 s, ``9_2`` 324 s, ``9_3`` 230 s, ``9_4`` 3,901 s, ``9_5`` 2,014 s)
+     - 6,774 s
+   * - final stage and GDS (``9_final`` 142 s, ``10_gds`` 197 s)
+     - 339 s
+
+The GDS was written at 23:04, 4 h 25 min after the start. The make then began the stage timing
+reports and the correlation, which come before the sign-off run in ``make signoff``.
 
 Extraction of the routed database (``9_1_eco``, both corners loaded, the output clocks' paths left
 out)::
@@ -131,7 +152,103 @@ extracted than on the global routes, in both runs. The hold miss made the ECO st
 912 nets changed and 415 cells added in functional mode, 58 nets and 29 cells in scan mode; on the
 changed nets' global routes setup read +0.320 ns and hold +0.064 ns.
 
-RELEASE_RESULT
+Sign-off of ``route-16``'s layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run was over 4 hours at the GDS, and its stage timing reports and correlation were still to
+come before its sign-off, so the make was stopped there and ``signoff run signoff/icefisher.toml
+-j 12`` (without ``--record``) was run on its build folder, beside the project's own steps on the
+same files. It is therefore not a release run: the clean-checkout ``make signoff`` of 12f9a88 did
+not run through, and it would have taken over 5 hours on this machine as it was shared.
+
+The sign-off items:
+
+- pass: design, size, placement, bench (16 of 16), structure, antenna, grid, coverage, crossings
+  (13 of 13), equiv, parasitics, electrical (28 of 28: slew and capacitance in every mode and
+  corner), slack (63 of 63), corners, macros, constrained, exceptions, clocks (33 of 33: clock pin
+  slew and the scan-mode port skew), sdc, gatesim (22 of 22), power, routing, ir, rtl, drc
+  (3 of 3), lvs (26 of 26);
+- open: mutants, 25 of 30 (the same five survivors, ``signoff/pending``);
+- fail: record, 19 of 21 items, on a run without ``--record``, against ``runs/signoff.csv``
+  (``signoff-9``'s figures): wire length 4.7009e+06 um against 5.2361e+06, excepted endpoints 492
+  against 488.
+
+``SIGNOFF FAIL icefisher (not signed off): 27 passed; failed: record; open: mutants; not
+applicable: lock, frozen, rebuilt, levels, faults``. Power 73.4 mW, 57,312 synthesized cells.
+
+Worst slack per mode and corner (sign-off's ``sta.tsv``, ``worst`` lines):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - slow_1p08V_125C setup / hold
+     - typ_1p20V_25C setup / hold
+     - fast_1p32V_m40C setup / hold
+   * - func
+     - +0.051 / +0.232 ns
+     - +3.022 / +0.171 ns
+     - +3.343 / +0.077 ns
+   * - mbist
+     - +0.051 / +0.232 ns
+     - +3.022 / +0.171 ns
+     - +3.343 / +0.077 ns
+   * - scan
+     - +0.263 / +0.232 ns
+     - +3.853 / +0.171 ns
+     - +5.731 / +0.077 ns
+
+The worst setup endpoint is ``u_mbist_ctrl.address_q[4]`` (slow corner), the worst hold endpoint
+``u_regs.constraint_flat[378]``'s scan input (fast corner).
+
+Own steps on the same files (``build/own16``): scan chains 2,456 to 2,460 flops (within 2%), scan
+shift through every chain without delays, reset-x, utilization (51.99% starting, 61.75% final),
+signal layers (73,221 routed signal and clock nets, 1,710,819 shapes, none above Metal5) and the
+MBIST record passed, with ``runs/mbist.rst`` written unchanged (2,584 cycles); SRAM slack
+(worst input 2.355 ns, worst read-data register 2.122 ns, target 0.5 ns) and current density
+(47.0% of the LEF limit at most) passed on the sign-off's folder.
+
+Against ``route-10`` and ``signoff-9`` (release 1.5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``signoff-9`` (``route-10``)
+     - ``route-16``
+   * - built from
+     - a committed netlist, four ECO rounds
+     - the RTL, one ECO stage
+   * - setup, slow corner
+     - +0.039 ns
+     - +0.051 ns
+   * - hold, fast corner
+     - +0.107 ns
+     - +0.077 ns
+   * - scan chains
+     - 2,447 to 2,451 flops
+     - 2,456 to 2,460 flops
+   * - final utilization
+     - 62.49%
+     - 61.75%
+   * - run time from a clean checkout to the GDS
+     - 7.8 hours of stage times
+     - 4 h 25 min (shared machine)
+
+What failed or went unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The clean-checkout ``make signoff`` was stopped before its stage timing record, its own
+  ``signoff run --record`` and its own steps; the sign-off and the own steps above ran on its
+  files by hand, so ``record`` was not run and ``runs/signoff.csv`` is unchanged.
+- The run shared the machine with up to two other 8-thread runs; its times are not those of a
+  quiet machine, and it would not have met the 5-hour target.
+- The extraction after detailed routing missed hold on ``wmem``'s write data pins by up to
+  0.026 ns, so the ECO stage did its full work (a detailed route of every signal net and two
+  antenna rounds, 109 minutes of the run). Commit 619ec84's hold step repairs those pins to 0.1 ns
+  more; it has been run up to global routing only (``route-16e``).
+- The scan shift with extracted delays (``make scan-record``), ``make views`` and ``make
+  pad-list`` were not run on this layout.
 
 Trials after ``route-16``: the hold step
 ----------------------------------------

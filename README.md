@@ -71,7 +71,11 @@ release rests on the new flow yet:
   (`route-14`'s worst paths read 0.67 ns better on global routes than extracted, and 0.23 ns worse
   at 1.2 times; `flow/path_gap.tcl`). Its extraction after detailed routing read setup +0.013 ns,
   hold -0.026 ns (the write data pins of `wmem`) and no slew or capacitance violation, so the ECO
-  stage did its work. ROUTE16_STATUS
+  stage did its work. Sign-off of its layout, run by hand on its build folder once the GDS was
+  written (4 h 25 min after the start, on a shared machine): every item passed but mutants (open)
+  and record (no `--record` run), with setup +0.051 ns at the slow corner, hold +0.077 ns at the
+  fast one, DRC, LVS, antennas, IR, equivalence and gate-level simulation, and the own steps
+  passed. The make did not reach its own sign-off, so no release rests on it.
 
 Release 1.5 therefore stays the release of record.
 
