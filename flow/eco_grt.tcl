@@ -22,9 +22,13 @@ if {[changes_made] == 0} {
 }
 
 # KEPT AND CHANGED NETS
-# A net keeps its stored global route when the repairs left its wire and its stored guides reach
-# every one of its pins. Every wire goes: kept wires with new cells legalized under them stopped
-# detailed routing in two trials (route-5).
+# A net keeps its stored global route and its wires when the repairs left its wire and its stored
+# guides reach every one of its pins; every other net is routed anew. Until route-17 every wire was
+# removed here and the chip routed again in detail (65 minutes in route-16), since kept wires had
+# stopped detailed routing (route-5). The cause was the extraction: extract_parasitics re-encodes
+# the wires that it reads, and the router stops on them (DRT-1010, non-orthogonal wire). The ECO
+# sessions now extract a copy of their database (read_extracted, flow/setup.tcl), and with the
+# router's own wires kept, route-17b's changes routed in detail in 13 minutes with no violation.
 proc covers {boxes iterm} {
   set box [$iterm getBBox]
   foreach guide $boxes {
@@ -62,14 +66,14 @@ foreach net [$block getNets] {
       dict set kept [$net getName] [guide_records $net]
     } else {
       lappend changed $net
+      odb::dbWire_destroy [$net getWire]
+      incr removed
     }
-    odb::dbWire_destroy [$net getWire]
-    incr removed
   } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     lappend changed $net
   }
 }
-puts "ECO GRT: wires of $removed signal nets removed; [dict size $kept] nets keep their global routes, [llength $changed] take new ones"
+puts "ECO GRT: wires of $removed signal nets removed; [dict size $kept] nets keep their wires and global routes, [llength $changed] take new ones"
 
 # The routing stage's diodes take a name of their own: antenna repair names its diodes by their
 # count and stops when a name is taken.
@@ -214,6 +218,9 @@ if {$setup < 0.1 || $hold < 0.05} {
   set touched [touched_nets]
   foreach net $touched {
     dict unset kept [$net getName]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
   puts "ECO GRT: the repair changed [llength $touched] nets, [expr {[llength [$block getInsts]] - [dict size $::before]}] cells added"
   # every net's guides from the router's current routes, the kept nets' own put back below

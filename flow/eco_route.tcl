@@ -12,8 +12,8 @@ if {[changes_made] == 0} {
 }
 
 # DETAILED ROUTING
-# Every signal net is routed in detail on the guides that the ECO's global routing stored, the kept
-# nets' own and the changed nets' new ones, on which that step timed the design.
+# The changed nets are routed in detail on the guides that the ECO's global routing stored, on
+# which that step timed the design; the kept nets keep their wires and guides (flow/eco_grt.tcl).
 detailed_route \
   -output_drc $flow_dir/reports/eco_route_drc.rpt \
   -droute_end_iter 64 \

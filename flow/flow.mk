@@ -108,7 +108,7 @@ $(FLOW_DIR)/8_route.odb: $(call content,$(FLOW_DIR)/7_grt.odb flow/route.tcl)
 # functional and in scan mode, global routes for the changed nets timed before detailed routing,
 # detailed routing on the stored guides, antennas and fill (flow/eco*.tcl). A routed database with
 # nothing to repair goes through unchanged.
-ECO_SCRIPTS := flow/eco_lib.tcl flow/electrical.tcl flow/spef_merge.py
+ECO_SCRIPTS := flow/eco_lib.tcl flow/electrical.tcl flow/spef_merge.py flow/extract.tcl
 $(FLOW_DIR)/9_1_eco.odb: $(call content,$(FLOW_DIR)/8_route.odb flow/eco.tcl $(ECO_SCRIPTS))
 	$(call flow_run,9_1_eco,env THREADS=$(LAYOUT_THREADS) PYTHON=$(PYTHON) $(OPENROAD) -no_init -exit flow/eco.tcl)
 

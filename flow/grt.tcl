@@ -10,6 +10,8 @@ set_propagated_clock [all_clocks]
 if {$::flow_corners ne "slow"} {
   utl::error FLW 156 "global routing runs with CORNERS=slow, not '$::flow_corners'"
 }
+# The clock gates' enables keep 0.3 ns more setup through the repairs (flow/setup.tcl).
+gate_setup_margin 0.3
 
 # GLOBAL ROUTING
 source flow/grt_layers.tcl
@@ -114,6 +116,17 @@ restore_fences $fences
 puts "FENCES [release_outside_fences] cells reaching past their fence left their group"
 check_placement -verbose -report_file_name $flow_dir/reports/grt_placement.rpt
 check_antennas -report_file $flow_dir/reports/grt_antennas.rpt
+gate_setup_margin 0
+
+# The antenna repair and its routing come after the last timing repair, and in route-17 they took
+# bank 0's clock gate enable from above +0.2 ns to +0.032 ns with wires at 1.2 times; the stage
+# reports that figure too.
+set_grt_wire_factor $grt_factor
+puts "GRT after the antennas (wires x$grt_factor):"
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end > $flow_dir/reports/grt_setup_ends_x$grt_factor.rpt
+set_grt_wire_factor 1.0
 
 # REPORTS
 estimate_parasitics -global_routing

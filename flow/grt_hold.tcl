@@ -34,13 +34,26 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set_clock_uncertainty -hold [expr {0.05 + 0.1}] $macro_clock_pins
+# The clock gates' enables keep 0.3 ns more setup here too (flow/setup.tcl).
+gate_setup_margin 0.3
 repair_timing -hold -hold_margin 0.1 -setup_margin 0.3 -max_utilization 70
+gate_setup_margin 0
 unset_clock_uncertainty -hold $macro_clock_pins
 source flow/grt_layers.tcl
 global_route -start_incremental
 restore_fences $fences
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_hold.rpt
+# ANTENNAS OF THE HOLD BUFFERS' NETS
+# Global routing's antenna repair left no net over the rule, and the hold step's buffers and their
+# routing then made 48 (route-17c, on route-17's 7_1_grt); route-17's detailed routing found 95
+# and took three antenna rounds (43 minutes). The same repair runs again here, as in global routing.
+set fences [lift_fences]
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_hold_antennas.rpt
+restore_fences $fences
+puts "FENCES [release_outside_fences] cells reaching past their fence left their group"
 check_placement -verbose -report_file_name $flow_dir/reports/grt_hold_placement.rpt
 
 # REPORTS

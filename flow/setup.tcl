@@ -126,13 +126,21 @@ proc save_stage {name} {
 # EXTRACTED WIRES
 # The routed wires are extracted as sign-off extracts them: the kit's rules, the technology's via
 # resistances, and every capacitance scaled by 1.12 at the slow corner and by 0.88 at the fast one.
+# The extraction runs on a copy of the database in a session of its own (flow/extract.tcl):
+# extract_parasitics re-encodes the wires that it reads, and detailed routing after the ECO stops on
+# them (DRT-1010).
 proc read_extracted {name} {
-  if {![info exists ::extraction_corner]} {
-    define_process_corner -ext_model_index 0 X
-    set ::extraction_corner X
+  set copy $::flow_dir/${name}_extract.odb
+  write_db $copy
+  set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+  set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+  file delete $::flow_dir/$name.spef
+  exec env EXTRACT_DB=$copy EXTRACT_SPEF=$::flow_dir/$name.spef THREADS=$threads \
+    $openroad -no_init -exit flow/extract.tcl > $::flow_dir/logs/extract_$name.log 2>@1
+  file delete $copy
+  if {![file exists $::flow_dir/$name.spef]} {
+    utl::error FLW 192 "extraction of $name wrote no SPEF (logs/extract_$name.log)"
   }
-  extract_parasitics -ext_model_file $::platform/IHP_rcx_patterns.rules
-  write_spef $::flow_dir/$name.spef
   set source [open $::flow_dir/$name.spef]
   set text [read $source]
   close $source
@@ -629,4 +637,29 @@ proc buffer_long_clock_wires {prefix max_length} {
 proc in_clock_column {x y} {
   lassign $::clock_column east bottom top
   return [expr {$x < $east && $y >= $bottom && $y < $top}]
+}
+
+# CLOCK GATE ENABLES IN THE REPAIRS BEFORE DETAILED ROUTING
+# A clock gate's enable is timed against the gate's clock, taken near its branch's root and about
+# 3.2 ns ahead of the registers that launch the enable, so a wire estimate's error falls whole on
+# the enable's slack. Bank 0's gate enable from the MBIST controller read +0.70 ns on plain global
+# routes, +0.08 ns with wires at 1.2 times and -0.016 ns extracted (route-17; +0.013 ns in
+# route-16). The gates' clock pins take 0.3 ns more setup uncertainty than the constraints' 0.2 ns
+# while the global routing stage repairs, and lose it before its reports.
+proc gate_setup_margin {extra} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+      lappend pins [get_pins [$inst getName]/CLK]
+    }
+  }
+  if {[llength $pins] == 0} {
+    utl::error FLW 190 "no clock gate found"
+  }
+  if {$extra > 0} {
+    set_clock_uncertainty -setup [expr {0.2 + $extra}] $pins
+  } else {
+    unset_clock_uncertainty -setup $pins
+  }
+  puts "GATES [llength $pins] clock gates: setup uncertainty [expr {0.2 + $extra}] ns on their clock pins"
 }
