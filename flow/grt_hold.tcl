@@ -46,8 +46,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_hold.rpt
 # ANTENNAS OF THE HOLD BUFFERS' NETS
 # Global routing's antenna repair left no net over the rule, and the hold step's buffers and their
-# routing then made 48 (route-17c, on route-17's 7_1_grt); route-17's detailed routing found 95
-# and took three antenna rounds (43 minutes). The same repair runs again here, as in global routing.
+# routing then made 48 on the global routes (route-17c, on route-17's 7_1_grt). The same repair
+# runs again here, as in global routing. It gains little after detailed routing: 81 nets over the
+# rule in route-17c against 95 in route-17, which took three antenna rounds (43 minutes).
 set fences [lift_fences]
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 global_route -start_incremental

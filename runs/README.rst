@@ -377,6 +377,54 @@ otherwise. Records of the deciding runs follow the table.
      - 0
      - not routed
      - 2,123,909 (design area, 7_grt)
+   * - ``route-17``
+     - clean-checkout ``make signoff`` of 8c8166c, quiet machine; stopped at the ECO's detailed
+       routing (3 h 11 min)
+     - func, extracted after detailed routing (both corners)
+     - -0.016 (bank 0's clock gate enable)
+     - n/a
+     - +0.004
+     - 0
+     - 0 router violations, 0 antenna nets after three rounds
+     - 2,123,909 (design area, 7_grt)
+   * - ``route-17a``
+     - ``route-17``'s ``6_cts``, second global routing repair at 0.3 ns
+     - func, wires x1.2, after the antennas
+     - -0.46 (``decim``)
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+   * - ``route-17b``
+     - ``route-17``'s ``8_route``, ECO with the extraction in a session of its own and the wires
+       kept
+     - func and scan (ECO stage)
+     - +0.171 on the changed nets' global routes
+     - n/a
+     - +0.119
+     - n/a
+     - 0 violations after the ECO's detailed routing (1,134 s)
+     - n/a
+   * - ``route-17c``
+     - ``route-17``'s ``7_1_grt``, antenna repair after the hold step
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 48 antenna nets on global routes after the hold step, 0 after the repair
+     - n/a
+   * - ``route-17d``
+     - ``route-17``'s ``6_cts``, clock gate enables 0.3 ns more setup, antenna repair after the
+       hold step
+     - func and scan (one corner a session, 7_grt)
+     - +0.191 (slow, ``decim``); gate enables +0.446 at wires x1.2
+     - 0.00
+     - +0.138 (slow)
+     - 0
+     - not routed
+     - n/a
 
 Figures that rest on placement are estimates. The records of ``cts-1``, the global routing runs and
 ``route-1`` are in ``clock-tree-and-routing.rst``; the first whole sign-off run is in
@@ -401,7 +449,9 @@ and closes before detailed routing, ``route-13.rst`` its first clean-checkout ru
 the first run of the new flow through the ECO stage to sign-off, ``route-15.rst`` the runs of
 ``decim``'s read stage, placement repair on longer wires and global routing's order, and
 ``route-16.rst`` the gap between global routes and extraction path by path, global routing's
-repair on longer wires, the clean-checkout run of that flow and the hold step's trials. ``mbist.rst``, ``scan.rst`` and ``test-logic.rst`` record MBIST, the scan shift and the
+repair on longer wires, the clean-checkout run of that flow and the hold step's trials, and
+``route-17.rst`` the next clean-checkout run and the trials on its databases, among them the ECO
+stage that keeps the router's wires. ``mbist.rst``, ``scan.rst`` and ``test-logic.rst`` record MBIST, the scan shift and the
 cost of the test logic on the final netlist. ``signoff.csv`` is written by ``signoff run --record``
 (``make signoff``), not by hand; sign-off's ``record`` check compares each later run with it.
 

@@ -76,6 +76,17 @@ release rests on the new flow yet:
   and record (no `--record` run), with setup +0.051 ns at the slow corner, hold +0.077 ns at the
   fast one, DRC, LVS, antennas, IR, equivalence and gate-level simulation, and the own steps
   passed. The make did not reach its own sign-off, so no release rests on it.
+- `route-17` (`runs/route-17.rst`) is a clean-checkout `make signoff` of 8c8166c on a quiet
+  machine. Synthesis and global routing repeated `route-16`'s byte for byte. Detailed routing
+  took 119 minutes, 43 of them in three antenna rounds, since the hold step's buffers had left 95
+  nets over the antenna rule. Its extraction read setup -0.016 ns (bank 0's clock gate enable) and
+  hold +0.004 ns, so the ECO stage began a detailed route of every net, and the run was stopped
+  3 h 11 min after the start, since it could not have ended within 5 hours. Trials on its
+  databases found why the ECO stage had to route every net again: the extraction re-encodes the
+  wires and the router then stops on them (DRT-1010). With the extraction in a session of its own
+  the ECO's changes routed in 19 minutes with the rest kept (`route-17b`). The flow now does
+  that, gives the clock gates' enables 0.3 ns more setup in global routing's repairs, and repairs
+  the antennas of the hold step's buffers; these have not yet run together from a clean checkout.
 
 Release 1.5 therefore stays the release of record.
 
@@ -137,7 +148,7 @@ platform folder only supplies the kit's views.
 | `make place picture` | synthesis, floorplan, scan replacement, power grid, placement, scan stitching and the layout picture under `build/flow/` |
 | `make cts grt route eco final` | the clock tree with the channel clock sources, the macro offset, the clock edits and repair (both corners, then each corner alone, then scan mode), global routing with repair, detailed routing with antenna repair and fill cells, the ECO stage, and the final database with its extracted report |
 | `make build/flow/final.gds` | the GDS with seal ring and fill |
-| `make eco` | one ECO stage on the routed database: repair on extracted wires in func and scan mode, global routes for the changed nets timed before detailed routing, detailed routing on the stored guides, antennas and fill. A routed database with nothing to repair passes through it unchanged |
+| `make eco` | one ECO stage on the routed database: repair on extracted wires in func and scan mode, global routes for the changed nets timed before detailed routing, detailed routing of the changed nets with the other wires kept, antennas and fill. A routed database with nothing to repair passes through it unchanged |
 | `make timing-record` | each corner alone in func and scan mode after placement, the clock tree and global routing (`flow/stage_timing.tcl`), and the estimates of those stages against the routed database's extraction (`flow/correlate.tcl`), into `build/flow/reports/stage_timing.txt` |
 | `make scan-check scan-sim` | the chain trace check and a shift simulation through every chain |
 | `make reset-x` | Icarus four-state simulation: no control output unknown after reset |
@@ -211,10 +222,12 @@ copy that leaves the files as they were rebuilds nothing. Since every stamp is c
 - The clock edits (output clock tree, test clock taps, clock pin slew) are measured on placement
   estimates; no stage measures them again before sign-off (`doc/design_review.rst`, clock tree
   stage review).
-- The ECO stage (`make eco`) routes every signal net in detail again when it changes anything:
-  the nets that it leaves unchanged keep their stored global routes, and only the changed nets
-  get new ones. Routing only the changed nets with the other wires kept did not work
-  (`runs/route-5.rst`). Release 1.5 needed four such rounds (`runs/route-7.rst` to
+- The ECO stage (`make eco`) now routes only the changed nets in detail and keeps the other
+  nets' wires, since its extraction runs on a copy of the database (`runs/route-17.rst`). Until
+  then it routed every signal net again, because keeping the wires had stopped the router
+  (`runs/route-5.rst`; the cause was the extraction's re-encoding of the wires). The kept-wire
+  ECO has run once, on `route-17`'s routed database (`route-17b`); it has not yet run from a clean
+  checkout. Release 1.5 needed four full-routing rounds (`runs/route-7.rst` to
   `runs/route-10.rst`).
 - The scan shift with extracted delays (`make scan-record`, `runs/scan.rst`) shifts every bit of
   every chain of `route-10`'s netlist at the slow and at the fast corner, as on `route-9` and `route-8` (on `route-7`, chain 3
