@@ -413,7 +413,8 @@ otherwise. Records of the deciding runs follow the table.
      - n/a
      - n/a
      - n/a
-     - 48 antenna nets on global routes after the hold step, 0 after the repair
+     - 48 antenna nets on global routes after the hold step, 0 after the repair; 81 after the
+       first detailed routing (95 in ``route-17``)
      - n/a
    * - ``route-17d``
      - ``route-17``'s ``6_cts``, clock gate enables 0.3 ns more setup, antenna repair after the

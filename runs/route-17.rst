@@ -169,11 +169,19 @@ database and GDS (GDS written by ``flow/gds.py`` by hand, as ``make gds`` runs i
 runs on the machine. It is not a release run: the layout comes from ``route-17``'s routed
 database with the ECO stage of 6d81435, not from one clean-checkout ``make signoff``.
 
-Items passed at the time of writing: design, size, structure, bench (16 of 16), equiv (6 of 6),
-placement, coverage, crossings (13 of 13), grid, antenna, parasitics, electrical (28 of 28),
-corners, slack (63 of 63), macros, exceptions, constrained, clocks (33 of 33), sdc, gatesim
-(22 of 22), power, routing, ir. DRC, LVS and the rest were still running. Worst slack per mode
-and corner (sign-off's ``sta.tsv``, ``worst`` lines):
+- pass: design, size, structure, bench (16 of 16), equiv (6 of 6), placement, coverage,
+  crossings (13 of 13), grid, antenna, parasitics, electrical (28 of 28: slew and capacitance in
+  every mode and corner), corners, slack (63 of 63), macros, exceptions, constrained, clocks
+  (33 of 33: clock pin slew and the scan-mode port skew), sdc, gatesim (22 of 22), power,
+  routing, ir, drc (3 of 3), rtl, lvs (26 of 26);
+- open: mutants, 25 of 30 (the same five survivors, ``signoff/pending``);
+- fail: record, 18 of 21 items, on a run without ``--record``, against ``runs/signoff.csv``
+  (``signoff-9``'s figures): excepted endpoints 492 against 488, setup slack 0.258 ns against
+  0.039 ns, wire length 4.7047e+06 um against 5.2361e+06.
+
+``SIGNOFF FAIL icefisher (not signed off): 27 passed; failed: record; open: mutants; not
+applicable: lock, frozen, rebuilt, levels, faults``. Power 73.4 mW, 57,312 synthesized cells.
+Worst slack per mode and corner (sign-off's ``sta.tsv``, ``worst`` lines):
 
 .. list-table::
    :header-rows: 1
@@ -226,8 +234,8 @@ What failed or went unchecked
 
 - No clean-checkout ``make signoff`` ran through: ``route-17`` was stopped in its ECO stage. The
   5-hour target, the release and the hand-off items stay open.
-- ``route-17b``'s layout was signed off by hand, without ``--record``, and the project's own steps
-  were not run on it.
+- ``route-17b``'s layout was signed off by hand, without ``--record`` (so ``record`` failed), and
+  the project's own steps were not run on it.
 - The three flow changes of 6d81435 (kept wires in the ECO, the clock gates' setup margin, the
   hold step's antenna repair) have not run together: ``route-17b`` had the first only,
   ``route-17d`` the second and third up to global routing, ``route-17c`` the third up to detailed

@@ -84,7 +84,10 @@ release rests on the new flow yet:
   3 h 11 min after the start, since it could not have ended within 5 hours. Trials on its
   databases found why the ECO stage had to route every net again: the extraction re-encodes the
   wires and the router then stops on them (DRT-1010). With the extraction in a session of its own
-  the ECO's changes routed in 19 minutes with the rest kept (`route-17b`). The flow now does
+  the ECO's changes routed in 19 minutes with the rest kept (`route-17b`, ECO stage 51 minutes
+  against 113). Sign-off of that layout, by hand without `--record`: every item passed but
+  mutants (open) and record (no `--record` run), with setup +0.294 ns at the slow corner, hold
+  +0.111 ns at the fast one, DRC and LVS; the own steps were not run on it. The flow now does
   that, gives the clock gates' enables 0.3 ns more setup in global routing's repairs, and repairs
   the antennas of the hold step's buffers; these have not yet run together from a clean checkout.
 
