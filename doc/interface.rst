@@ -24,6 +24,7 @@ Ports
      - in
      - sg13g2_IOPadIn
      - ADC data, two's complement; NS valid around the rising edge, EW around the falling edge.
+       A pair is the NS word of a rising edge and the EW word of the falling edge after it.
        ``adc_d[3:0]`` are the scan inputs while ``tst_mode`` = 1
    * - ``out_d[3:0]``
      - out
@@ -168,8 +169,8 @@ address that is not listed reads 0.
    * - 0x02
      - ``STATUS``
      - RO
-     - [0] MBIST_BUSY, [1] MBIST_DONE, [2] MBIST_PASS, [3] LOCK, [4] RX_ACTIVE (receive path
-       neither in reset nor held by MBIST), [31:16] STATION_VALID
+     - [0] MBIST_BUSY, [1] MBIST_DONE, [2] MBIST_PASS, [3] LOCK, [4] RX_ACTIVE (RX_ENABLE set and
+       the receive path neither in reset nor held by MBIST), [31:16] STATION_VALID
    * - 0x03
      - ``MBIST_CTRL``
      - RW
@@ -201,7 +202,8 @@ address that is not listed reads 0.
    * - 0x0A
      - ``PPS_PERIOD``
      - RW
-     - [27:0] 1PPS period in sys_clk cycles minus 1 (133333332)
+     - [27:0] 1PPS period in sys_clk cycles minus 1 (133333332). A value at or below
+       ``PPS_COUNT`` starts a new period at once, and a value below 2^20 keeps ``sts_pps`` high
    * - 0x0B
      - ``LOCK_MASK``
      - RW
@@ -221,7 +223,7 @@ address that is not listed reads 0.
    * - 0x81 + 8s
      - ``ST_GRI``
      - RW, shadowed
-     - [15:0] GRI in decimated samples (39840)
+     - [15:0] GRI in decimated samples, 1 or more (39840)
    * - 0x82 + 8s
      - ``ST_OFFSET``
      - RW, shadowed
@@ -239,10 +241,11 @@ address that is not listed reads 0.
      - RW
      - [15:0] C2 (0), [31:16] C3 (0)
 
-Counters and ``STACK_CYCLES`` clear on ``sys_rst_n``; ``STACK_CYCLES`` also clears on ``RX_RESET``.
+Counters and ``STACK_CYCLES`` clear on ``sys_rst_n``; ``STACK_CYCLES`` also clears while the
+receive path is in reset (``RX_RESET`` = 1 or ``RX_ENABLE`` = 0).
 ``IRQ_STATUS`` bits set on their events and clear when 1 is written to them; an event in the same
-cycle as the clearing write leaves the bit set. ``sts_irq`` = OR of (``IRQ_STATUS`` and
-``IRQ_ENABLE``).
+cycle as the clearing write leaves the bit set. ``LOCK_CHANGE`` sets when ``STATUS.LOCK`` changes,
+also by a ``LOCK_MASK`` write. ``sts_irq`` = OR of (``IRQ_STATUS`` and ``IRQ_ENABLE``).
 
 TOA record
 ----------
@@ -267,7 +270,8 @@ One 64-bit record per station and pulse group:
    * - 55:40
      - group count of the station (16-bit, wraps; 1 for the first group after defaults)
    * - 39:16
-     - TOA = (offset * 128 + pos) mod 2^24, in 1/128 decimated sample (19.5 ns)
+     - TOA = (offset * 128 + pos) mod 2^24, in 1/128 decimated sample (19.5 ns), where offset is
+       the set A offset at which the group started, for set B groups too
    * - 15:0
      - quality: abs(y[n-1]) + abs(y[n]) at the crossing, saturated; 0 if not found
 
@@ -276,8 +280,8 @@ Output port protocol
 
 Each record is sent as a start nibble 0xA followed by its 16 nibbles, most significant first, one
 nibble per ``out_stb`` rising edge, then at least one idle nibble 0x0. The port idles at 0x0. A
-record takes 18 strobe periods (540 ns), far less than an engine pass, so the FIFO only fills when
-the board holds the chip in reset of the port; a full FIFO drops the new record.
+record takes 18 strobe periods (540 ns), far less than an engine pass, so the FIFO does not fill in
+operation, and ``DROP_COUNT`` and ``IRQ_STATUS.RECORD_DROP`` stay 0.
 
 MBIST control
 -------------
@@ -287,8 +291,9 @@ during entry, March and exit; ``MBIST_DONE`` sets at the end and ``IRQ_STATUS.MB
 ``MBIST_FAIL`` holds a sticky fail bit per macro, cleared at the start of a run, and
 ``STATUS.MBIST_PASS`` is 1 when a finished run found no fail. ``MBIST_CTRL.INJECT`` with
 ``MBIST_SEL`` = k (0 to 9; 10 to 15 select no macro) inverts bit 0 of the expected word of macro k, which must then report a
-fail; it checks the compare path of each collar. A run takes at most 4,000 sys_clk cycles from the
-end of the START frame to ``MBIST_DONE``.
+fail; it checks the compare path of each collar. INJECT and ``MBIST_SEL`` written during a run act
+on the rest of that run. A run takes at most 4,000 sys_clk cycles from the end of the START frame to
+``MBIST_DONE``.
 
 Requests that meet
 ------------------
@@ -303,10 +308,13 @@ Requests that meet
    * - two updates to one bank within one sample
      - serialized; both sums land
    * - stack update and engine read of one address
-     - cannot occur: a station queued or in its pass opens no window
+     - cannot occur: a station opens no window while it is queued or before its pass's tracker
+       update has ended, and a window opened later writes each point after the engine has read it
    * - SPI write to a station's configuration while it is stacked or in its pass
-     - the write reads back at once and takes effect at the next group boundary; that group's pass
-       starts from defaults; the group in progress and its pass use the old configuration
+     - the write reads back at once (``ST_OFFSET`` reads the active offset until the boundary) and
+       takes effect at the next group boundary; that group's pass starts from defaults; the group
+       in progress and its pass use the old configuration (the constraint registers are not
+       shadowed, as the specification describes)
    * - two SPI writes to one station register before its boundary
      - the last one takes effect
    * - tracker offset move and SPI write of ``ST_OFFSET`` at one boundary
@@ -318,7 +326,8 @@ Requests that meet
        engine drain, then the March runs; afterwards stations resume at a later group and start
        from defaults
    * - ``MBIST_CTRL.START`` while a run is busy
-     - ignored
+     - the start is ignored, and INJECT and ``MBIST_SEL`` written during a run act on the rest of
+       that run
    * - SPI access during an MBIST run
      - served normally
    * - engine queue
@@ -328,5 +337,5 @@ Requests that meet
      - not stacked; its group gets no pass and no record; counted
    * - record FIFO full
      - the new record is dropped and counted
-   * - ``RX_RESET`` during a record on the pins
+   * - ``RX_RESET`` = 1 or ``RX_ENABLE`` = 0 during a record on the pins
      - the record finishes; the FIFO's other records are discarded
