@@ -48,6 +48,7 @@ PASS_INTERVAL_MIN = 200.0  # start to start, at six multipliers 256
 PASS_INTERVAL_MAX = 1000.0  # start to start, at two multipliers 640 plus stalls
 PASS_DONE_MIN = 128.0  # one bank read per point
 TRACK_DONE_MAX = 500.0  # tracker update after the last point of a pass
+MOVE_APPLY_MAX = 18.0  # a tracker move reaches the offsets after the tracker ends
 WRITE_SAMPLES_MAX = 20  # timed SPI writes land within 20 samples (50 us) of their ADC pair
 RECORD_CYCLES = 72  # 18 out_clk cycles of 4 sys_clk cycles
 
@@ -100,18 +101,39 @@ def decimate(samples):
 
 
 # STEERING ENGINE
+# Weights carry FRACTION_BITS below their 16-bit value, kept in wmem's fourth word, so that small
+# updates are not lost. The output uses the 16-bit value.
+FRACTION_BITS = 14
+
+
 @dataclass
 class PassResult:
     y: list
     weights: tuple
     stats: tuple
     loaded_defaults: bool
+    fractions: tuple = (0, 0, 0, 0)
 
 
-def steer_pass(ns_words, ew_words, weights, constraint, stack_shift, mu_shift):
+def round_shift(value, shift):
+    """value / 2^shift rounded to nearest, halves up, as the engine does it."""
+    if shift == 0:
+        return value
+    return (value >> shift) + ((value >> (shift - 1)) & 1)
+
+
+def hold_gain(weights, constraint):
+    """Pass-end correction that puts C.W back on |C|^2 (unit gain, 1.0 = 16384)."""
+    gain_sum = sum(constraint[i] * weights[i] for i in range(4))
+    error = sat16((gain_sum + (1 << 13) - (1 << 28)) >> 14)
+    return [sat16(weights[i] - round_shift(error * constraint[i], 14)) for i in range(4)]
+
+
+def steer_pass(ns_words, ew_words, weights, constraint, stack_shift, mu_shift, fractions=(0, 0, 0, 0)):
     a_ns = [sat16(wrap(word, 32) >> stack_shift) for word in ns_words]
     a_ew = [sat16(wrap(word, 32) >> stack_shift) for word in ew_words]
-    w = list(weights)
+    # full-precision weights, 1.0 = 2^28
+    w = [(weights[i] << FRACTION_BITS) + fractions[i] for i in range(4)]
     c = list(constraint)
     updates = {}
     y_out = []
@@ -120,7 +142,7 @@ def steer_pass(ns_words, ew_words, weights, constraint, stack_shift, mu_shift):
 
     def apply(point):
         for i in range(4):
-            w[i] = sat16(w[i] - updates[point][i])
+            w[i] = sat(w[i] - updates[point][i], 16 + FRACTION_BITS)
 
     for n in range(WINDOW_POINTS):
         # an update lands STEER_LMS_DELAY points after its own point
@@ -129,19 +151,22 @@ def steer_pass(ns_words, ew_words, weights, constraint, stack_shift, mu_shift):
         previous_ns = a_ns[n - 1] if n else 0
         previous_ew = a_ew[n - 1] if n else 0
         x = (a_ns[n], previous_ns, a_ew[n], previous_ew)
-        y = sat16(sum(w[i] * x[i] for i in range(4)) >> 14)
+        y = sat16(sum((w[i] >> FRACTION_BITS) * x[i] for i in range(4)) >> 14)
         y_out.append(y)
         if n >= LATE_START:
             p = sat16(sum(c[i] * x[i] for i in range(4)) >> 14)
             v = [sat16(x[i] - ((p * c[i]) >> 14)) for i in range(4)]
-            updates[n] = [(y * v[i]) >> (14 + mu_shift) for i in range(4)]
+            updates[n] = [round_shift(y * v[i], mu_shift) for i in range(4)]
             out_energy = min(out_energy + abs(y), (1 << 32) - 1)
             ref_energy = min(ref_energy + abs(p), (1 << 32) - 1)
 
     for point in range(WINDOW_POINTS - STEER_LMS_DELAY, WINDOW_POINTS):
         if point >= LATE_START:
             apply(point)
-    return PassResult(y_out, tuple(w), (out_energy, ref_energy), False)
+    mask = (1 << FRACTION_BITS) - 1
+    top = hold_gain([value >> FRACTION_BITS for value in w], c)
+    return PassResult(y_out, tuple(top), (out_energy, ref_energy), False,
+                      tuple(value & mask for value in w))
 
 
 # TRACKER
@@ -329,6 +354,7 @@ class Station:
     steer_valid: bool = False
     track_valid: bool = False
     weights: tuple = (0, 0, 0, 0)
+    fractions: tuple = (0, 0, 0, 0)
     constraint: tuple = (0, 0, 0, 0)
     stats: tuple = (0, 0)
     track: TrackState = field(default_factory=TrackState)
@@ -429,8 +455,9 @@ class Receiver:
             station.phase = 0
 
         state = self.busy_state(station, sample)
-        move = station.pending_move if state == "free" else 0
-        code_set, offset = self.boundary(station.active, station.phase, move)
+        if state == "free" and station.pending_move:
+            self.apply_move(station, sample)
+        code_set, offset = self.boundary(station.active, station.phase, 0)
         if state == "unsure":
             other = self.boundary(station.active, station.phase, station.pending_move)[0]
             if code_set is not None or other is not None:
@@ -442,45 +469,47 @@ class Receiver:
                                       % (station.number, sample))
 
         if code_set is not None:
-            self.start_boundary(station, sample, code_set, offset, move)
+            self.start_boundary(station, sample, code_set)
 
         period = 2 * station.active.gri
         station.phase = station.phase + 1 if station.phase + 1 < period else 0
 
-    def start_boundary(self, station, sample, code_set, offset, move):
-        config = station.active
-        if station.written:
-            # a host OFFSET wins over a tracker move
-            if station.offset_written:
-                move = 0
-            new = replace(station.shadow)
-            if not station.offset_written:
-                new.offset = offset
-            new.check(station.number)
-            station.shadow.offset = new.offset
-            station.active = config = new
-            station.pending_new = True
-            station.written = False
-            station.offset_written = False
-            station.pending_move = 0
-            if not config.enable:
-                self.log(sample, station.number, "disable")
-                return
-            code_set = self.boundary(config, station.phase, 0)[0]
-        else:
-            config.offset = offset
-            station.shadow.offset = offset
-        if move:
-            station.unreported_move = move
-            station.pending_move = 0
-            self.log(sample, station.number, "move", move=move, offset=config.offset)
-        if code_set is None:
+    def apply_move(self, station, sample):
+        # a host OFFSET written since the last boundary wins over a tracker move
+        move = station.pending_move
+        station.pending_move = 0
+        if station.offset_written:
+            self.log(sample, station.number, "move dropped", move=move)
             return
+        station.active.offset = (station.active.offset + move) % (2 * station.active.gri)
+        station.shadow.offset = (station.shadow.offset + move) % (2 * station.shadow.gri)
+        station.unreported_move = move
+        self.log(sample, station.number, "move", move=move, offset=station.active.offset)
 
+    def start_boundary(self, station, sample, code_set):
+        # a busy boundary is skipped and copies nothing
         if station.group is not None or station.busy_until is not None:
             self.skip_count += 1
             self.log(sample, station.number, "skip", set=code_set)
             return
+        config = station.active
+        if station.written:
+            new = replace(station.shadow)
+            new.check(station.number)
+            station.active = config = new
+            station.pending_new = True
+            if station.offset_written:
+                station.unreported_move = 0
+            station.written = False
+            station.offset_written = False
+            if not config.enable:
+                self.log(sample, station.number, "disable")
+                return
+            # the start test is made again with the copied offset and GRI
+            code_set = self.boundary(config, station.phase, 0)[0]
+        if code_set is None:
+            return
+
         station.group = Group(
             station=station.number,
             master=config.master,
@@ -562,7 +591,7 @@ class Receiver:
         start = (max(queued[0], self.engine_start[0] + PASS_INTERVAL_MIN),
                  max(queued[1], self.engine_start[1] + PASS_INTERVAL_MAX))
         self.engine_start = start
-        done = (start[0] + PASS_DONE_MIN, start[1] + PASS_INTERVAL_MAX + TRACK_DONE_MAX)
+        done = (start[0] + PASS_DONE_MIN, start[1] + PASS_INTERVAL_MAX + TRACK_DONE_MAX + MOVE_APPLY_MAX)
         station.busy_until = done
         self.last_done = max(self.last_done, done[1])
 
@@ -574,13 +603,16 @@ class Receiver:
                     raise AmbiguousTiming("station %d: pass loads defaults inside a timed write" % number)
             constraint = station.shadow.constraint
             weights = constraint
+            fractions = (0, 0, 0, 0)
         else:
             constraint = station.constraint
             weights = station.weights
+            fractions = station.fractions
         control = self.control
         result = steer_pass(station.stack_ns, station.stack_ew, weights, constraint,
-                            control.stack_shift, control.mu_shift)
+                            control.stack_shift, control.mu_shift, fractions)
         station.weights = result.weights
+        station.fractions = result.fractions
         station.constraint = tuple(constraint)
         station.stats = result.stats
         station.steer_valid = True

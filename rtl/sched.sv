@@ -61,6 +61,7 @@ module sched
     config_t     active;    // stored ^ CONFIG_RESET
     config_t     shadow;    // stored ^ CONFIG_RESET
     logic        written;   // host wrote since the last copy
+    logic        offset_written;
     logic [16:0] phase;     // samples mod 2*GRI
     logic [15:0] elapsed;   // samples since the window start
     logic [3:0]  window;
@@ -197,12 +198,18 @@ module sched
     endcase
     if (write_apply) begin
       written_record.written = 1'b1;
+      if (write_index_q == 3'(CFG_INDEX_OFFSET))
+        written_record.offset_written = 1'b1;
       written_record.shadow = write_shadow ^ CONFIG_RESET;
     end
   end
 
   // PER-STATION FLAGS OUTSIDE THE RING
+  // A tracker move is applied to the active and shadow offsets when the station's record next
+  // passes the decide stage, at most 18 cycles after the tracker ends, and the station counts as in
+  // its pass until then. A host write of the offset since the last boundary drops the move.
   logic [1:0]          move_pending_q [STATIONS];
+  logic                move_taken;
   logic [1:0]          moved_q [STATIONS];
   logic [STATIONS-1:0] fresh_q;       // configuration not yet seen by a pass
   logic [STATIONS-1:0] queued_q;
@@ -246,11 +253,16 @@ module sched
   station_t    first_record;
   config_t     first_active;
   config_t     first_shadow;
+  logic        first_pending;
   logic [1:0]  first_move;
   logic [16:0] offset_top;
   logic [16:0] offset_up;
   logic [16:0] offset_down;
   logic [16:0] offset_moved;
+  logic [16:0] shadow_top;
+  logic [16:0] shadow_up;
+  logic [16:0] shadow_down;
+  logic [16:0] shadow_moved;
   logic [17:0] phase_next;
   logic [15:0] distance;
   logic        last_window;
@@ -259,7 +271,8 @@ module sched
   assign first_record = ring_q[FIRST_POSITION];
   assign first_active = first_record.active ^ CONFIG_RESET;
   assign first_shadow = first_record.shadow ^ CONFIG_RESET;
-  assign first_move = move_pending_q[first_station];
+  assign first_pending = move_pending_q[first_station][0];
+  assign first_move = (first_pending && !first_record.offset_written) ? move_pending_q[first_station] : 2'b00;
 
   always_comb begin
     offset_top = {first_active.gri, 1'b0} - 17'd1;
@@ -270,6 +283,14 @@ module sched
       MOVE_DOWN: offset_moved = offset_down;
       default:   offset_moved = first_active.offset;
     endcase
+    shadow_top = {first_shadow.gri, 1'b0} - 17'd1;
+    shadow_up = (first_shadow.offset == shadow_top) ? 17'd0 : first_shadow.offset + 17'd1;
+    shadow_down = (first_shadow.offset == 17'd0) ? shadow_top : first_shadow.offset - 17'd1;
+    case (first_move)
+      MOVE_UP:   shadow_moved = shadow_up;
+      MOVE_DOWN: shadow_moved = shadow_down;
+      default:   shadow_moved = first_shadow.offset;
+    endcase
     phase_next = {1'b0, first_record.phase} + 18'd1;
     distance = (first_record.window == 4'd7) ? first_active.ninth : first_active.spacing;
     last_window = first_record.window == first_active.pulses - 4'd1;
@@ -277,9 +298,12 @@ module sched
   end
 
   logic        compare_sweep_q;
+  logic        compare_pending_q;
   logic [1:0]  compare_move_q;
   logic [16:0] compare_offset_q;
+  logic [16:0] compare_shadow_offset_q;
   logic [17:0] compare_phase_gri_q;
+  logic [17:0] compare_phase_shadow_gri_q;
   logic        compare_wrap_active_q;
   logic        compare_wrap_shadow_q;
   logic        compare_in_window_q;
@@ -294,9 +318,12 @@ module sched
       compare_sweep_q <= sweep_first & ~clearing;
 
   always_ff @(posedge clk) begin
+    compare_pending_q <= first_pending;
     compare_move_q <= first_move;
     compare_offset_q <= offset_moved;
+    compare_shadow_offset_q <= shadow_moved;
     compare_phase_gri_q <= {1'b0, first_record.phase} + {2'b00, first_active.gri};
+    compare_phase_shadow_gri_q <= {1'b0, first_record.phase} + {2'b00, first_shadow.gri};
     compare_wrap_active_q <= phase_next >= {1'b0, first_active.gri, 1'b0};
     compare_wrap_shadow_q <= phase_next >= {1'b0, first_shadow.gri, 1'b0};
     compare_in_window_q <= first_record.elapsed[15:7] == 9'd0;
@@ -306,23 +333,35 @@ module sched
   end
 
   // STAGE 2: GROUP BOUNDARY COMPARE
-  // Group B sits GRI away from group A in either direction, which is (OFFSET + GRI) mod 2*GRI.
+  // Group B sits GRI away from group A in either direction, which is (OFFSET + GRI) mod 2*GRI. The
+  // shadow is compared too, for the start test after a copy at the boundary.
   station_t compare_record;
   config_t  compare_active;
+  config_t  compare_shadow;
   logic     hit_a;
   logic     hit_b;
+  logic     hit_shadow_a;
+  logic     hit_shadow_b;
 
   assign compare_record = ring_q[COMPARE_POSITION];
   assign compare_active = compare_record.active ^ CONFIG_RESET;
+  assign compare_shadow = compare_record.shadow ^ CONFIG_RESET;
   assign hit_a = compare_record.phase == compare_offset_q;
   assign hit_b = ({1'b0, compare_record.phase} == {1'b0, compare_offset_q} + {2'b00, compare_active.gri})
                || (compare_phase_gri_q == {1'b0, compare_offset_q});
+  assign hit_shadow_a = compare_record.phase == compare_shadow_offset_q;
+  assign hit_shadow_b = ({1'b0, compare_record.phase} == {1'b0, compare_shadow_offset_q} + {2'b00, compare_shadow.gri})
+                      || (compare_phase_shadow_gri_q == {1'b0, compare_shadow_offset_q});
 
   logic        decide_sweep_q;
+  logic        decide_pending_q;
   logic [1:0]  decide_move_q;
   logic [16:0] decide_offset_q;
+  logic [16:0] decide_shadow_offset_q;
   logic        decide_hit_a_q;
   logic        decide_hit_b_q;
+  logic        decide_hit_shadow_a_q;
+  logic        decide_hit_shadow_b_q;
   logic        decide_wrap_active_q;
   logic        decide_wrap_shadow_q;
   logic        decide_in_window_q;
@@ -337,10 +376,14 @@ module sched
       decide_sweep_q <= compare_sweep_q & ~clearing;
 
   always_ff @(posedge clk) begin
+    decide_pending_q <= compare_pending_q;
     decide_move_q <= compare_move_q;
     decide_offset_q <= compare_offset_q;
+    decide_shadow_offset_q <= compare_shadow_offset_q;
     decide_hit_a_q <= hit_a;
     decide_hit_b_q <= hit_b;
+    decide_hit_shadow_a_q <= hit_shadow_a;
+    decide_hit_shadow_b_q <= hit_shadow_b;
     decide_wrap_active_q <= compare_wrap_active_q;
     decide_wrap_shadow_q <= compare_wrap_shadow_q;
     decide_in_window_q <= compare_in_window_q;
@@ -350,6 +393,7 @@ module sched
   end
 
   // STAGE 3: DECIDE AND WRITE BACK
+  station_t   ring_record;
   station_t   decide_record;
   station_t   next_record;
   config_t    decide_active;
@@ -362,6 +406,7 @@ module sched
   logic       start_ok;
   logic       copy;
   logic       apply_move;
+  logic       start_set;
   logic       start;
   logic       request;
   logic       group_valid;
@@ -372,12 +417,25 @@ module sched
   logic       push;
   logic [8:0] start_code;
 
-  assign decide_record = ring_q[DECIDE_POSITION];
+  // MOVE
+  // The compare stage already tested this sample's boundary with the moved offsets.
+  assign ring_record = ring_q[DECIDE_POSITION];
+  assign apply_move = decide_move_q[0] & ~clearing;
+  assign move_taken = decide_pending_q;
+
+  always_comb begin
+    decide_record = ring_record;
+    if (apply_move) begin
+      decide_record.active.offset = decide_offset_q ^ RESET_OFFSET;
+      decide_record.shadow.offset = decide_shadow_offset_q ^ RESET_OFFSET;
+    end
+  end
+
   assign decide_active = decide_record.active ^ CONFIG_RESET;
   assign decide_station = turn_q - DECIDE_POSITION;
   assign processing = decide_sweep_q & ~clearing;
   assign group_open = decide_record.open & ~mb_hold;
-  assign busy = decide_record.open | queued_q[decide_station] | in_pass_q[decide_station];
+  assign busy = decide_record.open | queued_q[decide_station] | (in_pass_q[decide_station] & ~decide_pending_q);
   assign slots_used = (decide_station == 4'd0) ? 4'd0 : slots_q;
 
   always_comb begin
@@ -386,7 +444,7 @@ module sched
     boundary = 1'b0;
     start_ok = 1'b0;
     copy = 1'b0;
-    apply_move = 1'b0;
+    start_set = 1'b0;
     start = 1'b0;
     request = 1'b0;
     group_valid = 1'b0;
@@ -406,25 +464,29 @@ module sched
       if (decide_record.written)
         next_record.active = decide_record.shadow;
       next_record.written = 1'b0;
+      next_record.offset_written = 1'b0;
       next_record.phase = 17'd0;
     end else if (processing) begin
       boundary = (decide_hit_a_q | decide_hit_b_q) & ~mb_hold;
       start_ok = boundary & ~busy;
       copy = start_ok & decide_record.written;
-      apply_move = start_ok & ~decide_record.written & (decide_move_q == MOVE_UP || decide_move_q == MOVE_DOWN);
 
       // CONFIGURATION AT THE BOUNDARY
+      // After a copy the start test is made again with the copied offset and GRI.
       if (copy) begin
         next_record.active = decide_record.shadow;
         next_record.written = 1'b0;
-      end
-      if (apply_move) begin
-        next_record.active.offset = decide_offset_q ^ RESET_OFFSET;
-        next_record.shadow.offset = decide_offset_q ^ RESET_OFFSET;
+        next_record.offset_written = 1'b0;
       end
       next_active = next_record.active ^ CONFIG_RESET;
-      start = start_ok & next_active.enable;
-      start_code = phase_code(next_active.master, decide_hit_b_q);
+      if (copy) begin
+        start = start_ok & next_active.enable & (decide_hit_shadow_a_q | decide_hit_shadow_b_q);
+        start_set = decide_hit_shadow_b_q;
+      end else begin
+        start = start_ok & next_active.enable;
+        start_set = decide_hit_b_q;
+      end
+      start_code = phase_code(next_active.master, start_set);
 
       // WINDOW AND SLOT
       request = start | (group_open & decide_in_window_q);
@@ -435,7 +497,7 @@ module sched
       // GROUP PROGRESS
       if (start) begin
         next_record.open = 1'b1;
-        next_record.set = decide_hit_b_q;
+        next_record.set = start_set;
         next_record.window = 4'd0;
         next_record.elapsed = 16'd1;
         next_record.valid = ~overflow;
@@ -578,25 +640,28 @@ module sched
       queued_q <= '0;
       in_pass_q <= '0;
     end else begin
-      if (copy || apply_move)
+      if (move_taken)
         move_pending_q[decide_station] <= 2'b00;
       if (track_done)
-        move_pending_q[track_station] <= track_move;
+        move_pending_q[track_station] <= track_move[0] ? track_move : 2'b00;
 
-      if (copy) begin
+      // A move stands through a copy unless the host's offset replaced it.
+      if (copy)
         fresh_q[decide_station] <= 1'b1;
-        moved_q[decide_station] <= 2'b00;
-      end else if (apply_move) begin
+      if (apply_move)
         moved_q[decide_station] <= decide_move_q;
-      end
+      else if (copy && decide_record.offset_written)
+        moved_q[decide_station] <= 2'b00;
 
       if (mb_hold)
         queued_q <= '0;
       else if (push)
         queued_q[decide_station] <= 1'b1;
 
-      if (track_done)
+      if (track_done && !track_move[0])
         in_pass_q[track_station] <= 1'b0;
+      if (move_taken)
+        in_pass_q[decide_station] <= 1'b0;
 
       if (pop) begin
         queued_q[q_station] <= 1'b0;

@@ -54,10 +54,11 @@ module steer
   localparam int BUFFER_DEPTH = (MULTIPLIERS >= 4) ? 16 : 8;
   localparam int INDEX_BITS = $clog2(BUFFER_DEPTH);
 
-  localparam logic [1:0] READ_NONE = 2'd0;
-  localparam logic [1:0] READ_WEIGHTS = 2'd1;
-  localparam logic [1:0] READ_CONSTRAINT = 2'd2;
-  localparam logic [1:0] READ_STATS = 2'd3;
+  localparam logic [2:0] READ_NONE = 3'd0;
+  localparam logic [2:0] READ_WEIGHTS = 3'd1;
+  localparam logic [2:0] READ_CONSTRAINT = 3'd2;
+  localparam logic [2:0] READ_STATS = 3'd3;
+  localparam logic [2:0] READ_FRACTIONS = 3'd4;
 
   function automatic logic [15:0] scale(input logic [31:0] sum, input logic [3:0] shift);
     logic signed [31:0] shifted;
@@ -94,7 +95,9 @@ module steer
   logic [3:0]  next_mu_q;
   logic [3:0]  next_shift_q;
   logic [63:0] next_weights_q;
-  logic        load_q;            // weight read for it still to be sent
+  logic [63:0] next_fractions_q;
+  logic        load_q;            // weight reads for it still to be sent
+  logic        load_step_q;       // 0 weights, 1 fractions
 
   // PASS IN THE ENGINE
   logic [3:0]  station_q;
@@ -122,8 +125,8 @@ module steer
   logic        port_write;
   logic [5:0]  port_addr;
   logic [63:0] port_wdata;
-  logic [1:0]  port_read;
-  logic [1:0]  read_tag_q [3];
+  logic [2:0]  port_read;
+  logic [2:0]  read_tag_q [3];
 
   // STACK READS
   logic        read_pending_q;    // a popped pass whose reads have not begun
@@ -156,6 +159,7 @@ module steer
   logic        engine_busy;
   logic        engine_finish;
   logic [63:0] engine_weights;
+  logic [63:0] engine_fractions;
   logic        engine_y_write;
   logic        engine_p_write;
   logic [15:0] engine_y;
@@ -193,29 +197,36 @@ module steer
   // The next pass is taken once the current one no longer needs next_weights_q.
   assign q_ready = ~next_valid_q & ~setup_q & ~read_pending_q & ~rx_clear;
   assign pop = q_valid & q_ready;
-  assign start = next_valid_q & next_loaded_q & ~engine_busy & y_ready & ~rx_clear;
+  // The engine's fractions are written back last, so the next pass waits for the write-back.
+  assign start = next_valid_q & next_loaded_q & ~engine_busy & ~done_q & ~back_q & y_ready & ~rx_clear;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       next_valid_q <= 1'b0;
       next_loaded_q <= 1'b0;
       load_q <= 1'b0;
+      load_step_q <= 1'b0;
     end else if (rx_clear) begin
       next_valid_q <= 1'b0;
       next_loaded_q <= 1'b0;
       load_q <= 1'b0;
+      load_step_q <= 1'b0;
     end else if (pop) begin
       next_valid_q <= 1'b1;
       next_loaded_q <= ~station_valid_q[q_station] | q_cfg_new;
       load_q <= station_valid_q[q_station] & ~q_cfg_new;
+      load_step_q <= 1'b0;
     end else begin
       if (start) begin
         next_valid_q <= 1'b0;
       end
       if (port_read == READ_WEIGHTS) begin
+        load_step_q <= 1'b1;
+      end
+      if (port_read == READ_FRACTIONS) begin
         load_q <= 1'b0;
       end
-      if (wmem_rdata_valid && read_tag_q[2] == READ_WEIGHTS) begin
+      if (wmem_rdata_valid && read_tag_q[2] == READ_FRACTIONS) begin
         next_loaded_q <= 1'b1;
       end
     end
@@ -232,8 +243,11 @@ module steer
       next_mu_q <= mu_shift;
       next_shift_q <= stack_shift;
       next_weights_q <= constraint_flat[64*q_station +: 64];
+      next_fractions_q <= '0;
     end else if (wmem_rdata_valid && read_tag_q[2] == READ_WEIGHTS) begin
       next_weights_q <= wmem_rdata;
+    end else if (wmem_rdata_valid && read_tag_q[2] == READ_FRACTIONS) begin
+      next_fractions_q <= wmem_rdata;
     end
   end
 
@@ -360,7 +374,7 @@ module steer
       case (back_step_q)
         2'd1: port_wdata = constraint_q;
         2'd2: port_wdata = {out_energy_q, ref_energy_q};
-        default: port_wdata = '0;
+        default: port_wdata = engine_fractions;
       endcase
     end else if (setup_q && !defaults_q) begin
       port_req = 1'b1;
@@ -368,8 +382,8 @@ module steer
       port_read = setup_step_q ? READ_STATS : READ_CONSTRAINT;
     end else if (load_q) begin
       port_req = 1'b1;
-      port_addr = {next_station_q, 2'd0};
-      port_read = READ_WEIGHTS;
+      port_addr = {next_station_q, load_step_q ? 2'd3 : 2'd0};
+      port_read = load_step_q ? READ_FRACTIONS : READ_WEIGHTS;
     end
   end
 
@@ -512,6 +526,7 @@ module steer
     .clear          (rx_clear),
     .start          (start),
     .start_weights  (next_weights_q),
+    .start_fractions (next_fractions_q),
     .start_mu_shift (next_mu_q),
     .constraints    (constraint_q),
     .point_valid    (count_q != '0),
@@ -521,6 +536,7 @@ module steer
     .busy           (engine_busy),
     .finish         (engine_finish),
     .weights        (engine_weights),
+    .fractions      (engine_fractions),
     .y_write        (engine_y_write),
     .p_write        (engine_p_write),
     .y              (engine_y),

@@ -9,6 +9,7 @@ module steer_engine
   input  logic        clear,
   input  logic        start,
   input  logic [63:0] start_weights,
+  input  logic [63:0] start_fractions,
   input  logic [3:0]  start_mu_shift,
   input  logic [63:0] constraints,
   input  logic        point_valid,
@@ -18,6 +19,7 @@ module steer_engine
   output logic        busy,
   output logic        finish,
   output logic [63:0] weights,
+  output logic [63:0] fractions,
   output logic        y_write,
   output logic        p_write,
   output logic [15:0] y,
@@ -42,6 +44,15 @@ module steer_engine
   localparam int LMS_DELAY = (USED == 6) ? STEER_LMS_DELAY + 1 : STEER_LMS_DELAY;
   localparam int LAST_POINT = WINDOW_POINTS - 1;
   localparam int LAST_INTERVAL = LAST_POINT + 2;   // two empty intervals let the last update land
+
+  // Gain hold at the end of a pass: the products C_i*W_i go out in GROUPS steps and are summed, the
+  // gain error is registered, then the products error*C_i go out and correct the weights.
+  localparam int GROUPS = (4 + USED - 1) / USED;
+  localparam int ERROR_STEP = GROUPS + 2;
+  localparam int CORRECT_STEP = GROUPS + 3;
+  localparam int LAND_STEP = GROUPS + 5;
+  localparam int HOLD_LAST = 2 * GROUPS + 4;
+  localparam int FRACTION_BITS = 14;
 
   localparam logic [1:0] KIND_Y = 2'd0;
   localparam logic [1:0] KIND_P = 2'd1;
@@ -136,6 +147,32 @@ module steer_engine
     return code;
   endfunction
 
+  // Full-precision weight minus product / 2^shift, rounded to nearest with halves up. The bit below
+  // the kept ones is the rounding increment, so no separate adder is needed.
+  function automatic logic [15+FRACTION_BITS:0] adapt(input logic [15+FRACTION_BITS:0] base,
+                                                      input logic [31:0] product, input logic [3:0] shift);
+    logic signed [32:0] scaled;
+    logic signed [33:0] difference;
+    scaled = $signed({product, 1'b0}) >>> shift;
+    difference = 34'($signed(base)) - 34'($signed(scaled[32:1])) - 34'({1'b0, scaled[0]});
+    if (difference[33:15+FRACTION_BITS] != {(19-FRACTION_BITS){difference[33]}}) begin
+      return difference[33] ? {1'b1, {(15+FRACTION_BITS){1'b0}}} : {1'b0, {(15+FRACTION_BITS){1'b1}}};
+    end
+    return difference[15+FRACTION_BITS:0];
+  endfunction
+
+  // Weight minus product / 2^14, rounded to nearest with halves up.
+  function automatic logic [15:0] correct(input logic [15:0] base, input logic [31:0] product);
+    logic signed [18:0] scaled;
+    logic signed [19:0] difference;
+    scaled = $signed(product[31:13]);
+    difference = 20'($signed(base)) - 20'($signed(scaled[18:1])) - 20'({1'b0, scaled[0]});
+    if (difference[19:15] != {5{difference[19]}}) begin
+      return difference[19] ? 16'h8000 : 16'h7FFF;
+    end
+    return difference[15:0];
+  endfunction
+
   function automatic logic [15:0] update(input logic [15:0] base, input logic [31:0] product, input logic [3:0] shift);
     logic signed [17:0] step;
     logic signed [18:0] difference;
@@ -160,6 +197,11 @@ module steer_engine
   logic [15:0]        window_ns_q [WINDOW];
   logic [15:0]        window_ew_q [WINDOW];
   logic [15:0]        weight_q [4];
+  logic [FRACTION_BITS-1:0] fraction_q [4];
+  logic               hold_q;        // gain hold after the last update
+  logic [3:0]         hold_step_q;
+  logic signed [35:0] gain_q;
+  logic [15:0]        error_q;
   logic [15:0]        v_q [4];
   logic [15:0]        y_q;
   logic [15:0]        p_q;
@@ -176,10 +218,12 @@ module steer_engine
   logic [15:0]        product_addend_q [USED];
   logic [31:0]        product [USED];
   logic [15:0]        result [USED];
+  logic [15+FRACTION_BITS:0] adapted [USED];
   logic [15:0]        constraint_word [4];
 
   // ENTRY TO THE NEXT INTERVAL
   logic               at_end;
+  logic               updates_end;
   logic signed [8:0]  interval_now;
   logic signed [8:0]  interval_next;
   logic               need_point;
@@ -194,15 +238,17 @@ module steer_engine
   for (genvar i = 0; i < 4; i++) begin : g_constraint
     assign constraint_word[i] = constraints[16*i +: 16];
     assign weights[16*i +: 16] = weight_q[i];
+    assign fractions[16*i +: 16] = 16'(fraction_q[i]);
   end
 
-  assign at_end = start | (busy_q & (cycle_q == last_q));
+  assign at_end = start | (busy_q & ~hold_q & (cycle_q == last_q));
   assign interval_now = start ? 9'(-(LOOKAHEAD + 1)) : interval_q;
   assign interval_next = interval_now + 9'sd1;
-  assign finish = ~start & busy_q & (cycle_q == last_q) & (interval_q == 9'(LAST_INTERVAL));
+  assign updates_end = ~start & busy_q & ~hold_q & (cycle_q == last_q) & (interval_q == 9'(LAST_INTERVAL));
+  assign finish = ~start & hold_q & (hold_step_q == 4'(HOLD_LAST));
   assign need_point = interval_next <= 9'(LAST_POINT - LOOKAHEAD);
-  assign stall = at_end & ~finish & need_point & ~point_valid;
-  assign enter = at_end & ~finish & ~stall;
+  assign stall = at_end & ~updates_end & need_point & ~point_valid;
+  assign enter = at_end & ~updates_end & ~stall;
   assign point_take = enter & need_point;
   assign busy = busy_q;
 
@@ -261,10 +307,13 @@ module steer_engine
       last_q <= '0;
       point_on_q <= '0;
       late_on_q <= '0;
+      hold_q <= 1'b0;
+      hold_step_q <= '0;
     end else if (clear) begin
       busy_q <= 1'b0;
       point_on_q <= '0;
       late_on_q <= '0;
+      hold_q <= 1'b0;
     end else if (enter) begin
       busy_q <= 1'b1;
       interval_q <= interval_next;
@@ -279,8 +328,14 @@ module steer_engine
       last_q <= '0;
       point_on_q <= '0;
       late_on_q <= '0;
+    end else if (updates_end) begin
+      hold_q <= 1'b1;
+      hold_step_q <= '0;
     end else if (finish) begin
       busy_q <= 1'b0;
+      hold_q <= 1'b0;
+    end else if (hold_q) begin
+      hold_step_q <= hold_step_q + 4'd1;
     end else if (busy_q) begin
       cycle_q <= cycle_q + 3'd1;
     end
@@ -356,6 +411,22 @@ module steer_engine
           tag.point = 7'(interval_q + 9'(code.offset));
         end
       end
+      if (hold_q) begin
+        operand_a[m] = '0;
+        operand_b[m] = '0;
+        addend[m] = '0;
+        tag = '0;
+        for (int step = 0; step < GROUPS; step++) begin
+          if (step * USED + m < 4 && hold_step_q == 4'(step)) begin
+            operand_a[m] = constraint_word[step * USED + m];
+            operand_b[m] = weight_q[step * USED + m];
+          end
+          if (step * USED + m < 4 && hold_step_q == 4'(CORRECT_STEP + step)) begin
+            operand_a[m] = constraint_word[step * USED + m];
+            operand_b[m] = error_q;
+          end
+        end
+      end
       issue_tag[m] = tag;
     end
 
@@ -385,14 +456,10 @@ module steer_engine
     end
 
     // UPDATE
-    // v_i = sat16(x_i - (p*C_i >>> 14)) and W_i = sat16(W_i - (y*v_i >>> (14 + MU_SHIFT))).
-    always_comb begin
-      if (product_tag_q[m].d) begin
-        result[m] = update(weight_q[product_tag_q[m].component], product[m], mu_q);
-      end else begin
-        result[m] = update(product_addend_q[m], product[m], 4'd0);
-      end
-    end
+    // v_i = sat16(x_i - (p*C_i >>> 14)), and the weight with its fraction bits less y*v_i / 2^MU_SHIFT.
+    assign result[m] = update(product_addend_q[m], product[m], 4'd0);
+    assign adapted[m] = adapt({weight_q[product_tag_q[m].component], fraction_q[product_tag_q[m].component]},
+                              product[m], mu_q);
 
   end
 
@@ -401,14 +468,52 @@ module steer_engine
     for (int i = 0; i < 4; i++) begin
       if (start) begin
         weight_q[i] <= start_weights[16*i +: 16];
+        fraction_q[i] <= start_fractions[16*i +: FRACTION_BITS];
       end
       for (int m = 0; m < USED; m++) begin
         if (product_tag_q[m].d && product_tag_q[m].component == 2'(i)) begin
-          weight_q[i] <= result[m];
+          {weight_q[i], fraction_q[i]} <= adapted[m];
         end
         if (product_tag_q[m].v && product_tag_q[m].component == 2'(i)) begin
           v_q[i] <= result[m];
         end
+      end
+      for (int step = 0; step < GROUPS; step++) begin
+        for (int m = 0; m < USED; m++) begin
+          if (step * USED + m == i && hold_q && hold_step_q == 4'(LAND_STEP + step)) begin
+            weight_q[i] <= correct(weight_q[i], product[m]);
+          end
+        end
+      end
+    end
+  end
+
+  // GAIN HOLD
+  // The update keeps C.W only in exact arithmetic, so at the end of every pass the weights are moved
+  // back along C onto C.W = |C|^2: error = (C.W - 2^28) / 2^14 rounded, W_i -= error*C_i / 2^14
+  // rounded. The sum starts from the rounding half and the unit gain taken off.
+  always_ff @(posedge clk) begin
+    if (updates_end) begin
+      gain_q <= 36'sd8192 - 36'sd268435456;
+    end else if (hold_q) begin
+      for (int step = 0; step < GROUPS; step++) begin
+        if (hold_step_q == 4'(2 + step)) begin
+          logic signed [35:0] total;
+          total = gain_q;
+          for (int m = 0; m < USED; m++) begin
+            if (step * USED + m < 4) begin
+              total = total + 36'($signed(product[m]));
+            end
+          end
+          gain_q <= total;
+        end
+      end
+    end
+    if (hold_q && hold_step_q == 4'(ERROR_STEP)) begin
+      if (gain_q[35:29] != {7{gain_q[35]}}) begin
+        error_q <= gain_q[35] ? 16'h8000 : 16'h7FFF;
+      end else begin
+        error_q <= gain_q[29:14];
       end
     end
   end
