@@ -90,7 +90,8 @@
       "+test=ninth_pulse",
       "+test=queue_race",
       "+test=cfg_midgroup",
-      "+test=quadrature"
+      "+test=quadrature",
+      "+test=offset_boundary"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,3 +1,5 @@
+import math
+import random
 import re
 import sys
 from pathlib import Path
@@ -257,6 +259,110 @@ def test_stack_shift_floors_and_saturates():
     c = (16384, 0, 0, 0)
     result = model.steer_pass(ns, [0] * 128, c, c, stack_shift=3, mu_shift=6)
     assert result.y[:3] == [-2, 32767, -32768]
+
+
+# STEERING ENGINE ON A STEADY SIGNAL
+# Loran pulses along fixed loop directions with noise. The stack holds eight times the ADC codes,
+# so STACK_SHIFT 3 gives back codes.
+STACK_GAIN = 8
+PULSE_START = -0.32  # samples; the standard zero crossing falls at 11.68
+
+
+def pulse(n, start):
+    t = (n - start) * 2.5
+    if t <= 0:
+        return 0.0
+    return (t / 65) ** 2 * math.exp(2 - 2 * t / 65) * math.sin(2 * math.pi * t / 10)
+
+
+def steady_stacks(rng, ground, ground_angle, noise, sky=0.0, sky_angle=0.0, sky_delay=0):
+    ns = []
+    ew = []
+    for n in range(128):
+        g = ground * pulse(n, PULSE_START)
+        k = sky * pulse(n, PULSE_START + sky_delay)
+        ns.append(round(STACK_GAIN * (g * math.cos(ground_angle) + k * math.cos(sky_angle) + rng.gauss(0, noise))))
+        ew.append(round(STACK_GAIN * (g * math.sin(ground_angle) + k * math.sin(sky_angle) + rng.gauss(0, noise))))
+    return ns, ew
+
+
+def fixed_output(ns, ew, w):
+    a_ns = [model.sat16(word >> 3) for word in ns]
+    a_ew = [model.sat16(word >> 3) for word in ew]
+    out = []
+    for n in range(128):
+        x = (a_ns[n], a_ns[n - 1] if n else 0, a_ew[n], a_ew[n - 1] if n else 0)
+        out.append(model.sat16(sum(w[i] * x[i] for i in range(4)) >> 14))
+    return out
+
+
+def late_energy(y):
+    return sum(value * value for value in y[model.LATE_START:])
+
+
+def steady_crossing(y):
+    for n in range(10, 15):
+        if y[n - 1] < 0 <= y[n]:
+            return n - 1 + -y[n - 1] / (y[n] - y[n - 1])
+    return None
+
+
+@pytest.mark.parametrize("angle", [math.pi / 4, 0.0], ids=["c45", "c_ns"])
+@pytest.mark.parametrize("mu_shift", [4, 8])
+def test_lms_holds_unit_gain_and_crossing_on_a_steady_groundwave(angle, mu_shift):
+    c = (round(16384 * math.cos(angle)), 0, round(16384 * math.sin(angle)), 0)
+    norm = sum(value * value for value in c)
+    rng = random.Random(29)
+    w = c
+    gains = []
+    crossings = []
+    for _ in range(300):
+        ns, ew = steady_stacks(rng, 1200, angle, 40)
+        result = model.steer_pass(ns, ew, w, c, stack_shift=3, mu_shift=mu_shift)
+        w = result.weights
+        gains.append(sum(w[i] * c[i] for i in range(4)) / norm)
+        crossings.append(steady_crossing(result.y))
+    worst = max(abs(gain - 1) for gain in gains)
+    assert None not in crossings
+    drift = sum(crossings[-20:]) / 20 - sum(crossings[:20]) / 20
+    print(f"C {c}, MU_SHIFT {mu_shift}: final gain {gains[-1]:.4f}, largest deviation {worst:.4f}, "
+          f"W {w}, crossing drift {drift:.3f} samples")
+    assert worst <= 0.03, f"gain C.W/|C|^2 left 1 by {worst:.4f}, final {gains[-1]:.4f}"
+    assert abs(drift) < 0.1, f"steady crossing moved {drift:.3f} samples"
+
+
+@pytest.mark.parametrize("angle", [0.0, math.pi / 4], ids=["c_ns", "c45"])
+@pytest.mark.parametrize("mu_shift", [3, 4, 5, 6])
+def test_lms_reduces_late_skywave_energy(angle, mu_shift):
+    c = (round(16384 * math.cos(angle)), 0, round(16384 * math.sin(angle)), 0)
+    rng = random.Random(29)
+    w = c
+    engine = 0
+    fixed = 0
+    passes = 150
+
+    def stacks():
+        return steady_stacks(rng, 1000, angle, 10, sky=1500, sky_angle=angle + 1.2, sky_delay=70)
+
+    for index in range(passes):
+        ns, ew = stacks()
+        result = model.steer_pass(ns, ew, w, c, stack_shift=3, mu_shift=mu_shift)
+        w = result.weights
+        if index >= passes - 10:
+            engine += late_energy(result.y)
+            fixed += late_energy(fixed_output(ns, ew, c))
+    final = 0
+    final_fixed = 0
+    for _ in range(10):
+        ns, ew = stacks()
+        final += late_energy(fixed_output(ns, ew, w))
+        final_fixed += late_energy(fixed_output(ns, ew, c))
+    engine_db = 10 * math.log10(engine / fixed)
+    final_db = 10 * math.log10(final / final_fixed)
+    print(f"C {c}, MU_SHIFT {mu_shift}: W {w}, late energy against W = C: y {engine_db:.2f} dB, "
+          f"final weights {final_db:.2f} dB")
+    assert engine < fixed, f"late-window energy of y is {engine_db:.2f} dB against W = C"
+    assert final < final_fixed, f"late-window energy with the final weights is {final_db:.2f} dB against W = C"
 
 
 # TRACKER

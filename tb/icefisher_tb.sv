@@ -621,6 +621,7 @@ module icefisher_tb;
       "queue_race": test_queue_race();
       "cfg_midgroup": test_model_case("cfg_midgroup");
       "quadrature": test_quadrature();
+      "offset_boundary": test_offset_boundary();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

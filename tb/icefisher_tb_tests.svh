@@ -1104,3 +1104,50 @@
     check("quadrature OVERFLOW_COUNT", overflow_count, 0);
     check("quadrature SKIP_COUNT", skip_count, 0);
   endtask
+
+  // OFFSET WRITTEN BEFORE A BOUNDARY
+  // Station 10 at GRI 1400, offset 280, two pulses; ST_OFFSET = 1085 is written near sample 55.
+  // The boundary at 280 takes the new offset and starts nothing, so the one record is that of the
+  // group at 1085. The stream is quiet, so the tracker finds no crossing and pos stays at
+  // TRACK_POINT * 128.
+  task automatic test_offset_boundary();
+    logic [31:0] overflow_count;
+    logic [31:0] skip_count;
+    logic [7:0]  base;
+    int          pairs;
+    longint      stream_cycle;
+    base = REG_STATION + 8'(8 * 10);
+    regs_count = 0;
+    regs_list[regs_count++] = {base + 8'd1, 32'd1400};
+    regs_list[regs_count++] = {base + 8'd2, 32'd280};
+    regs_list[regs_count++] = {base + 8'd3, 32'h0080_0080};
+    regs_list[regs_count++] = {base, 32'h0000_0021};
+    regs_list[regs_count++] = {REG_CTRL, 32'h000C_0631};
+    initial_count = regs_count;
+    regs_list[regs_count++] = {WAIT_ADDRESS, 32'd550};
+    regs_list[regs_count++] = {base + 8'd2, 32'd1085};
+    regs_list[regs_count] = 40'hFF_FFFF_FFFF;
+    case_stations = '0;
+    case_stations[10] = 1'b1;
+    cache_configuration();
+
+    pairs = (1085 + 128 + 127 + 4) * 10;
+    u_adc.clear_stream(pairs);
+    for (int i = 0; i < pairs; i++)
+      u_adc.set_pair(i, 12'd0, 12'd0);
+    expected_records.delete();
+    expected_records.push_back({4'd10, 1'b0, 1'b0, 1'b0, 1'b0, 16'd1, 24'(1085 * 128 + 12 * 128), 16'd0});
+
+    start_chip();
+    lock_checking = 1'b1;
+    play_case(1'b1, 0);
+    stream_cycle = u_out.cycle;
+    finish_case("offset_boundary");
+    // The record is that of the group at 1085 only if it leaves after that group's last window.
+    if (u_out.record_count > 0 && u_out.start_cycles[0] < stream_cycle + longint'(1340) * SAMPLE_CYCLES)
+      error($sformatf("offset_boundary: the first record left %0d cycles after the stream started, before the group at sample 1085 ended (%0d cycles)",
+                      u_out.start_cycles[0] - stream_cycle, longint'(1340) * SAMPLE_CYCLES));
+    case_register_checks("offset_boundary", overflow_count, skip_count);
+    check("offset_boundary SKIP_COUNT", skip_count, 0);
+    expect_register(base + 8'd2, 32'd1085, "offset_boundary ST_OFFSET");
+  endtask

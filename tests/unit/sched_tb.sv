@@ -48,7 +48,15 @@ module sched_tb;
 
   int errors = 0;
 
+  // Once the design and the reference part, every later sample fails too, so only the first
+  // messages are shown.
   task automatic fail(input string message);
+    if (errors < 40)
+      $display("BENCH FAIL %s", message);
+    errors++;
+  endtask
+
+  task automatic fail_check(input string message);
     $display("BENCH FAIL %s", message);
     errors++;
   endtask
@@ -68,14 +76,16 @@ module sched_tb;
     config_t     active;
     config_t     shadow;
     bit          written;
+    bit          offset_written;   // ST_OFFSET since the last boundary
     int          phase;
     int          elapsed;
     int          window;
     bit          open;
     bit          set;
     bit          valid;
-    int          move;       // pending: -1, 0, +1
+    int          move;       // applied since the last start: -1, 0, +1
     int          moved;
+    int          start_offset;
     bit          fresh;
     bit          queued;
     bit          in_pass;
@@ -108,6 +118,7 @@ module sched_tb;
     for (int s = 0; s < 16; s++) begin
       st[s].active = st[s].shadow;
       st[s].written = 0;
+      st[s].offset_written = 0;
       st[s].phase = 0;
       st[s].elapsed = 0;
       st[s].window = 0;
@@ -137,7 +148,10 @@ module sched_tb;
         st[s].shadow.pulses = pulses;
       end
       1: st[s].shadow.gri = data[15:0];
-      2: st[s].shadow.offset = data[16:0];
+      2: begin
+        st[s].shadow.offset = data[16:0];
+        st[s].offset_written = 1;
+      end
       3: begin
         st[s].shadow.spacing = (data[15:0] < 128) ? 128 : data[15:0];
         st[s].shadow.ninth = (data[31:16] < 128) ? 128 : data[31:16];
@@ -158,6 +172,28 @@ module sched_tb;
     endcase
   endfunction
 
+  // A tracker move applies to the active and shadow offsets when the update ends, unless the host
+  // wrote ST_OFFSET since the last boundary.
+  function automatic void ref_move(int s, int move);
+    int two_gri;
+    int off;
+    if (st[s].offset_written) begin
+      st[s].move = 0;
+      return;
+    end
+    st[s].move = move;
+    if (move == 0)
+      return;
+    two_gri = 2 * st[s].active.gri;
+    off = st[s].active.offset;
+    if (move == 1)
+      off = (off == ((two_gri - 1) & 'h1FFFF)) ? 0 : (off + 1) & 'h1FFFF;
+    else
+      off = (off == 0) ? (two_gri - 1) & 'h1FFFF : off - 1;
+    st[s].active.offset = off;
+    st[s].shadow.offset = off;
+  endfunction
+
   // One decimated sample, stations in order, at most eight windows stacked.
   function automatic void ref_sample();
     int slots = 0;
@@ -165,7 +201,6 @@ module sched_tb;
     ref_skips = 0;
     ref_overflows = 0;
     for (int s = 0; s < 16; s++) begin
-      int  two_gri;
       int  off;
       bit  hit_a;
       bit  hit_b;
@@ -178,6 +213,7 @@ module sched_tb;
         if (st[s].written) begin
           st[s].active = st[s].shadow;
           st[s].written = 0;
+          st[s].offset_written = 0;
           st[s].fresh = 1;
           st[s].moved = 0;
           st[s].move = 0;
@@ -185,34 +221,34 @@ module sched_tb;
         st[s].phase = 0;
         continue;
       end
-      // offsets are 17-bit registers
-      two_gri = 2 * st[s].active.gri;
       off = st[s].active.offset;
-      if (st[s].move == 1)
-        off = (off == ((two_gri - 1) & 'h1FFFF)) ? 0 : (off + 1) & 'h1FFFF;
-      else if (st[s].move == -1)
-        off = (off == 0) ? (two_gri - 1) & 'h1FFFF : off - 1;
       hit_a = st[s].phase == off;
       hit_b = (st[s].phase == off + st[s].active.gri) || (st[s].phase + st[s].active.gri == off);
       busy = st[s].open || st[s].queued || st[s].in_pass;
       boundary = (hit_a || hit_b) && !hold;
       start = 0;
-      if (boundary && busy)
-        ref_skips++;
-      if (boundary && !busy) begin
-        if (st[s].written) begin
-          st[s].active = st[s].shadow;
-          st[s].written = 0;
-          st[s].fresh = 1;
-          st[s].moved = 0;
-          st[s].move = 0;
-        end else if (st[s].move != 0) begin
-          st[s].active.offset = off;
-          st[s].shadow.offset = off;
+      // At a boundary the shadow is taken first, busy or not, and the start test is made with the
+      // values it brings. A skip is a start that falls while the station is busy.
+      if (boundary && st[s].written) begin
+        st[s].active = st[s].shadow;
+        st[s].written = 0;
+        st[s].offset_written = 0;
+        st[s].fresh = 1;
+        st[s].moved = 0;
+        st[s].move = 0;
+        off = st[s].active.offset;
+        hit_a = st[s].phase == off;
+        hit_b = (st[s].phase == off + st[s].active.gri) || (st[s].phase + st[s].active.gri == off);
+      end
+      if (boundary && st[s].active.enable && (hit_a || hit_b)) begin
+        if (busy)
+          ref_skips++;
+        else begin
+          start = 1;
           st[s].moved = st[s].move;
           st[s].move = 0;
+          st[s].start_offset = st[s].active.offset;
         end
-        start = st[s].active.enable;
       end
       request = 0;
       point = 0;
@@ -299,32 +335,49 @@ module sched_tb;
   int      pass_left [$];
   bit      engine_on = 1'b1;
   bit      force_pop = 1'b0;
-  int      move_choice = 1;     // 0 none, 1 random
+  int      move_choice = 1;     // 0 none, 1 random, 2 planned_move
   int      pass_samples = 4;    // longest pass, in samples
+  int      planned_move [16];   // used once, then 0
+  bit      pass_held [16];      // the tracker update does not end while set
+
+  typedef struct {
+    int       station;
+    int       sample;
+    bit       set;
+    bit       cfg_new;
+    logic [1:0]  moved;
+    logic [16:0] offset;
+  } pop_t;
+
+  pop_t    pops [$];
 
   always @(posedge clk)
     if (rst_n) begin
       if (q_valid && q_ready) begin
         int s;
+        // The engine serves what the design popped, so a wrong pop still gets its tracker update.
+        pops.push_back('{station: int'(q_station), sample: sample_index, set: q_set, cfg_new: q_cfg_new,
+                         moved: q_moved, offset: q_offset});
+        pass_station.push_back(int'(q_station));
+        pass_left.push_back($urandom_range(0, pass_samples));
+        total_pops++;
+        total_cfg_new += q_cfg_new;
         if (ref_queue.size() == 0)
-          fail("pop with an empty reference queue");
+          fail($sformatf("pop of station %0d with an empty reference queue", q_station));
         else begin
           s = ref_queue.pop_front();
           if (q_station !== 4'(s))
             fail($sformatf("queue head %0d, want %0d", q_station, s));
+          // A cfg_new group's tracker update starts from defaults, so its move is not checked.
           if (q_set !== st[s].set || q_cfg_new !== st[s].fresh
-              || $signed(q_moved) !== 2'(st[s].moved) || q_offset !== 17'(st[s].active.offset))
+              || (!st[s].fresh && $signed(q_moved) !== 2'(st[s].moved)) || q_offset !== 17'(st[s].start_offset))
             fail($sformatf("station %0d attributes set %b new %b moved %b offset %0d, want %b %b %0d %0d",
                            s, q_set, q_cfg_new, q_moved, q_offset, st[s].set, st[s].fresh, st[s].moved,
-                           st[s].active.offset));
-          total_cfg_new += q_cfg_new;
+                           st[s].start_offset));
           st[s].queued = 0;
           st[s].in_pass = 1;
           st[s].fresh = 0;
           st[s].moved = 0;
-          pass_station.push_back(s);
-          pass_left.push_back($urandom_range(0, pass_samples));
-          total_pops++;
         end
       end
       q_ready <= force_pop || (engine_on && ($urandom_range(0, 3) == 0));
@@ -354,9 +407,15 @@ module sched_tb;
 
   task automatic finish_passes(input bit all);
     for (int i = pass_station.size() - 1; i >= 0; i--) begin
-      if (all || pass_left[i] == 0) begin
+      if (pass_held[pass_station[i]]) begin
+        continue;
+      end else if (all || pass_left[i] == 0) begin
         int move;
         move = (move_choice == 0) ? 0 : int'($urandom_range(0, 2)) - 1;
+        if (move_choice == 2) begin
+          move = planned_move[pass_station[i]];
+          planned_move[pass_station[i]] = 0;
+        end
         @(posedge clk);
         track_done <= 1'b1;
         track_station <= 4'(pass_station[i]);
@@ -364,7 +423,7 @@ module sched_tb;
         @(posedge clk);
         track_done <= 1'b0;
         st[pass_station[i]].in_pass = 0;
-        st[pass_station[i]].move = move;
+        ref_move(pass_station[i], move);
         total_moves += (move != 0);
         pass_station.delete(i);
         pass_left.delete(i);
@@ -506,6 +565,234 @@ module sched_tb;
     hold = 1'b0;
   endtask
 
+  // OFFSET AND BOUNDARY CHECKS
+  // Samples are counted from the first sample after the last clear_path, which has phase 0.
+  typedef struct {
+    int station;
+    int sample;
+  } start_t;
+
+  start_t  group_starts [$];
+  int      base_sample = 0;
+
+  always @(posedge clk)
+    if (rst_n && upd_valid && upd_first && upd_point == 0)
+      group_starts.push_back('{station: int'(upd_station), sample: sample_index});
+
+  task automatic restart(input int s);
+    for (int i = 0; i < 16; i++)
+      if (i != s)
+        host_write(i, 0, 32'd0);
+    clear_path();
+    base_sample = sample_index;
+    group_starts.delete();
+    pops.delete();
+    total_skips = 0;
+  endtask
+
+  task automatic run_to(input int sample);
+    run_samples(base_sample + sample - sample_index);
+  endtask
+
+  task automatic read_config(input int s, input int index, output logic [31:0] data);
+    @(posedge clk);
+    cfg_rd_station <= 4'(s);
+    cfg_rd_index <= 3'(index);
+    @(posedge clk);
+    #1;
+    data = cfg_rd_data;
+  endtask
+
+  task automatic expect_offset(input int s, input int want, input string when);
+    logic [31:0] data;
+    read_config(s, 2, data);
+    if (data !== 32'(want))
+      fail_check($sformatf("station %0d %s: ST_OFFSET reads %0d, want %0d", s, when, data, want));
+  endtask
+
+  // Every group start of station s in samples [from, to), against the list.
+  task automatic expect_starts(input int s, input int from, input int to, input int want [$]);
+    int seen [$];
+    string seen_text;
+    string want_text;
+    foreach (group_starts[i])
+      if (group_starts[i].station == s && group_starts[i].sample - base_sample >= from
+          && group_starts[i].sample - base_sample < to)
+        seen.push_back(group_starts[i].sample - base_sample);
+    seen_text = "";
+    foreach (seen[i])
+      seen_text = {seen_text, $sformatf(" %0d", seen[i])};
+    want_text = "";
+    foreach (want[i])
+      want_text = {want_text, $sformatf(" %0d", want[i])};
+    $display("station %0d groups start in samples %0d to %0d at:%s", s, from, to - 1, seen_text);
+    if (seen != want)
+      fail_check($sformatf("station %0d groups start at:%s, want:%s", s, seen_text, want_text));
+  endtask
+
+  // The queue entry of the group that started at a sample.
+  task automatic expect_pop(input int s, input int start, input bit set, input bit cfg_new, input int moved,
+                            input int offset);
+    bit found;
+    found = 0;
+    foreach (pops[i])
+      if (pops[i].station == s && !found && pops[i].sample - base_sample > start
+          && pops[i].sample - base_sample < start + 10 * 128) begin
+        found = 1;
+        $display("station %0d group at %0d: queued with set %0d cfg_new %0d moved %0d offset %0d", s, start,
+                 pops[i].set, pops[i].cfg_new, $signed(pops[i].moved), pops[i].offset);
+        if (pops[i].set !== set || pops[i].cfg_new !== cfg_new || pops[i].offset !== 17'(offset)
+            || (moved != 99 && $signed(pops[i].moved) !== 2'(moved)))
+          fail_check($sformatf("station %0d group at %0d: set %0d cfg_new %0d moved %0d offset %0d, want %0d %0d %0d %0d",
+                         s, start, pops[i].set, pops[i].cfg_new, $signed(pops[i].moved), pops[i].offset, set,
+                         cfg_new, moved, offset));
+      end
+    if (!found)
+      fail_check($sformatf("station %0d: no queue entry after the group at %0d", s, start));
+  endtask
+
+  task automatic expect_no_skip(input string what);
+    $display("%s: %0d skipped groups", what, total_skips);
+    if (total_skips != 0)
+      fail_check($sformatf("%s: %0d skipped groups, want 0", what, total_skips));
+  endtask
+
+  // A new offset, a new GRI and a disable, offset and enable sequence, each written before a
+  // boundary of the old configuration: nothing starts there, the first group starts where the
+  // new values put it.
+  task automatic test_boundary();
+    engine_on = 1'b1;
+    move_choice = 0;
+
+    host_write(10, 1, 32'd1400);
+    host_write(10, 2, 32'd280);
+    host_write(10, 3, {16'd128, 16'd128});
+    host_write(10, 0, {24'd0, 4'd2, 2'b00, 1'b0, 1'b1});
+    restart(10);
+    run_to(55);
+    host_write(10, 2, 32'd1085);
+    expect_offset(10, 280, "before the boundary at 280");
+    run_to(300);
+    expect_offset(10, 1085, "after the boundary at 280");
+    run_to(1500);
+    expect_starts(10, 0, 1500, '{1085});
+    expect_pop(10, 1085, 0, 1, 99, 1085);
+    expect_no_skip("ST_OFFSET 280 to 1085");
+
+    // GRI 1400 to 1500 after the set A group at 280: set B moves from 1680 to 1780
+    host_write(10, 2, 32'd280);
+    restart(10);
+    run_to(600);
+    host_write(10, 1, 32'd1500);
+    run_to(2100);
+    expect_starts(10, 0, 2100, '{280, 1780});
+    expect_pop(10, 280, 0, 1, 99, 280);
+    expect_pop(10, 1780, 1, 1, 99, 280);
+    expect_no_skip("ST_GRI 1400 to 1500");
+
+    // ENABLE 0, OFFSET 900, ENABLE 1 with one pulse, all before the set B boundary at 1680
+    host_write(10, 1, 32'd1400);
+    restart(10);
+    run_to(600);
+    host_write(10, 0, 32'd0);
+    host_write(10, 2, 32'd900);
+    host_write(10, 0, {24'd0, 4'd1, 2'b00, 1'b0, 1'b1});
+    run_to(2500);
+    expect_starts(10, 0, 2500, '{280, 2300});
+    expect_pop(10, 2300, 1, 1, 99, 900);
+    expect_no_skip("ST_CFG and ST_OFFSET 280 to 900");
+  endtask
+
+  // Plain moves of -1 and +1, then a host ST_OFFSET write after a move and one before it.
+  task automatic test_move();
+    engine_on = 1'b1;
+    move_choice = 2;
+    host_write(3, 1, 32'd300);
+    host_write(3, 2, 32'd100);
+    host_write(3, 3, {16'd128, 16'd128});
+    host_write(3, 0, {24'd0, 4'd1, 2'b00, 1'b0, 1'b1});
+    restart(3);
+    planned_move[3] = -1;
+    run_to(300);
+    expect_offset(3, 99, "after a move of -1");
+    planned_move[3] = 1;
+    run_to(600);
+    expect_offset(3, 100, "after a move of +1");
+    planned_move[3] = -1;
+    run_to(900);
+    expect_starts(3, 0, 900, '{100, 399, 700});
+    expect_pop(3, 399, 1, 0, -1, 99);
+    expect_pop(3, 700, 0, 0, 1, 100);
+
+    // the group at 700 ends with a move of -1, then the host writes 150: the boundary at 999
+    // takes 150, and the next group is the set B start of 150 at 1050
+    run_to(960);
+    expect_offset(3, 99, "after a move of -1");
+    host_write(3, 2, 32'd150);
+    expect_offset(3, 99, "after ST_OFFSET 150, before the boundary");
+    run_to(1010);
+    expect_offset(3, 150, "after the boundary at 999");
+
+    // the host writes 400 while the pass of the group at 1050 runs, which then asks for +1
+    pass_held[3] = 1'b1;
+    run_to(1195);
+    host_write(3, 2, 32'd400);
+    planned_move[3] = 1;
+    pass_held[3] = 1'b0;
+    run_to(1800);
+    expect_offset(3, 400, "after ST_OFFSET 400 and a move of +1");
+    expect_starts(3, 700, 1800, '{700, 1050, 1600});
+    expect_pop(3, 1050, 1, 1, 99, 150);
+    expect_pop(3, 1600, 0, 1, 99, 400);
+    expect_no_skip("moves and ST_OFFSET writes");
+  endtask
+
+  // Station 13 at GRI 1300 and offset 1521, so set B starts at 221 and 2821: the group at 2821 ends with a move of -1, then
+  // the host writes ST_CONSTRAINT_EW. The next group starts at 2600 + 1520 with cfg_new.
+  task automatic test_move_write();
+    engine_on = 1'b1;
+    move_choice = 2;
+    host_write(13, 1, 32'd1300);
+    host_write(13, 2, 32'd1521);
+    host_write(13, 3, {16'd128, 16'd128});
+    host_write(13, 0, {24'd0, 4'd1, 2'b00, 1'b0, 1'b1});
+    restart(13);
+    run_to(2700);
+    planned_move[13] = -1;
+    run_to(3000);
+    expect_offset(13, 1520, "after a move of -1");
+    host_write(13, 5, 32'd0);
+    expect_offset(13, 1520, "after the move and an ST_CONSTRAINT_EW write");
+    run_to(4400);
+    expect_offset(13, 1520, "after the next group");
+    expect_starts(13, 0, 4400, '{221, 1521, 2821, 4120});
+    expect_pop(13, 2821, 1, 0, 0, 1521);
+    expect_pop(13, 4120, 0, 1, 99, 1520);
+    expect_no_skip("move and ST_CONSTRAINT_EW write");
+  endtask
+
+  // A receive path clear after a move of +1 restarts the station at the moved offset.
+  task automatic test_move_clear();
+    engine_on = 1'b1;
+    move_choice = 2;
+    host_write(7, 1, 32'd300);
+    host_write(7, 2, 32'd100);
+    host_write(7, 3, {16'd128, 16'd128});
+    host_write(7, 0, {24'd0, 4'd1, 2'b00, 1'b0, 1'b1});
+    restart(7);
+    planned_move[7] = 1;
+    run_to(290);
+    expect_offset(7, 101, "after a move of +1");
+    restart(7);
+    expect_offset(7, 101, "after rx_clear");
+    run_to(400);
+    expect_starts(7, 0, 400, '{101});
+    expect_pop(7, 101, 0, 1, 99, 101);
+    expect_no_skip("move and rx_clear");
+  endtask
+
+  string test_name;
+
   initial begin
     reset_config.enable = 0;
     reset_config.master = 0;
@@ -523,6 +810,22 @@ module sched_tb;
     rst_n <= 1'b1;
     repeat (20) @(posedge clk);
     check_reads();
+
+    if ($value$plusargs("test=%s", test_name)) begin
+      case (test_name)
+        "boundary":   test_boundary();
+        "move":       test_move();
+        "move_write": test_move_write();
+        "move_clear": test_move_clear();
+        default:      fail($sformatf("unknown test %s", test_name));
+      endcase
+      $display("sched %s: %0d samples, %0d pops, %0d errors", test_name, sample_index, total_pops, errors);
+      if (errors == 0 && total_pops > 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL %0d errors", errors);
+      $finish;
+    end
 
     // 1. Window starts, signs and first flags of a master nine-pulse group, group A then B.
     //    Station 2: GRI 1300, OFFSET 40, SPACING 130, NINTH 150, a group of 1188 samples.
@@ -596,8 +899,8 @@ module sched_tb;
     // passes end with the chosen moves
     move_choice = 0;
     finish_passes(1'b1);
-    st[4].move = 1;
-    st[5].move = -1;
+    ref_move(4, 1);
+    ref_move(5, -1);
     @(posedge clk);
     track_done <= 1'b1;
     track_station <= 4'd4;

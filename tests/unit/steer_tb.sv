@@ -16,6 +16,7 @@ module steer_tb;
   int          extra_latency;      // added to the bus delay of every bank
   int          ready_percent;      // chance that the tracker is ready again in a cycle
   int          errors;
+  bit          exact;              // check y and wmem words against the literal model
   int          passes_done;
   longint      cycle;
 
@@ -140,6 +141,8 @@ module steer_tb;
   bit          in_pass [16];
   int          next_point [16];
   int          words_written [16];
+  int          written_w [16][4];    // weights of the last word 0 written
+  int          seen_y [16][128];     // y of the last pass
 
   function automatic int sat16(input longint value);
     if (value > 32767) begin
@@ -276,7 +279,9 @@ module steer_tb;
     if (e.cfg_new) begin
       model_valid[e.station] = 1'b0;
     end
-    model_pass(e.station, defaults, int'(stack_shift), int'(mu_shift));
+    if (exact) begin
+      model_pass(e.station, defaults, int'(stack_shift), int'(mu_shift));
+    end
     expect_set[e.station] = e.set;
     expect_cfg_new[e.station] = e.cfg_new;
     expect_moved[e.station] = e.moved;
@@ -357,9 +362,14 @@ module steer_tb;
     if (!in_pass[s] || next_point[s] != 128 || words_written[s] != word) begin
       $display("BENCH FAIL wmem write of station %0d word %0d out of turn", s, word);
       errors++;
-    end else if (data !== want) begin
+    end else if (exact && data !== want) begin
       $display("BENCH FAIL station %0d word %0d: %h, model %h", s, word, data, want);
       errors++;
+    end
+    if (word == 0) begin
+      for (int i = 0; i < 4; i++) begin
+        written_w[s][i] = int'($signed(data[16*i +: 16]));
+      end
     end
     words_written[s]++;
     if (word == 3) begin
@@ -399,11 +409,12 @@ module steer_tb;
       if (!in_pass[s] || int'(y_point) != next_point[s]) begin
         $display("BENCH FAIL y of station %0d point %0d out of order", s, y_point);
         errors++;
-      end else if ($signed(y) != 16'(expect_y[s][y_point]) || y_set != expect_set[s] || y_cfg_new != expect_cfg_new[s]
-                   || y_moved != expect_moved[s] || y_offset != expect_offset[s]) begin
+      end else if (exact && ($signed(y) != 16'(expect_y[s][y_point]) || y_set != expect_set[s] || y_cfg_new != expect_cfg_new[s]
+                   || y_moved != expect_moved[s] || y_offset != expect_offset[s])) begin
         $display("BENCH FAIL station %0d y[%0d] = %0d, model %0d", s, y_point, $signed(y), expect_y[s][y_point]);
         errors++;
       end
+      seen_y[s][y_point] = int'($signed(y));
       next_point[s] = int'(y_point) + 1;
     end
   end
@@ -518,10 +529,237 @@ module steer_tb;
     end
   endtask
 
+  // STEADY SIGNAL RUNS
+  // Loran pulses along fixed directions plus noise, one station passed many times. The stack
+  // holds eight times the ADC codes, so STACK_SHIFT 3 gives back codes.
+  localparam real STACK_GAIN = 8.0;
+  localparam real PI = 3.14159265358979;
+  localparam real PULSE_START = -0.32;   // samples; the standard zero crossing falls at 11.68
+
+  int unsigned noise_state;
+
+  // xorshift32, so that every run sees the same noise
+  function automatic real uniform();
+    noise_state = noise_state ^ (noise_state << 13);
+    noise_state = noise_state ^ (noise_state >> 17);
+    noise_state = noise_state ^ (noise_state << 5);
+    return real'(noise_state) / 4294967296.0;
+  endfunction
+
+  // Sum of twelve uniforms: zero mean, unit variance.
+  function automatic real gaussian();
+    real sum;
+    sum = 0.0;
+    for (int k = 0; k < 12; k++) begin
+      sum += uniform();
+    end
+    return sum - 6.0;
+  endfunction
+
+  // 100 kHz carrier under the t^2 exp(-2t/65 us) envelope, peak 1.0 at 65 us, rising zero
+  // crossing 30 us (12 samples) after the start.
+  function automatic real pulse(input int n, input real start);
+    real t;
+    t = (real'(n) - start) * 2.5;
+    if (t <= 0.0) begin
+      return 0.0;
+    end
+    return (t / 65.0) * (t / 65.0) * $exp(2.0 - 2.0 * t / 65.0) * $sin(2.0 * PI * t / 10.0);
+  endfunction
+
+  real ground_angle;
+  real ground_codes;
+  real sky_angle;
+  real sky_codes;
+  int  sky_delay;
+  real noise_codes;
+
+  task automatic fill_steady(input int s);
+    for (int n = 0; n < 128; n++) begin
+      real ground;
+      real sky;
+      real ns;
+      real ew;
+      ground = ground_codes * pulse(n, PULSE_START);
+      sky = sky_codes * pulse(n, PULSE_START + real'(sky_delay));
+      ns = ground * $cos(ground_angle) + sky * $cos(sky_angle) + noise_codes * gaussian();
+      ew = ground * $sin(ground_angle) + sky * $sin(sky_angle) + noise_codes * gaussian();
+      stack_ns[s][n] = int'(STACK_GAIN * ns);
+      stack_ew[s][n] = int'(STACK_GAIN * ew);
+    end
+  endtask
+
+  function automatic real gain_of(input int w [4], input int c [4]);
+    real along;
+    real norm;
+    along = 0.0;
+    norm = 0.0;
+    for (int i = 0; i < 4; i++) begin
+      along += real'(w[i]) * real'(c[i]);
+      norm += real'(c[i]) * real'(c[i]);
+    end
+    return along / norm;
+  endfunction
+
+  // y = sat16((sum of W_i x_i) >>> 14) on the station's stack as it stands
+  task automatic output_of(input int s, input int w [4], output int out [128]);
+    int a_ns [-1:127];
+    int a_ew [-1:127];
+    a_ns[-1] = 0;
+    a_ew[-1] = 0;
+    for (int n = 0; n < 128; n++) begin
+      a_ns[n] = sat16(longint'(stack_ns[s][n] >>> int'(stack_shift)));
+      a_ew[n] = sat16(longint'(stack_ew[s][n] >>> int'(stack_shift)));
+    end
+    for (int n = 0; n < 128; n++) begin
+      longint sum;
+      sum = longint'(w[0]) * a_ns[n] + longint'(w[1]) * a_ns[n-1] + longint'(w[2]) * a_ew[n]
+            + longint'(w[3]) * a_ew[n-1];
+      out[n] = sat16(sum >>> 14);
+    end
+  endtask
+
+  function automatic real late_energy(input int out [128]);
+    real sum;
+    sum = 0.0;
+    for (int n = LATE_START; n < 128; n++) begin
+      sum += real'(out[n]) * real'(out[n]);
+    end
+    return sum;
+  endfunction
+
+  // Rising zero crossing nearest the tracking point, in samples, or -1.
+  function automatic real crossing_of(input int out [128]);
+    for (int n = 10; n <= 14; n++) begin
+      if (out[n-1] < 0 && out[n] >= 0) begin
+        return real'(n - 1) + real'(-out[n-1]) / real'(out[n] - out[n-1]);
+      end
+    end
+    return -1.0;
+  endfunction
+
+  task automatic steady_pass(input int s, input bit cfg_new);
+    entry_t e;
+    fill_steady(s);
+    e.station = s;
+    e.set = 1'b0;
+    e.cfg_new = cfg_new;
+    e.moved = 2'b00;
+    e.offset = 17'd1000;
+    queue.push_back(e);
+    wait_idle(5000);
+  endtask
+
+  // Gain C.W / |C|^2 of every written-back weight set and the drift of the steady crossing
+  // between the means of the first and last 20 passes.
+  task automatic unit_gain_run(input int s, input real angle, input int mu, input int passes);
+    real worst;
+    real gain;
+    real first_mean;
+    real last_mean;
+    int  missing;
+    int  c [4];
+    c = '{int'(16384.0 * $cos(angle)), 0, int'(16384.0 * $sin(angle)), 0};
+    constraint_reg[s] = c;
+    mu_shift = 4'(mu);
+    ground_angle = angle;
+    ground_codes = 1200.0;
+    sky_codes = 0.0;
+    sky_angle = 0.0;
+    sky_delay = 0;
+    noise_codes = 40.0;
+    worst = 0.0;
+    first_mean = 0.0;
+    last_mean = 0.0;
+    missing = 0;
+    for (int p = 0; p < passes; p++) begin
+      real crossing;
+      steady_pass(s, p == 0);
+      gain = gain_of(written_w[s], c);
+      if ((gain > 1.0 ? gain - 1.0 : 1.0 - gain) > worst) begin
+        worst = (gain > 1.0) ? gain - 1.0 : 1.0 - gain;
+      end
+      crossing = crossing_of(seen_y[s]);
+      if (crossing < 0.0) begin
+        missing++;
+      end else if (p < 20) begin
+        first_mean += crossing / 20.0;
+      end else if (p >= passes - 20) begin
+        last_mean += crossing / 20.0;
+      end
+    end
+    $display("C = (%0d, %0d, %0d, %0d), MU_SHIFT %0d, %0d passes: final gain %.4f, largest deviation %.4f, W = (%0d, %0d, %0d, %0d)",
+             c[0], c[1], c[2], c[3], mu, passes, gain, worst, written_w[s][0], written_w[s][1], written_w[s][2],
+             written_w[s][3]);
+    $display("  steady crossing: %.3f over the first 20 passes, %.3f over the last 20, drift %.3f samples",
+             first_mean, last_mean, last_mean - first_mean);
+    if (worst > 0.03) begin
+      $display("BENCH FAIL C = (%0d, %0d, %0d, %0d), MU_SHIFT %0d: gain C.W/|C|^2 left 1 by %.4f within %0d passes, limit 0.03",
+               c[0], c[1], c[2], c[3], mu, worst, passes);
+      errors++;
+    end
+    if (missing > 0 || (last_mean > first_mean ? last_mean - first_mean : first_mean - last_mean) >= 0.1) begin
+      $display("BENCH FAIL C = (%0d, %0d, %0d, %0d), MU_SHIFT %0d: steady crossing moved %.3f samples (%0d passes without one), limit 0.1",
+               c[0], c[1], c[2], c[3], mu, last_mean - first_mean, missing);
+      errors++;
+    end
+  endtask
+
+  // Groundwave along C and a skywave 1.2 rad away, 70 samples later, for C along NS (the reset
+  // constraint) and at 45 degrees. After the adaptation, the
+  // late-window energy of the engine's y over the last 10 passes and that of the final weights
+  // must both be below what W = C gives on the same stacks.
+  task automatic skywave_run(input int s, input real angle, input int mu, input int passes);
+    int  c [4];
+    int  out [128];
+    real engine_energy;
+    real fixed_energy;
+    real final_energy;
+    real final_fixed;
+    c = '{int'(16384.0 * $cos(angle)), 0, int'(16384.0 * $sin(angle)), 0};
+    constraint_reg[s] = c;
+    mu_shift = 4'(mu);
+    ground_angle = angle;
+    ground_codes = 1000.0;
+    sky_angle = angle + 1.2;
+    sky_codes = 1500.0;
+    sky_delay = 70;
+    noise_codes = 10.0;
+    engine_energy = 0.0;
+    fixed_energy = 0.0;
+    for (int p = 0; p < passes; p++) begin
+      steady_pass(s, p == 0);
+      if (p >= passes - 10) begin
+        engine_energy += late_energy(seen_y[s]);
+        output_of(s, c, out);
+        fixed_energy += late_energy(out);
+      end
+    end
+    final_energy = 0.0;
+    final_fixed = 0.0;
+    for (int k = 0; k < 10; k++) begin
+      fill_steady(s);
+      output_of(s, written_w[s], out);
+      final_energy += late_energy(out);
+      output_of(s, c, out);
+      final_fixed += late_energy(out);
+    end
+    $display("skywave, C = (%0d, %0d, %0d, %0d), MU_SHIFT %0d, %0d passes: W = (%0d, %0d, %0d, %0d), late energy against W = C: engine y %.2f dB, final weights %.2f dB",
+             c[0], c[1], c[2], c[3], mu, passes, written_w[s][0], written_w[s][1], written_w[s][2], written_w[s][3],
+             10.0 * $log10(engine_energy / fixed_energy), 10.0 * $log10(final_energy / final_fixed));
+    if (engine_energy >= fixed_energy || final_energy >= final_fixed) begin
+      $display("BENCH FAIL skywave, C = (%0d, %0d, %0d, %0d), MU_SHIFT %0d: late-window energy after %0d passes is not below that of W = C (%.2f dB, %.2f dB)",
+               c[0], c[1], c[2], c[3], mu, passes, 10.0 * $log10(engine_energy / fixed_energy), 10.0 * $log10(final_energy / final_fixed));
+      errors++;
+    end
+  endtask
+
   // SEQUENCE
   initial begin
     longint interval;
     errors = 0;
+    exact = 1'b1;
+    noise_state = 32'd2463534242;
     cycle = 0;
     passes_done = 0;
     if (!$value$plusargs("seed=%d", seed)) begin
@@ -605,6 +843,18 @@ module steer_tb;
       check_valid_bits();
       round(2, 4, 1'b0, interval);
       check_valid_bits();
+    end else if (test == "unit_gain") begin
+      exact = 1'b0;
+      unit_gain_run(1, PI / 4.0, 4, 300);
+      unit_gain_run(2, PI / 4.0, 8, 300);
+      unit_gain_run(3, 0.0, 4, 300);
+      unit_gain_run(4, 0.0, 8, 300);
+    end else if (test == "skywave") begin
+      exact = 1'b0;
+      for (int mu = 3; mu <= 6; mu++) begin
+        skywave_run(mu, 0.0, mu, 150);
+        skywave_run(mu + 8, PI / 4.0, mu, 150);
+      end
     end else begin
       $display("BENCH FAIL unknown test %s", test);
       errors++;
@@ -622,6 +872,10 @@ module steer_tb;
 
   // WATCHDOG
   initial begin
+    string name;
+    if ($value$plusargs("test=%s", name) && (name == "unit_gain" || name == "skywave")) begin
+      #(period_ns * 2000000.0);
+    end
     #(period_ns * 400000.0);
     $display("BENCH FAIL watchdog");
     $finish;

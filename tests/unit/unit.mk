@@ -9,7 +9,8 @@ UNIT_PASS := BENCH PASS
 
 # Plusargs of each run, where a bench has more than its default run
 UNIT_ARGS_out_port := none +aligned
-UNIT_ARGS_steer := +test=throughput +test=stalls +test=clear
+UNIT_ARGS_steer := +test=throughput +test=stalls +test=clear +test=unit_gain +test=skywave
+UNIT_ARGS_sched := none +test=boundary +test=move +test=move_write +test=move_clear
 
 # SOURCES
 # The chip and core levels are left out, so no pad models are needed. FUNCTIONAL selects the SRAM
