@@ -909,31 +909,51 @@
     return sat16(total >>> 15);
   endfunction
 
-  // y[0..127] of one pass; weights in, adapted weights out.
-  function automatic void tap_pass(input longint stack_ns [128], input longint stack_ew [128], inout longint w [4],
+  function automatic longint sat30(input longint value);
+    if (value > 536870911)
+      return 536870911;
+    if (value < -536870912)
+      return -536870912;
+    return value;
+  endfunction
+
+  // z / 2^k to nearest, halves up
+  function automatic longint round_shift(input longint z, input int k);
+    if (k == 0)
+      return z;
+    return (z >>> k) + ((z >>> (k - 1)) & 1);
+  endfunction
+
+  // y[0..127] of one pass. The weights are full values U = W * 2^14 + F, so the fraction bits
+  // carry over to the next pass as they do in wmem.
+  function automatic void tap_pass(input longint stack_ns [128], input longint stack_ew [128], inout longint u [4],
                                    input longint c [4], output longint y [128]);
     longint a_ns [128];
     longint a_ew [128];
     longint d [128][4];
     longint x [4];
+    longint w [4];
     longint total;
     longint p;
     longint v;
+    longint e;
     for (int n = 0; n < 128; n++) begin
       a_ns[n] = sat16(stack_ns[n] >>> TAP_STACK_SHIFT);
       a_ew[n] = sat16(stack_ew[n] >>> TAP_STACK_SHIFT);
     end
+
+    // points, with the update of point n in the weights from point n + 2
     for (int n = 0; n < 128; n++) begin
       if (n - 2 >= 64)
         for (int i = 0; i < 4; i++)
-          w[i] = sat16(w[i] - d[n - 2][i]);
+          u[i] = sat30(u[i] - d[n - 2][i]);
       x[0] = a_ns[n];
       x[1] = n > 0 ? a_ns[n - 1] : 0;
       x[2] = a_ew[n];
       x[3] = n > 0 ? a_ew[n - 1] : 0;
       total = 0;
       for (int i = 0; i < 4; i++)
-        total += w[i] * x[i];
+        total += (u[i] >>> 14) * x[i];
       y[n] = sat16(total >>> 14);
       if (n >= 64) begin
         total = 0;
@@ -942,13 +962,23 @@
         p = sat16(total >>> 14);
         for (int i = 0; i < 4; i++) begin
           v = sat16(x[i] - ((p * c[i]) >>> 14));
-          d[n][i] = (y[n] * v) >>> (14 + TAP_MU_SHIFT);
+          d[n][i] = round_shift(y[n] * v, TAP_MU_SHIFT);
         end
       end
     end
     for (int n = 126; n < 128; n++)
       for (int i = 0; i < 4; i++)
-        w[i] = sat16(w[i] - d[n][i]);
+        u[i] = sat30(u[i] - d[n][i]);
+
+    // gain back to C.W = 2^28 on the integer weights
+    total = 0;
+    for (int i = 0; i < 4; i++) begin
+      w[i] = u[i] >>> 14;
+      total += c[i] * w[i];
+    end
+    e = sat16(round_shift(total - (longint'(1) << 28), 14));
+    for (int i = 0; i < 4; i++)
+      u[i] = sat16(w[i] - round_shift(e * c[i], 14)) * 16384 + (u[i] & 16'h3FFF);
   endfunction
 
   // Tracker state: pos, rate, lock count, group count.
@@ -1038,7 +1068,7 @@
     expected_records.delete();
     found_later = 0;
     for (int t = 0; t < 2; t++) begin
-      longint w [4];
+      longint u [4];
       longint c [4];
       longint state [4];
       int start;
@@ -1049,7 +1079,7 @@
       moved = 0;
       for (int i = 0; i < 4; i++) begin
         c[i] = tap_constraints[t][i];
-        w[i] = c[i];
+        u[i] = c[i] * 16384;
       end
       state = '{TAP_TRACK_POINT * 128, 0, 0, 0};
       for (int g = 0; g < TAP_GROUPS; g++) begin
@@ -1062,7 +1092,7 @@
           stack_ns[n] = decimated(ns_stream, start + n);
           stack_ew[n] = decimated(ew_stream, start + n);
         end
-        tap_pass(stack_ns, stack_ew, w, c, y);
+        tap_pass(stack_ns, stack_ew, u, c, y);
         record = tap_track(state, y, tap_stations[t], g % 2, moved, offset, move);
         if (g > 0 && record[57])
           found_later++;

@@ -83,10 +83,12 @@ module sched_tb;
     bit          open;
     bit          set;
     bit          valid;
-    int          move;       // applied since the last start: -1, 0, +1
-    int          moved;
+    int          move;       // applied and not yet carried by a queued group: -1, 0, +1
+    int          moved;      // carried by the queued group
     int          start_offset;
-    bit          fresh;
+    int          start_sample;
+    bit          fresh;      // cfg_new for the next queued group
+    bit          group_new;  // cfg_new of the queued group
     bit          queued;
     bit          in_pass;
   } station_t;
@@ -172,26 +174,34 @@ module sched_tb;
     endcase
   endfunction
 
+  // One sample up or down, modulo 2*GRI of the configuration that holds the offset.
+  function automatic int moved_offset(int offset, int gri, int move);
+    int last;
+    last = (2 * gri - 1) & 'h1FFFF;
+    if (move == 1)
+      return (offset == last) ? 0 : (offset + 1) & 'h1FFFF;
+    return (offset == 0) ? last : offset - 1;
+  endfunction
+
   // A tracker move applies to the active and shadow offsets when the update ends, unless the host
   // wrote ST_OFFSET since the last boundary.
   function automatic void ref_move(int s, int move);
-    int two_gri;
-    int off;
-    if (st[s].offset_written) begin
-      st[s].move = 0;
+    if (st[s].offset_written || move == 0)
       return;
-    end
     st[s].move = move;
-    if (move == 0)
-      return;
-    two_gri = 2 * st[s].active.gri;
-    off = st[s].active.offset;
-    if (move == 1)
-      off = (off == ((two_gri - 1) & 'h1FFFF)) ? 0 : (off + 1) & 'h1FFFF;
-    else
-      off = (off == 0) ? (two_gri - 1) & 'h1FFFF : off - 1;
-    st[s].active.offset = off;
-    st[s].shadow.offset = off;
+    st[s].active.offset = moved_offset(st[s].active.offset, st[s].active.gri, move);
+    st[s].shadow.offset = moved_offset(st[s].shadow.offset, st[s].shadow.gri, move);
+  endfunction
+
+  // Shadow to active. The next queued group is cfg_new, and a host offset drops a move that no
+  // queued group has carried yet.
+  function automatic void ref_copy(int s);
+    if (st[s].offset_written)
+      st[s].move = 0;
+    st[s].active = st[s].shadow;
+    st[s].written = 0;
+    st[s].offset_written = 0;
+    st[s].fresh = 1;
   endfunction
 
   // One decimated sample, stations in order, at most eight windows stacked.
@@ -210,14 +220,8 @@ module sched_tb;
       bit  request;
       int  point;
       if (!st[s].active.enable) begin
-        if (st[s].written) begin
-          st[s].active = st[s].shadow;
-          st[s].written = 0;
-          st[s].offset_written = 0;
-          st[s].fresh = 1;
-          st[s].moved = 0;
-          st[s].move = 0;
-        end
+        if (st[s].written)
+          ref_copy(s);
         st[s].phase = 0;
         continue;
       end
@@ -227,27 +231,22 @@ module sched_tb;
       busy = st[s].open || st[s].queued || st[s].in_pass;
       boundary = (hit_a || hit_b) && !hold;
       start = 0;
-      // At a boundary the shadow is taken first, busy or not, and the start test is made with the
-      // values it brings. A skip is a start that falls while the station is busy.
-      if (boundary && st[s].written) begin
-        st[s].active = st[s].shadow;
-        st[s].written = 0;
-        st[s].offset_written = 0;
-        st[s].fresh = 1;
-        st[s].moved = 0;
-        st[s].move = 0;
-        off = st[s].active.offset;
-        hit_a = st[s].phase == off;
-        hit_b = (st[s].phase == off + st[s].active.gri) || (st[s].phase + st[s].active.gri == off);
-      end
-      if (boundary && st[s].active.enable && (hit_a || hit_b)) begin
-        if (busy)
-          ref_skips++;
-        else begin
+      // A boundary of the active configuration that finds the station busy is a skip and leaves
+      // the shadow for the next one. Otherwise the shadow is taken first and the start test is made
+      // with the values it brings.
+      if (boundary && busy) begin
+        ref_skips++;
+      end else if (boundary) begin
+        if (st[s].written) begin
+          ref_copy(s);
+          off = st[s].active.offset;
+          hit_a = st[s].phase == off;
+          hit_b = (st[s].phase == off + st[s].active.gri) || (st[s].phase + st[s].active.gri == off);
+        end
+        if (st[s].active.enable && (hit_a || hit_b)) begin
           start = 1;
-          st[s].moved = st[s].move;
-          st[s].move = 0;
           st[s].start_offset = st[s].active.offset;
+          st[s].start_sample = sample_index;
         end
       end
       request = 0;
@@ -282,8 +281,14 @@ module sched_tb;
         distance = (st[s].window == 7) ? st[s].active.ninth : st[s].active.spacing;
         if (st[s].window == st[s].active.pulses - 1 && st[s].elapsed == 127) begin
           st[s].open = 0;
+          // Only a queued group takes the pending cfg_new mark and move, so a skipped,
+          // invalid or abandoned group leaves them for the next one.
           if (st[s].valid) begin
             st[s].queued = 1;
+            st[s].group_new = st[s].fresh;
+            st[s].moved = st[s].move;
+            st[s].fresh = 0;
+            st[s].move = 0;
             ref_queue.push_back(s);
           end
         end else if (st[s].window != st[s].active.pulses - 1 && st[s].elapsed + 1 == distance) begin
@@ -368,16 +373,14 @@ module sched_tb;
           s = ref_queue.pop_front();
           if (q_station !== 4'(s))
             fail($sformatf("queue head %0d, want %0d", q_station, s));
-          // A cfg_new group's tracker update starts from defaults, so its move is not checked.
-          if (q_set !== st[s].set || q_cfg_new !== st[s].fresh
-              || (!st[s].fresh && $signed(q_moved) !== 2'(st[s].moved)) || q_offset !== 17'(st[s].start_offset))
-            fail($sformatf("station %0d attributes set %b new %b moved %b offset %0d, want %b %b %0d %0d",
-                           s, q_set, q_cfg_new, q_moved, q_offset, st[s].set, st[s].fresh, st[s].moved,
-                           st[s].start_offset));
+          // A cfg_new group carries its move too, because the tracker applies it to the default pos.
+          if (q_set !== st[s].set || q_cfg_new !== st[s].group_new || $signed(q_moved) !== 2'(st[s].moved)
+              || q_offset !== 17'(st[s].start_offset))
+            fail($sformatf("sample %0d: station %0d group of sample %0d popped with set %b new %b moved %0d offset %0d, want %b %b %0d %0d",
+                           sample_index, s, st[s].start_sample, q_set, q_cfg_new, $signed(q_moved), q_offset,
+                           st[s].set, st[s].group_new, st[s].moved, st[s].start_offset));
           st[s].queued = 0;
           st[s].in_pass = 1;
-          st[s].fresh = 0;
-          st[s].moved = 0;
         end
       end
       q_ready <= force_pop || (engine_on && ($urandom_range(0, 3) == 0));

@@ -16,7 +16,6 @@ module steer_tb;
   int          extra_latency;      // added to the bus delay of every bank
   int          ready_percent;      // chance that the tracker is ready again in a cycle
   int          errors;
-  bit          exact;              // check y and wmem words against the literal model
   int          passes_done;
   longint      cycle;
 
@@ -124,6 +123,7 @@ module steer_tb;
   int          constraint_reg [16][4];
 
   int          state_w [16][4];      // what wmem should hold after each station's last pass
+  int          state_f [16][4];
   int          state_c [16][4];
   longint      state_out [16];
   longint      state_ref [16];
@@ -131,6 +131,7 @@ module steer_tb;
 
   int          expect_y [16][128];
   int          expect_w [16][4];
+  int          expect_f [16][4];
   int          expect_c [16][4];
   longint      expect_out [16];
   longint      expect_ref [16];
@@ -154,6 +155,24 @@ module steer_tb;
     return int'(value);
   endfunction
 
+  function automatic longint sat30(input longint value);
+    if (value > 64'sd536870911) begin
+      return 64'sd536870911;
+    end
+    if (value < -64'sd536870912) begin
+      return -64'sd536870912;
+    end
+    return value;
+  endfunction
+
+  // z / 2^k to nearest, halves up
+  function automatic longint rnd(input longint z, input int k);
+    if (k == 0) begin
+      return z;
+    end
+    return (z >>> k) + ((z >>> (k - 1)) & 64'sd1);
+  endfunction
+
   function automatic longint sat32u(input longint value);
     return (value > 64'hFFFF_FFFF) ? 64'hFFFF_FFFF : value;
   endfunction
@@ -162,12 +181,16 @@ module steer_tb;
     return (value < 0) ? -longint'(value) : longint'(value);
   endfunction
 
+  // Weights are kept as full values U = W * 2^14 + F. y and the constraint sums use W = U >>> 14.
   task automatic model_pass(input int s, input bit defaults, input int shift, input int mu);
     int a_ns [-1:127];
     int a_ew [-1:127];
-    int w [4];
-    int history [128][4];      // weights after the update of each late point
+    longint u [4];
+    longint history [128][4];  // full weights after the update of each late point
     int c [4];
+    int w [4];
+    longint gain_sum;
+    int e;
     longint out_energy;
     longint ref_energy;
     a_ns[-1] = 0;
@@ -177,14 +200,21 @@ module steer_tb;
       a_ew[n] = sat16(longint'(stack_ew[s][n] >>> shift));
     end
     for (int i = 0; i < 4; i++) begin
-      w[i] = defaults ? constraint_reg[s][i] : state_w[s][i];
-      c[i] = defaults ? constraint_reg[s][i] : state_c[s][i];
+      if (defaults) begin
+        u[i] = longint'(constraint_reg[s][i]) * 16384;
+        c[i] = constraint_reg[s][i];
+      end else begin
+        u[i] = longint'(state_w[s][i]) * 16384 + longint'(state_f[s][i]);
+        c[i] = state_c[s][i];
+      end
     end
     out_energy = defaults ? 0 : state_out[s];
     ref_energy = defaults ? 0 : state_ref[s];
+
+    // POINTS
     for (int n = 0; n < 128; n++) begin
       int x [4];
-      int used [4];
+      longint used [4];
       longint sum;
       int y_n;
       x[0] = a_ns[n];
@@ -193,36 +223,44 @@ module steer_tb;
       x[3] = a_ew[n-1];
       // delayed LMS: the initial weights plus the updates of late points j <= n - delay
       for (int i = 0; i < 4; i++) begin
-        used[i] = (n - LMS_DELAY >= LATE_START) ? history[n-LMS_DELAY][i] : w[i];
+        used[i] = (n - LMS_DELAY >= LATE_START) ? history[n-LMS_DELAY][i] : u[i];
       end
       sum = 0;
       for (int i = 0; i < 4; i++) begin
-        sum += longint'(used[i]) * longint'(x[i]);
+        sum += (used[i] >>> 14) * longint'(x[i]);
       end
       y_n = sat16(sum >>> 14);
       expect_y[s][n] = y_n;
       if (n >= LATE_START) begin
         int p_n;
-        int now [4];
         sum = 0;
         for (int i = 0; i < 4; i++) begin
           sum += longint'(c[i]) * longint'(x[i]);
         end
         p_n = sat16(sum >>> 14);
         for (int i = 0; i < 4; i++) begin
+          longint now;
           int v;
-          longint d;
-          now[i] = (n - 1 >= LATE_START) ? history[n-1][i] : w[i];
+          now = (n - 1 >= LATE_START) ? history[n-1][i] : u[i];
           v = sat16(longint'(x[i]) - ((longint'(p_n) * longint'(c[i])) >>> 14));
-          d = (longint'(y_n) * longint'(v)) >>> (14 + mu);
-          history[n][i] = sat16(longint'(now[i]) - d);
+          history[n][i] = sat30(now - rnd(longint'(y_n) * longint'(v), mu));
         end
         out_energy = sat32u(out_energy + magnitude(y_n));
         ref_energy = sat32u(ref_energy + magnitude(p_n));
       end
     end
+
+    // GAIN CORRECTION
+    // C.W is brought back to |C|^2 = 2^28 on the integer weights, the fractions stay.
+    gain_sum = 0;
     for (int i = 0; i < 4; i++) begin
-      expect_w[s][i] = history[127][i];
+      w[i] = int'(history[127][i] >>> 14);
+      gain_sum += longint'(c[i]) * longint'(w[i]);
+    end
+    e = sat16(rnd(gain_sum - 64'sd268435456, 14));
+    for (int i = 0; i < 4; i++) begin
+      expect_w[s][i] = sat16(longint'(w[i]) - rnd(longint'(e) * longint'(c[i]), 14));
+      expect_f[s][i] = int'(history[127][i] & 64'h3FFF);
       expect_c[s][i] = c[i];
     end
     expect_out[s] = out_energy;
@@ -279,9 +317,7 @@ module steer_tb;
     if (e.cfg_new) begin
       model_valid[e.station] = 1'b0;
     end
-    if (exact) begin
-      model_pass(e.station, defaults, int'(stack_shift), int'(mu_shift));
-    end
+    model_pass(e.station, defaults, int'(stack_shift), int'(mu_shift));
     expect_set[e.station] = e.set;
     expect_cfg_new[e.station] = e.cfg_new;
     expect_moved[e.station] = e.moved;
@@ -357,12 +393,13 @@ module steer_tb;
       0: want = pack4(expect_w[s]);
       1: want = pack4(expect_c[s]);
       2: want = {32'(expect_out[s]), 32'(expect_ref[s])};
-      default: want = '0;
+      default: want = {2'b00, 14'(expect_f[s][3]), 2'b00, 14'(expect_f[s][2]), 2'b00, 14'(expect_f[s][1]),
+                       2'b00, 14'(expect_f[s][0])};
     endcase
     if (!in_pass[s] || next_point[s] != 128 || words_written[s] != word) begin
       $display("BENCH FAIL wmem write of station %0d word %0d out of turn", s, word);
       errors++;
-    end else if (exact && data !== want) begin
+    end else if (data !== want) begin
       $display("BENCH FAIL station %0d word %0d: %h, model %h", s, word, data, want);
       errors++;
     end
@@ -377,6 +414,7 @@ module steer_tb;
       model_valid[s] = 1'b1;
       for (int i = 0; i < 4; i++) begin
         state_w[s][i] = expect_w[s][i];
+        state_f[s][i] = expect_f[s][i];
         state_c[s][i] = expect_c[s][i];
       end
       state_out[s] = expect_out[s];
@@ -409,8 +447,8 @@ module steer_tb;
       if (!in_pass[s] || int'(y_point) != next_point[s]) begin
         $display("BENCH FAIL y of station %0d point %0d out of order", s, y_point);
         errors++;
-      end else if (exact && ($signed(y) != 16'(expect_y[s][y_point]) || y_set != expect_set[s] || y_cfg_new != expect_cfg_new[s]
-                   || y_moved != expect_moved[s] || y_offset != expect_offset[s])) begin
+      end else if ($signed(y) != 16'(expect_y[s][y_point]) || y_set != expect_set[s] || y_cfg_new != expect_cfg_new[s]
+                   || y_moved != expect_moved[s] || y_offset != expect_offset[s]) begin
         $display("BENCH FAIL station %0d y[%0d] = %0d, model %0d", s, y_point, $signed(y), expect_y[s][y_point]);
         errors++;
       end
@@ -758,7 +796,6 @@ module steer_tb;
   initial begin
     longint interval;
     errors = 0;
-    exact = 1'b1;
     noise_state = 32'd2463534242;
     cycle = 0;
     passes_done = 0;
@@ -844,13 +881,11 @@ module steer_tb;
       round(2, 4, 1'b0, interval);
       check_valid_bits();
     end else if (test == "unit_gain") begin
-      exact = 1'b0;
       unit_gain_run(1, PI / 4.0, 4, 300);
       unit_gain_run(2, PI / 4.0, 8, 300);
       unit_gain_run(3, 0.0, 4, 300);
       unit_gain_run(4, 0.0, 8, 300);
     end else if (test == "skywave") begin
-      exact = 1'b0;
       for (int mu = 3; mu <= 6; mu++) begin
         skywave_run(mu, 0.0, mu, 150);
         skywave_run(mu + 8, PI / 4.0, mu, 150);
