@@ -215,8 +215,11 @@ def unpack_record(record):
 def track_step(state, y, station, code_set, moved, offset, track_point, defaults):
     nominal = track_point * 128
     if defaults:
+        # the window already sits at the moved offset
+        pos = nominal
         state = TrackState(pos=nominal)
-    pos = state.pos - moved * 128
+    else:
+        pos = state.pos - moved * 128
     rate = state.rate
     lock_count = state.lock_count
 

@@ -653,10 +653,17 @@ module sched
       else if (copy && decide_record.offset_written)
         moved_q[decide_station] <= 2'b00;
 
-      if (mb_hold)
+      // A queued group that MBIST abandons has carried the station's marks.
+      if (mb_hold) begin
         queued_q <= '0;
-      else if (push)
+        for (int s = 0; s < STATIONS; s++)
+          if (queued_q[s]) begin
+            fresh_q[s] <= 1'b0;
+            moved_q[s] <= 2'b00;
+          end
+      end else if (push) begin
         queued_q[decide_station] <= 1'b1;
+      end
 
       if (track_done && !track_move[0])
         in_pass_q[track_station] <= 1'b0;

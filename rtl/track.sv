@@ -236,8 +236,10 @@ module track
   assign rate_limited = rate_fits ? rate_q[15:0] : {rate_q[16], {15{!rate_q[16]}}};
 
   always_ff @(posedge gclk) begin
+    // A pass from defaults starts at the nominal point of a window that already sits at the moved
+    // offset, so the move is taken off a stored pos only.
     if (source_ready) begin
-      pos_q <= {{2{source_pos[15]}}, source_pos} - {{9{moved_q[1]}}, moved_q, 7'd0};
+      pos_q <= {{2{source_pos[15]}}, source_pos} - (init_q ? 18'd0 : {{9{moved_q[1]}}, moved_q, 7'd0});
       rate_q <= {source_rate[15], source_rate};
       lock_count_q <= init_q ? 8'd0 : tmem_rdata[31:24];
       group_count_q <= init_q ? 16'd0 : tmem_rdata[15:0];

@@ -100,9 +100,12 @@ stage early, and each bank slice takes the stack's sample into its operand regis
 and inverts it at the adder (the placement report); `decim` reads the partial sum a stage ahead,
 beside the multiply, and takes the value written in the same cycle when the accumulate stage
 writes that slot, so that the accumulate stage holds only the add (the routed extraction of
-`route-14`, where the select-read-add path missed by 1.437 ns). The unit benches, the bench,
-coverage, the four-state reset simulation and the mutants gave the same results after each
-(mutants 25 of 30 with the same five survivors).
+`route-14`, where the select-read-add path missed by 1.437 ns). Two functional changes followed,
+each with tests that failed before it: `sched` applies a tracker move when the tracker ends and
+makes the start test again after a copy at a boundary (unit runs `+test=boundary`, `move`,
+`move_write`, `move_clear` and the bench's `offset_boundary`), and the steering engine keeps 14
+fraction bits per weight, rounds its update and puts the gain back on the constraint at the end of
+every pass (unit runs `+test=unit_gain` and `skywave`, and the model's tests of the same).
 
 ## Targets and results
 
