@@ -420,6 +420,53 @@ def test_tracker_search_order_and_q_limit():
     assert model.unpack_record(result.record)["quality"] == 4
 
 
+def pulse_stream(crossings, length, amplitude):
+    # Each pulse ends 56 samples after its start, so no late point adapts the weights and y
+    # is the NS stack >> 3 with the crossing where the pulse put it.
+    ns = [0] * length
+    for crossing in crossings:
+        start = crossing - 12
+        first = math.floor(start)
+        for m in range(max(0, first), min(length, first + 57)):
+            ns[m] = round(STACK_GAIN * amplitude * pulse(m, start))
+    return ns
+
+
+@pytest.mark.parametrize("direction", [1, -1], ids=["later", "earlier"])
+def test_group_from_defaults_after_a_move_keeps_the_nominal_pos(direction):
+    # A pulse 12 + 1.02 samples into the window (12 - 1.02 for an earlier one) pulls the tracker
+    # until it moves the offset. A host write of another register then makes the next group
+    # cfg_new, and that group carries the move while its crossing sits 0.02 sample from point 12.
+    gri = 300
+    offset = 50
+    groups = 10
+    crossings = [offset + g * gri + 12 + 1.02 * direction for g in range(groups)]
+    ns = pulse_stream(crossings, groups * gri, 1500)
+    writes = station_writes(0, 0x11, gri, offset) + [ENABLE_RX]
+
+    receiver = model.Receiver(writes)
+    receiver.run_decimated(ns, [0] * len(ns))
+    moves = events(receiver, "move")
+    assert moves and moves[0][2]["move"] == direction
+    moved_at = moves[0][0]
+
+    timed = [((moved_at + 50) * model.DECIM_FACTOR, BASE + model.ST_CONSTRAINT_NS, 16384)]
+    receiver = model.Receiver(writes, timed)
+    receiver.run_decimated(ns, [0] * len(ns))
+    assert events(receiver, "move")[0][0] == moved_at
+    started, group = [(m, d) for m, s, d in events(receiver, "start") if m > moved_at][0]
+    moved_offset = offset + direction
+    assert (group["offset"], group["cfg_new"], group["moved"]) == (moved_offset, True, direction)
+
+    record = [d for m, s, d in events(receiver, "record") if m > started][0]
+    fields = model.unpack_record(record["record"])
+    assert record["defaults"] and fields["found"] and fields["group_count"] == 1
+    truth = (crossings[0] - offset - direction) * 128
+    pos = fields["toa"] - moved_offset * 128
+    print(f"move {direction:+d}, pass from defaults: pos {pos}, crossing {truth:.1f}")
+    assert abs(pos - truth) <= 13, f"pos {pos} is {pos - truth:.1f} from the crossing at {truth:.1f}"
+
+
 def test_record_fields():
     record = model.pack_record(15, 1, True, True, 0xBEEF, 0x123456, 0xCAFE)
     assert record == 0xFEBEEF123456CAFE

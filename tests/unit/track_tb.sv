@@ -175,24 +175,27 @@ module track_tb;
     result.fetch = ref_valid[station] && !cfg_new;
     state = ref_state[station];
 
-    // Step 1: defaults
+    // Step 1: defaults, or the move taken off a stored pos
+    // A pass from defaults already has its window at the moved offset, so it keeps the nominal pos.
     if (!ref_valid[station] || cfg_new) begin
       state.pos = longint'(point) * 128;
       state.rate = 0;
       state.lock_count = 0;
       state.locked = 0;
       state.group_count = 0;
+      pos = state.pos;
+    end else begin
+      pos = state.pos - longint'(moved) * 128;
     end
 
-    // Steps 2 and 3: move and prediction in 17-bit signed arithmetic
-    pos = state.pos - longint'(moved) * 128;
+    // Step 2: prediction in 17-bit signed arithmetic
     wide = pos + state.rate;
     pred17 = wide[16:0];
     pred = longint'(pred17);
     result.pred_wrapped = pred != wide;
     k = pred >>> 7;
 
-    // Step 4: search k-1, k, k+1, k+2
+    // Step 3: search k-1, k, k+1, k+2
     found = 0;
     found_n = 0;
     for (longint n = k - 1; n <= k + 2; n++) begin
@@ -202,7 +205,7 @@ module track_tb;
       end
     end
 
-    // Step 5: update
+    // Step 4: update
     rate = state.rate;
     lock_count = 0;
     result.clamped = 0;
@@ -225,7 +228,7 @@ module track_tb;
     pos = saturate16(pos);
     rate = saturate16(rate);
 
-    // Step 6: move request
+    // Step 5: move request
     if (pos - longint'(point) * 128 >= 128)
       result.move = 2'b01;
     else if (pos - longint'(point) * 128 <= -128)
@@ -233,7 +236,7 @@ module track_tb;
     else
       result.move = 2'b00;
 
-    // Steps 7 and 8: count and record
+    // Step 6: count and record
     result.next.pos = pos;
     result.next.rate = rate;
     result.next.lock_count = lock_count;
@@ -530,7 +533,10 @@ module track_tb;
     logic signed [16:0] pred17;
     loop_state_t state;
     state = ref_state[station_number];
-    wide = state.pos - longint'(moved_value) * 128 + state.rate;
+    if (ref_valid[station_number])
+      wide = state.pos - longint'(moved_value) * 128 + state.rate;
+    else
+      wide = longint'(track_point) * 128;
     pred17 = wide[16:0];
     k = longint'(pred17) >>> 7;
     low = k - 1 < 1 ? 1 : int'(k - 1);
@@ -611,6 +617,50 @@ module track_tb;
     end
   endtask
 
+  // A pulse held 13.02 samples (or 10.98) into the window pulls pos until the tracker moves the offset.
+  // The host then writes another register, so the next group starts from defaults with the move
+  // carried, and its crossing sits 0.02 sample from the nominal point of the moved window.
+  task automatic move_then_defaults(int station_number, int direction);
+    int count;
+    longint pos;
+    longint reference_toa;
+    longint reference_difference;
+    start = direction > 0 ? 1.02 : -1.02;
+    offset = 3000;
+    count = 0;
+    do begin
+      loran_pulse(start, 15000.0, 20);
+      run_pass(station_number, count[0], count == 0, 0, offset);
+      wait_idle();
+      count++;
+    end while (track_move == 2'b00 && count < 12);
+    if (track_move !== 2'(direction)) begin
+      error($sformatf("move %b after %0d passes, expected %b", track_move, count, 2'(direction)));
+      return;
+    end
+
+    offset += direction;
+    start -= real'(direction);
+    loran_pulse(start, 15000.0, 20);
+    run_pass(station_number, count[0], 1'b1, direction, offset);
+    wait_idle();
+    truth = (real'(offset) + start + 12.0) * 128.0;
+    toa = longint'(rec_data[39:16]);
+    pos = longint'($signed(tmem[4 * station_number][63:48]));
+    difference = toa - longint'(truth);
+    reference_toa = longint'(expected.record[39:16]);
+    reference_difference = reference_toa - longint'(truth);
+    $display("move %0d then defaults: TOA %0d, %0d from the crossing (reference %0d)", direction, toa, difference,
+             reference_difference);
+    if (toa != longint'(offset) * 128 + pos)
+      error($sformatf("TOA %0d is not the moved offset %0d times 128 plus pos %0d", toa, offset, pos));
+    if (difference > 13 || difference < -13)
+      error($sformatf("TOA %0d is %0d from the crossing after a move and a pass from defaults", toa, difference));
+    if (reference_difference > 13 || reference_difference < -13)
+      error($sformatf("reference TOA %0d is %0d from the crossing after a move and a pass from defaults",
+                      reference_toa, reference_difference));
+  endtask
+
   initial begin
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
@@ -645,6 +695,11 @@ module track_tb;
     if (locked_at < 0 || locked_at > 6)
       error($sformatf("drifting station locked at pass %0d", locked_at));
     drift(7, -0.17, 40, 9000);
+
+    // A move, then a group from defaults that carries it
+    gap_percent = 0;
+    move_then_defaults(12, 1);
+    move_then_defaults(13, -1);
 
     // No crossing in the window: flat and empty streams lose the lock
     gap_percent = 0;
