@@ -30,17 +30,19 @@ class MbistReceiver(model.Receiver):
                 station.steer_valid = False
                 station.track_valid = False
                 station.busy_until = None
-                station.pending_move = 0
+                # the chip drains the engine before the run, so a tracker move is applied by now
+                if station.pending_move:
+                    self.apply_move(station, sample)
                 station.unreported_move = 0
         super().step(sample, dec_ns, dec_ew)
 
-    def start_boundary(self, station, sample, code_set, offset, move):
+    def start_boundary(self, station, sample, code_set):
         for edge in (self.start_sample, self.done_sample):
             if abs(sample - edge) <= MARGIN_SAMPLES:
                 self.unsure.append((station.number, sample))
         if self.start_sample <= sample <= self.done_sample:
             return
-        super().start_boundary(station, sample, code_set, offset, move)
+        super().start_boundary(station, sample, code_set)
 
     def run_pass(self, station, group, sample):
         count = len(self.records)
