@@ -118,6 +118,7 @@ module steer
   logic        back_q;
   logic [1:0]  back_step_q;
   logic [3:0]  back_station_q;
+  logic [63:0] back_fractions_q;  // the next pass may start before the fractions are written
   logic [STATIONS-1:0] station_valid_q;
 
   // WMEM PORT
@@ -197,8 +198,7 @@ module steer
   // The next pass is taken once the current one no longer needs next_weights_q.
   assign q_ready = ~next_valid_q & ~setup_q & ~read_pending_q & ~rx_clear;
   assign pop = q_valid & q_ready;
-  // The engine's fractions are written back last, so the next pass waits for the write-back.
-  assign start = next_valid_q & next_loaded_q & ~engine_busy & ~done_q & ~back_q & y_ready & ~rx_clear;
+  assign start = next_valid_q & next_loaded_q & ~engine_busy & y_ready & ~rx_clear;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -353,6 +353,12 @@ module steer
     end
   end
 
+  always_ff @(posedge gclk) begin
+    if (done_q) begin
+      back_fractions_q <= engine_fractions;
+    end
+  end
+
   assign station_valid = station_valid_q;
 
   // WMEM PORT
@@ -374,7 +380,7 @@ module steer
       case (back_step_q)
         2'd1: port_wdata = constraint_q;
         2'd2: port_wdata = {out_energy_q, ref_energy_q};
-        default: port_wdata = engine_fractions;
+        default: port_wdata = back_fractions_q;
       endcase
     end else if (setup_q && !defaults_q) begin
       port_req = 1'b1;

@@ -244,8 +244,9 @@ module steer_engine
   assign at_end = start | (busy_q & ~hold_q & (cycle_q == last_q));
   assign interval_now = start ? 9'(-(LOOKAHEAD + 1)) : interval_q;
   assign interval_next = interval_now + 9'sd1;
-  assign updates_end = ~start & busy_q & ~hold_q & (cycle_q == last_q) & (interval_q == 9'(LAST_INTERVAL));
-  assign finish = ~start & hold_q & (hold_step_q == 4'(HOLD_LAST));
+  // A start comes only while the engine is idle, so neither term needs it.
+  assign updates_end = busy_q & ~hold_q & (cycle_q == last_q) & (interval_q == 9'(LAST_INTERVAL));
+  assign finish = hold_q & (hold_step_q == 4'(HOLD_LAST));
   assign need_point = interval_next <= 9'(LAST_POINT - LOOKAHEAD);
   assign stall = at_end & ~updates_end & need_point & ~point_valid;
   assign enter = at_end & ~updates_end & ~stall;
@@ -299,6 +300,12 @@ module steer_engine
   end
 
   // SEQUENCER
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(start && busy_q));
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy_q <= 1'b0;
