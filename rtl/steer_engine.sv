@@ -54,6 +54,10 @@ module steer_engine
   localparam int HOLD_LAST = 2 * GROUPS + 4;
   localparam int FRACTION_BITS = 14;
 
+  // At two multipliers an update may land a cycle later and still meet the loop delay (11 of 12
+  // cycles), so the step is registered between its shift and the weight's subtraction.
+  localparam bit STEP_STAGE = USED == 2;
+
   localparam logic [1:0] KIND_Y = 2'd0;
   localparam logic [1:0] KIND_P = 2'd1;
   localparam logic [1:0] KIND_V = 2'd2;
@@ -147,13 +151,11 @@ module steer_engine
     return code;
   endfunction
 
-  // Full-precision weight minus product / 2^shift, rounded to nearest with halves up. The bit below
-  // the kept ones is the rounding increment, so no separate adder is needed.
+  // Full-precision weight minus product / 2^shift, rounded to nearest with halves up. The product
+  // comes shifted with one bit below the kept ones, which is the rounding increment.
   function automatic logic [15+FRACTION_BITS:0] adapt(input logic [15+FRACTION_BITS:0] base,
-                                                      input logic [31:0] product, input logic [3:0] shift);
-    logic signed [32:0] scaled;
+                                                      input logic [32:0] scaled);
     logic signed [33:0] difference;
-    scaled = $signed({product, 1'b0}) >>> shift;
     difference = 34'($signed(base)) - 34'($signed(scaled[32:1])) - 34'({1'b0, scaled[0]});
     if (difference[33:15+FRACTION_BITS] != {(19-FRACTION_BITS){difference[33]}}) begin
       return difference[33] ? {1'b1, {(15+FRACTION_BITS){1'b0}}} : {1'b0, {(15+FRACTION_BITS){1'b1}}};
@@ -219,6 +221,8 @@ module steer_engine
   logic [31:0]        product [USED];
   logic [15:0]        result [USED];
   logic [15+FRACTION_BITS:0] adapted [USED];
+  tag_t [USED-1:0]    land_tag;      // D update at the weights
+  logic [32:0]        land_step [USED];
   logic [15:0]        constraint_word [4];
 
   // ENTRY TO THE NEXT INTERVAL
@@ -464,9 +468,39 @@ module steer_engine
 
     // UPDATE
     // v_i = sat16(x_i - (p*C_i >>> 14)), and the weight with its fraction bits less y*v_i / 2^MU_SHIFT.
+    logic [32:0] step;
+
     assign result[m] = update(product_addend_q[m], product[m], 4'd0);
-    assign adapted[m] = adapt({weight_q[product_tag_q[m].component], fraction_q[product_tag_q[m].component]},
-                              product[m], mu_q);
+    assign step = 33'($signed({product[m], 1'b0}) >>> mu_q);
+
+    if (STEP_STAGE) begin : g_step
+      tag_t        step_tag_q;
+      logic [32:0] step_q;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          step_tag_q <= '0;
+        end else if (clear) begin
+          step_tag_q <= '0;
+        end else begin
+          step_tag_q <= product_tag_q[m];
+          step_tag_q.sum <= 1'b0;
+          step_tag_q.v <= 1'b0;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        step_q <= step;
+      end
+
+      assign land_tag[m] = step_tag_q;
+      assign land_step[m] = step_q;
+    end else begin : g_no_step
+      assign land_tag[m] = product_tag_q[m];
+      assign land_step[m] = step;
+    end
+
+    assign adapted[m] = adapt({weight_q[land_tag[m].component], fraction_q[land_tag[m].component]}, land_step[m]);
 
   end
 
@@ -478,7 +512,7 @@ module steer_engine
         fraction_q[i] <= start_fractions[16*i +: FRACTION_BITS];
       end
       for (int m = 0; m < USED; m++) begin
-        if (product_tag_q[m].d && product_tag_q[m].component == 2'(i)) begin
+        if (land_tag[m].d && land_tag[m].component == 2'(i)) begin
           {weight_q[i], fraction_q[i]} <= adapted[m];
         end
         if (product_tag_q[m].v && product_tag_q[m].component == 2'(i)) begin
@@ -612,10 +646,10 @@ module steer_engine
       y_stamp_q[issue_tag[0].point[1:0]] <= run_count_q;
     end
     for (int m = 0; m < USED; m++) begin
-      if (product_tag_q[m].d) begin
-        assert (5'(run_count_q - y_stamp_q[product_tag_q[m].point[1:0]]) + 5'd1 <= 5'd12);
-        if (int'(product_tag_q[m].point) + LMS_DELAY - 1 <= LAST_POINT) begin
-          assert (y_last[product_tag_q[m].component] == 7'(int'(product_tag_q[m].point) + LMS_DELAY - 1));
+      if (land_tag[m].d) begin
+        assert (5'(run_count_q - y_stamp_q[land_tag[m].point[1:0]]) + 5'd1 <= 5'd12);
+        if (int'(land_tag[m].point) + LMS_DELAY - 1 <= LAST_POINT) begin
+          assert (y_last[land_tag[m].component] == 7'(int'(land_tag[m].point) + LMS_DELAY - 1));
         end
       end
     end
