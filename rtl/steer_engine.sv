@@ -55,7 +55,8 @@ module steer_engine
   localparam int FRACTION_BITS = 14;
 
   // At two multipliers an update may land a cycle later and still meet the loop delay (11 of 12
-  // cycles), so the step is registered between its shift and the weight's subtraction.
+  // cycles), so the step and the weight it changes are registered ahead of the subtraction. Updates
+  // of one weight land eight cycles apart there, so the registered weight is still current.
   localparam bit STEP_STAGE = USED == 2;
 
   localparam logic [1:0] KIND_Y = 2'd0;
@@ -223,6 +224,7 @@ module steer_engine
   logic [15+FRACTION_BITS:0] adapted [USED];
   tag_t [USED-1:0]    land_tag;      // D update at the weights
   logic [32:0]        land_step [USED];
+  logic [15+FRACTION_BITS:0] land_base [USED];
   logic [15:0]        constraint_word [4];
 
   // ENTRY TO THE NEXT INTERVAL
@@ -476,6 +478,7 @@ module steer_engine
     if (STEP_STAGE) begin : g_step
       tag_t        step_tag_q;
       logic [32:0] step_q;
+      logic [15+FRACTION_BITS:0] base_q;
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -491,16 +494,25 @@ module steer_engine
 
       always_ff @(posedge clk) begin
         step_q <= step;
+        base_q <= {weight_q[product_tag_q[m].component], fraction_q[product_tag_q[m].component]};
       end
 
       assign land_tag[m] = step_tag_q;
       assign land_step[m] = step_q;
+      assign land_base[m] = base_q;
+
+      always_ff @(posedge clk) begin
+        if (rst_n && step_tag_q.d) begin
+          assert (base_q == {weight_q[step_tag_q.component], fraction_q[step_tag_q.component]});
+        end
+      end
     end else begin : g_no_step
       assign land_tag[m] = product_tag_q[m];
       assign land_step[m] = step;
+      assign land_base[m] = {weight_q[product_tag_q[m].component], fraction_q[product_tag_q[m].component]};
     end
 
-    assign adapted[m] = adapt({weight_q[land_tag[m].component], fraction_q[land_tag[m].component]}, land_step[m]);
+    assign adapted[m] = adapt(land_base[m], land_step[m]);
 
   end
 
