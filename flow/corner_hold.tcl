@@ -22,6 +22,7 @@ report_worst_slack -min
 if {$::flow_corners eq "slow"} {
   set_signal_wire_factor 1.5
   repair_timing -setup -setup_margin 0.3 -max_passes 10 -max_utilization 70
+  remove_rebuffer_chains
   set_signal_wire_factor 1.0
 }
 repair_timing -hold -hold_margin 0.1 -max_utilization 70

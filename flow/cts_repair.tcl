@@ -20,6 +20,7 @@ report_worst_slack -min
 # Setup keeps 0.3 ns in hand for the wires that placement estimates short.
 set_signal_wire_factor 1.5
 repair_timing -setup -setup_margin 0.3 -max_passes 10 -max_utilization 70
+remove_rebuffer_chains
 set_signal_wire_factor 1.0
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
 join_fences

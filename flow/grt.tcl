@@ -66,6 +66,7 @@ report_worst_slack -max
 # slow, while the wire factor above weighs each path by its loads.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.2 -max_passes 10 -max_utilization 70
+remove_rebuffer_chains
 set_grt_wire_factor 1.0
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
 global_route -start_incremental
@@ -88,6 +89,7 @@ estimate_parasitics -global_routing
 puts "GRT after the fences came back (wires x$grt_factor):"
 report_worst_slack -max
 repair_timing -setup -setup_margin 0.2 -max_passes 10 -max_utilization 70
+remove_rebuffer_chains
 set_grt_wire_factor 1.0
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
 global_route -start_incremental

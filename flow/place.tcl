@@ -26,6 +26,7 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {tst_mode tst_scan_en}]
 # Setup keeps 0.3 ns in hand for the clock tree and the wires that placement estimates short.
 repair_timing -setup -setup_margin 0.3 -max_passes 10 -max_utilization 70
+remove_rebuffer_chains
 set_signal_wire_factor 1.0
 
 # LEGALIZATION

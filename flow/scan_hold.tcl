@@ -15,6 +15,7 @@ report_worst_slack -min
 # test clock taps), so setup is repaired here too.
 set_signal_wire_factor 1.5
 repair_timing -setup -setup_margin 0.1 -max_passes 5 -max_utilization 70
+remove_rebuffer_chains
 set_signal_wire_factor 1.0
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
 join_fences

@@ -663,3 +663,26 @@ proc gate_setup_margin {extra} {
   }
   puts "GATES [llength $pins] clock gates: setup uncertainty [expr {0.2 + $extra}] ns on their clock pins"
 }
+
+# Setup repair can string dozens of single buffers (rebuffer*) in a row on a side path, which then
+# becomes the worst path: 2 to 4.5 ns of sg13g2_buf_1 chain in the trials on the repaired steering
+# engine. Every buffer of such a chain that another one of them drives is taken out again. With no
+# name remove_buffers would strip every buffer, the clock tree too, so it is called only with names.
+proc remove_rebuffer_chains {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match rebuffer* $name] || [[$inst getMaster] getName] ne "sg13g2_buf_1"} {
+      continue
+    }
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+        lappend names $name
+      }
+    }
+  }
+  puts "REBUFFER CHAINS [llength $names] chained buffers removed"
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+}
