@@ -426,6 +426,69 @@ otherwise. Records of the deciding runs follow the table.
      - 0
      - not routed
      - n/a
+   * - ``route-18``
+     - clean checkout of d982896 (repaired schedule and steering engine), to ``7_1_grt``
+     - func
+     - +0.56 placed; -0.90 after the tree; -2.57 at wires x1.2 (steer start)
+     - n/a
+     - n/a
+     - 0
+     - not routed
+     - n/a
+   * - ``route-19``
+     - clean checkout of c3d9c29 (tracker and MBIST marks too), to ``7_1_grt``
+     - func
+     - +0.19 placed; -0.22 after the tree; -3.62 at wires x1.2 (steer point buffer)
+     - n/a
+     - n/a
+     - 0
+     - not routed
+     - n/a
+   * - ``route-20``
+     - clean checkout of 95ecae5 (steer start without the write-back), to ``6_4_repair``
+     - func
+     - -0.605 placed (weight update, 115 endpoints)
+     - -29.41
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+   * - ``route-21``
+     - clean checkout of bd28509 (update step registered), to ``6_7_scan_hold``
+     - func
+     - +0.434 placed; -0.432 after the tree's repair (one corner, tracker ``offset_q`` behind 45 rebuffers)
+     - 0.00 placed
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+   * - ``route-21a``
+     - ``route-21``'s ``6_4_repair``, chained rebuffers taken out (160)
+     - func
+     - +0.22 (sys_clk group, slow and fast corners loaded)
+     - n/a
+     - unchanged
+     - n/a
+     - not routed
+     - n/a
+   * - ``route-22``
+     - clean checkout of 007cf61 (weight registered with the step)
+     - func
+     - +0.64 placed; +0.04 after the tree (slow hold step); global routing stopped on congestion (GRT-0116); let through (``route-22a``): -3.77 at wires x1.2
+     - n/a
+     - n/a
+     - 4 (first global routing)
+     - not routed
+     - n/a
+   * - ``route-23``
+     - clean checkout of d5fbbfc (``remove_rebuffer_chains`` in the flow)
+     - func
+     - +0.64 placed; +0.53 after the tree; global routing stopped on congestion; let through (``route-23a``): -2.68 at wires x1.2
+     - n/a
+     - n/a
+     - 1 (first global routing)
+     - not routed
+     - n/a
 
 Figures that rest on placement are estimates. The records of ``cts-1``, the global routing runs and
 ``route-1`` are in ``clock-tree-and-routing.rst``; the first whole sign-off run is in
@@ -452,7 +515,9 @@ the first run of the new flow through the ECO stage to sign-off, ``route-15.rst`
 ``route-16.rst`` the gap between global routes and extraction path by path, global routing's
 repair on longer wires, the clean-checkout run of that flow and the hold step's trials, and
 ``route-17.rst`` the next clean-checkout run and the trials on its databases, among them the ECO
-stage that keeps the router's wires. ``mbist.rst``, ``scan.rst`` and ``test-logic.rst`` record MBIST, the scan shift and the
+stage that keeps the router's wires. ``route-18.rst`` records the layouts of the repaired schedule,
+steering engine and tracker, from ``route-18`` to ``route-23``, and the rows of setup repair's
+buffers that the flow now takes out. ``mbist.rst``, ``scan.rst`` and ``test-logic.rst`` record MBIST, the scan shift and the
 cost of the test logic on the final netlist. ``signoff.csv`` is written by ``signoff run --record``
 (``make signoff``), not by hand; sign-off's ``record`` check compares each later run with it.
 

@@ -15,7 +15,20 @@ the north-east corner, the pad ring, and the channel wiring (Metal3 and Metal5, 
 east from each macro's pins. It was drawn by `flow/picture.py` from `build/flow/final.def`. The
 placed database is in `doc/img/placed.png` and the pinout in `doc/img/pinout.png`.
 
-**Status: not signed off.** Release 1.5 (git tag `v1.5`) rests on `signoff-9`: `make signoff
+**Status: not signed off.** The RTL on the main branch carries three functional repairs that no
+layout has yet been built from to the end. The schedule applies a tracker move as soon as the
+tracker ends and makes the start test again after a copy of the shadow at a group boundary. The
+steering engine keeps 14 fraction bits per weight, rounds its update and puts the gain back on the
+constraint at the end of every pass. The tracker keeps the nominal pos on a pass that starts from
+defaults. Release 1.5 and every layout before it were built from RTL without them, so the chip of
+record still carries those defects: a group can open at the old offset after a write of
+`ST_OFFSET` or `ST_GRI` and carry the new offset in its record, a tracker move is lost when the
+host writes another station register before the next group, and the LMS weights drift off unit
+gain over hundreds of passes (the gain `C.W/|C|^2` rose from 1.00 to 1.8 in 300 passes at the
+unit bench's steady groundwave). Six layouts of the repaired RTL were begun (`route-18` to
+`route-23`, below); none reached detailed routing with timing met, so none was signed off.
+
+Release 1.5 (git tag `v1.5`) rests on `signoff-9`: `make signoff
 THREADS=10` run once from a clean checkout of 6f21c3b, which built the layout from the committed
 netlist through the four ECO rounds (`make eco`), the final stage and the GDS, and then signed it
 off: SIGNOFF OPEN (`runs/route-10.rst`). The commits after 6f21c3b change records only. That build
@@ -90,6 +103,22 @@ release rests on the new flow yet:
   +0.111 ns at the fast one, DRC and LVS; the own steps were not run on it. The flow now does
   that, gives the clock gates' enables 0.3 ns more setup in global routing's repairs, and repairs
   the antennas of the hold step's buffers; these have not yet run together from a clean checkout.
+- `route-18` to `route-23` (`runs/route-18.rst`) are clean-checkout runs of the repaired RTL,
+  each stopped once its placement, clock tree or global routing had been read. The repairs first
+  cost setup in the steering engine: the start waited for the new fraction word's write-back
+  (-0.90 ns after the clock tree in `route-18`), and the
+  rounded 34-bit update with its barrel shift took one cycle (-0.605 ns at placement in
+  `route-20`). The fraction word is now written from a capture register, and at two multipliers
+  the update's step and the weight it changes are registered a cycle before the update lands (11
+  of the loop's 12 engine cycles). In these runs setup repair had also strung rows of 15 to 45
+  single buffers (`rebuffer*`) on side paths, which then held the worst paths; taking them out on
+  `route-21`'s clock tree database moved functional setup from -0.43 to +0.22 ns, and the flow now
+  does that after every setup repair before detailed routing (`remove_rebuffer_chains`).
+  `route-22` and `route-23` then met the clock tree stage (+0.04 and +0.53 ns after the hold
+  step), but their first global routing stopped on congestion (GRT-0116, 4 and 1 edges over by one
+  track beside `decim` and `adc_if`), which no earlier run had met, and let through it ended at
+  -3.77 and -2.68 ns at wires x1.2. The cause of that loss between the clock tree and global
+  routing was not found.
 
 Release 1.5 therefore stays the release of record.
 
@@ -110,7 +139,8 @@ every pass (unit runs `+test=unit_gain` and `skywave`, and the model's tests of 
 ## Targets and results
 
 Figures are from `signoff-9`, the clean-checkout sign-off of `route-10`'s layout, unless the run
-column says otherwise; `signoff-8` gave the same.
+column says otherwise; `signoff-8` gave the same. That layout was built from RTL before the
+schedule, steering engine and tracker repairs above.
 
 | Target (statement of work) | Limit | Measured | Run |
 |---|---|---|---|
@@ -124,7 +154,7 @@ column says otherwise; `signoff-8` gave the same.
 | clock pin slew (typical) and scan-mode port skew | at most 150 ps and 1.2 ns | 131.5 ps and 1.05 ns | `signoff-9` |
 | scan chain lengths | within 2% | 2,447 to 2,451 flops | `signoff-9`, `scripts/scan_chains.py` |
 | scan shift through every chain | every bit out as shifted in | 0 mismatches without delays and with the extracted delays at the slow and the fast corner | `runs/scan.rst` |
-| engine pass, scaled to four multipliers | at most 352 cycles | 648 x 2 / 4 = 324 | bench `+test=workload` |
+| engine pass, scaled to four multipliers | at most 352 cycles | 648 x 2 / 4 = 324; the repaired RTL 657 x 2 / 4 = 329 (bench on 007cf61) | bench `+test=workload` |
 | stack updates of one sample | at most 333 cycles | 38 | bench `+test=workload` |
 | die area | at most 6,588,000 um2 | 2,250 x 2,928 um | `signoff-9` |
 | routing | no overflow, no violation | 0 overflow in the fourth ECO round's global routing, 0 router violations, 0 antenna nets | `route-10` |
@@ -184,6 +214,10 @@ copy that leaves the files as they were rebuilds nothing. Since every stamp is c
 
 ## Checks that stand open or in for sign-off
 
+- Layout of the repaired RTL: the schedule, steering engine and tracker repairs pass the unit
+  benches, the bench, coverage, the model tests and the four-state reset run, but no layout of
+  them has been routed or signed off (`runs/route-18.rst`). Every sign-off figure below and in the
+  targets table is of release 1.5's layout.
 - Mutants: 25 of 30 general mutants are caught by the bench, against a bar of 26; the survivors
   and the reasons they cannot reach an output are listed in `signoff/pending`.
 - The status outputs carry a three-cycle path that expresses their 20 ns budget to an asynchronous
