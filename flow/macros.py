@@ -9,7 +9,6 @@ BANK_MACRO = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 SMALL_MACRO = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 MIN_CHANNEL = 50.0      # pin channel below each macro
 HALO = 5.0              # no rows, no cells
-TMEM_WMEM_CHANNEL = 60.0  # from tmem's top to wmem, whose west end overhangs the column
 ROW_HEIGHT = 3.78
 
 tech = Tech()
@@ -33,10 +32,6 @@ def um(value):
 
 def rows_up(height):
     return math.ceil(height / ROW_HEIGHT - 1e-6) * ROW_HEIGHT
-
-
-def rows_down(height):
-    return math.floor(height / ROW_HEIGHT + 1e-6) * ROW_HEIGHT
 
 
 # MACROS BY QUERY
@@ -87,32 +82,16 @@ def put(inst, x, y):
 
 
 y = core_ly + channel
-for inst in column[:-1]:
+for inst in column:
     put(inst, core_lx, y)
     column_top = y + um(inst.getMaster().getHeight())
     y = core_ly + rows_up(column_top + channel - core_ly)
 
 wmem_x = core_ux - um(wmem.getMaster().getWidth())
 wmem_y = core_uy - um(wmem.getMaster().getHeight())
+if wmem_y - channel < column_top - 1e-6:
+    fail(f"wmem's channel at {wmem_y - channel:.2f} um runs into the column top at {column_top:.2f} um")
 put(wmem, wmem_x, wmem_y)
-
-# TMEM
-# tmem stands as high as wmem's channel allows, since wmem overhangs the column's east end by
-# 19 um. The corner above tmem is then only as tall as wmem and its channel, and a placement
-# blockage keeps cells out of it: its one way out is the gap between tmem and wmem, so logic
-# placed there reached logic in the tmem channel below only around tmem's east end. In route-23
-# out_port and track stood on both sides of tmem (2,554 and 1,621 cells above it, 748 and 896 in
-# its channel), and their global routes ran 1.3 to 1.5 mm for pins 170 to 190 um apart.
-tmem = column[-1]
-tmem_height = um(tmem.getMaster().getHeight())
-tmem_y = core_ly + rows_down(wmem_y - TMEM_WMEM_CHANNEL - tmem_height - core_ly)
-if tmem_y - column_top < channel - 1e-6:
-    fail(f"tmem at {tmem_y:.2f} um leaves less than {channel:.2f} um above bank 7 at {column_top:.2f} um")
-put(tmem, core_lx, tmem_y)
-print(f"MACROS tmem channel {tmem_y - column_top:.2f} um, "
-      f"wmem channel {wmem_y - tmem_y - tmem_height:.2f} um over the column's east end")
-column_top = tmem_y + tmem_height
-corner = (core_lx, column_top + HALO, wmem_x - HALO, core_uy)
 
 # LEGALITY
 grid = block.getTech().getManufacturingGrid()
@@ -135,8 +114,6 @@ for inst in column + [wmem]:
     box = inst.getBBox()
     odb.dbBlockage_create(block, box.xMin() - dbu(HALO), box.yMin() - dbu(HALO),
                           box.xMax() + dbu(HALO), box.yMax() + dbu(HALO))
-odb.dbBlockage_create(block, *(dbu(value) for value in corner))
-print(f"MACROS corner above tmem blocked: ({corner[0]:.2f}, {corner[1]:.2f}) to ({corner[2]:.2f}, {corner[3]:.2f})")
 if design.evalTclString(f"catch {{cut_rows -halo_width_x {HALO} -halo_width_y {HALO}}} flow_message") != "0":
     fail(design.evalTclString("set flow_message"))
 
