@@ -187,4 +187,54 @@ foreach inst [$block getInsts] {
 }
 puts "FENCES $strays group cells outside their channel, $intruders other cells inside a channel"
 
+# TMEM CHANNEL
+# The tmem channel and the corner above tmem are open to every unit, and the placer puts out_port
+# and track there. It does not see that tmem stands between them: in route-23 both units stood on
+# both sides of tmem (out_port 2,554 cells above it and 748 in its channel), and nets between
+# the two halves went round tmem's east end, 1.3 to 1.5 mm of global route for pins 170 to 190 um
+# apart (func setup -4.00 ns on global routes at placement, +0.64 ns on the placement's estimate).
+# So every cell in the tmem channel but tmem's own slice goes to the corner above tmem, in mirrored
+# order (the deepest in the channel highest in the corner), stretched over the corner's height.
+set tmem_macro ""
+set wmem_macro ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    if {[string match u_core.u_tmem_slice.* [$inst getName]]} {
+      set tmem_macro $inst
+    } elseif {[string match u_core.u_wmem_slice.* [$inst getName]]} {
+      set wmem_macro $inst
+    }
+  }
+}
+if {$tmem_macro eq "" || $wmem_macro eq ""} {
+  utl::error FLW 43 "tmem or wmem macro not found"
+}
+set tmem_box [$tmem_macro getBBox]
+set wmem_box [$wmem_macro getBBox]
+set halo [ord::microns_to_dbu 5.0]
+set channel_floor $column_top
+set channel_top [$tmem_box yMin]
+set corner_floor [expr {[$tmem_box yMax] + $halo + $margin}]
+set corner_top [expr {[$core yMax] - $margin}]
+set corner_east [expr {[$wmem_box xMin] - $halo - $margin}]
+if {$channel_top <= $channel_floor || $corner_top <= $corner_floor} {
+  utl::error FLW 44 "no tmem channel or no corner above tmem"
+}
+set stretch [expr {double($corner_top - $corner_floor) / ($channel_top - $channel_floor)}]
+set lifted 0
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || ![[$inst getMaster] isCore] || [string match u_core.u_tmem_slice.* [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$x < $column_east && $y >= $channel_floor && $y < $channel_top} {
+    set master [$inst getMaster]
+    set new_x [expr {min($x, $corner_east - [$master getWidth])}]
+    set new_y [expr {min(int($corner_floor + ($channel_top - $y) * $stretch), $corner_top - [$master getHeight])}]
+    $inst setLocation $new_x $new_y
+    incr lifted
+  }
+}
+puts "CHANNEL $lifted other cells moved from the tmem channel to the corner above tmem"
+
 save_stage 4_gpl
