@@ -489,6 +489,73 @@ otherwise. Records of the deciding runs follow the table.
      - 1 (first global routing)
      - not routed
      - n/a
+   * - ``route-24``
+     - clean checkout of 6f8db27 (``tmem`` 60 um below ``wmem``, corner above it blocked)
+     - func
+     - +0.94 placed; -2.74 on global routes at placement; +0.18 after the tree; -8.09 after global
+       routing's first timing repair was routed (x1.2); stopped
+     - n/a
+     - n/a
+     - 0 (first global routing)
+     - not routed
+     - n/a
+   * - ``route-24r``
+     - ``route-24`` with routability-driven global placement
+     - func
+     - placer stopped with signal 8 (its global-router mode); with its own estimate, the same
+       placement as ``route-24``
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+   * - ``route-25t``
+     - 7b51e51 with the ``tmem`` channel's other cells moved to the corner above ``tmem``, 4 threads
+     - func
+     - +0.62 placed; -0.99 on global routes at placement
+     - -2.25 (global routes)
+     - n/a
+     - 0
+     - not routed
+     - n/a
+   * - ``route-25``
+     - clean checkout of 965b7c4 (that step in the flow)
+     - func
+     - +0.62 placed; -0.80 on global routes at placement; +0.54 after the tree; -1.28 on the first
+       global routes (x1.0); -2.57 after global routing's second repair (x1.2); stopped on GRT-0232
+       after the antenna repair
+     - -42.97 (x1.2)
+     - n/a
+     - 0 (first global routing); GRT-0232 at the end
+     - not routed
+     - n/a
+   * - ``route-25f``
+     - ``route-25``'s tree, every repair routed again in full
+     - func
+     - -1.24 after the second repair (x1.2); stopped on GRT-0232 after the antenna repair
+     - -24.96 (x1.2)
+     - n/a
+     - GRT-0232 at the end
+     - not routed
+     - n/a
+   * - ``route-25b``
+     - no cells within 60 um east of the column beside the banks
+     - func
+     - -0.82 placed; the tree stage stopped on DPL-0036
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+   * - ``route-25m``
+     - ``route-25``'s tree, Metal2 and Metal3 adjustments 0.50 and 0.0
+     - func
+     - -0.96 on the first global routes (x1.0); repair_design stopped on GRT-0232
+     - n/a
+     - n/a
+     - 0 (first global routing)
+     - not routed
+     - n/a
 
 Figures that rest on placement are estimates. The records of ``cts-1``, the global routing runs and
 ``route-1`` are in ``clock-tree-and-routing.rst``; the first whole sign-off run is in
@@ -517,7 +584,9 @@ repair on longer wires, the clean-checkout run of that flow and the hold step's 
 ``route-17.rst`` the next clean-checkout run and the trials on its databases, among them the ECO
 stage that keeps the router's wires. ``route-18.rst`` records the layouts of the repaired schedule,
 steering engine and tracker, from ``route-18`` to ``route-23``, and the rows of setup repair's
-buffers that the flow now takes out. ``mbist.rst``, ``scan.rst`` and ``test-logic.rst`` record MBIST, the scan shift and the
+buffers that the flow now takes out. ``route-24.rst`` records the loss between the clock tree and global routing
+that those runs showed, the runs ``route-24`` and ``route-25`` and the trials on ``route-25``'s
+databases. ``mbist.rst``, ``scan.rst`` and ``test-logic.rst`` record MBIST, the scan shift and the
 cost of the test logic on the final netlist. ``signoff.csv`` is written by ``signoff run --record``
 (``make signoff``), not by hand; sign-off's ``record`` check compares each later run with it.
 

@@ -25,8 +25,8 @@ record still carries those defects: a group can open at the old offset after a w
 `ST_OFFSET` or `ST_GRI` and carry the new offset in its record, a tracker move is lost when the
 host writes another station register before the next group, and the LMS weights drift off unit
 gain over hundreds of passes (the gain `C.W/|C|^2` rose from 1.00 to 1.8 in 300 passes at the
-unit bench's steady groundwave). Six layouts of the repaired RTL were begun (`route-18` to
-`route-23`, below); none reached detailed routing with timing met, so none was signed off.
+unit bench's steady groundwave). Eight layouts of the repaired RTL were begun (`route-18` to
+`route-25`, below); none reached detailed routing with timing met, so none was signed off.
 
 Release 1.5 (git tag `v1.5`) rests on `signoff-9`: `make signoff
 THREADS=10` run once from a clean checkout of 6f21c3b, which built the layout from the committed
@@ -117,8 +117,17 @@ release rests on the new flow yet:
   `route-22` and `route-23` then met the clock tree stage (+0.04 and +0.53 ns after the hold
   step), but their first global routing stopped on congestion (GRT-0116, 4 and 1 edges over by one
   track beside `decim` and `adc_if`), which no earlier run had met, and let through it ended at
-  -3.77 and -2.68 ns at wires x1.2. The cause of that loss between the clock tree and global
-  routing was not found.
+  -3.77 and -2.68 ns at wires x1.2.
+- `route-24` and `route-25` (`runs/route-24.rst`) found that loss. The placer had put `out_port`
+  and `track` on both sides of `tmem`, and nets between the halves went round `tmem`'s east end
+  (1.3 to 1.5 mm of global route for pins 170 to 190 um apart). The flow now moves every cell in
+  the `tmem` channel but `tmem`'s slice to the corner above `tmem` after global placement. In
+  `route-25` (clean checkout of 965b7c4) setup read +0.62 ns placed and +0.54 ns after the tree,
+  and its first global routing -1.28 ns with no overflow. Global routing's repairs then lost it
+  again: their incremental routings left overflow and routed the nets of logic standing in the
+  band east of the column, where every channel's nets turn north or south, three to six times
+  their pin boxes (`mbist_ctrl` -6.90 ns after repair_design, -2.57 ns after the second repair),
+  and the stage stopped on congestion after the antenna repair (GRT-0232).
 
 Release 1.5 therefore stays the release of record.
 
@@ -216,8 +225,16 @@ copy that leaves the files as they were rebuilds nothing. Since every stamp is c
 
 - Layout of the repaired RTL: the schedule, steering engine and tracker repairs pass the unit
   benches, the bench, coverage, the model tests and the four-state reset run, but no layout of
-  them has been routed or signed off (`runs/route-18.rst`). Every sign-off figure below and in the
-  targets table is of release 1.5's layout.
+  them has been routed or signed off (`runs/route-18.rst`, `runs/route-24.rst`). Every sign-off
+  figure below and in the targets table is of release 1.5's layout.
+- Global routing of the repaired RTL: logic that the placer puts in the band east of the column,
+  where every channel's nets turn north or south, gets global routes several times its pin
+  boxes, and global routing's incremental routings after each repair make this worse and leave
+  overflow. In `route-25` the stage ended at -2.57 ns (wires x1.2) and stopped on GRT-0232 after
+  the antenna repair. Routing every net again after each repair (`route-25f`) ended at -1.24 ns
+  and stopped the same way; keeping cells out of 60 um beside the column (`route-25b`) broke the
+  tree stage; lower Metal2 and Metal3 adjustments (`route-25m`) gave -0.96 ns on the first routes,
+  and then repair_design's own routing stopped on GRT-0232. None of these is in the flow.
 - Mutants: 25 of 30 general mutants are caught by the bench, against a bar of 26; the survivors
   and the reasons they cannot reach an output are listed in `signoff/pending`.
 - The status outputs carry a three-cycle path that expresses their 20 ns budget to an asynchronous
