@@ -15,26 +15,26 @@ gate_setup_margin 0.3
 
 # GLOBAL ROUTING
 source flow/grt_layers.tcl
-# Congestion stops the stage. GRT_ALLOW_CONGESTION=1 lets a congested result through to detailed
-# routing, with the overflow in the log and in the congestion reports: a clean checkout of release
-# 1.1 with a netlist of its own ended with GRT-0232 here and routed in detail to 0 violations when
-# let through (runs/route-8.rst). The option changes the result even without congestion: with it,
-# route-4's netlist gave another 7_grt (3,381 cells placed otherwise); without it, route-4's own
-# (runs/route-9.rst). It therefore stays off.
-set congestion_args {}
-if {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION)} {
-  set congestion_args {-allow_congestion}
-}
-global_route -congestion_iterations 15 -verbose {*}$congestion_args \
+# Every routing of this stage may leave overflow on the way (-allow_congestion), and overflow left
+# by the last one, after the antenna repair, stops the stage (below). Without the option the
+# incremental routing inside repair_design stopped on GRT-0232 in route-25m. GRT_ALLOW_CONGESTION=1
+# lets an overflow of the last routing through to detailed routing, with the overflow in the log
+# and in the congestion report: a clean checkout of release 1.1 with a netlist of its own ended
+# with GRT-0232 here and routed in detail to 0 violations when let through (runs/route-8.rst).
+set let_through [expr {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION)}]
+global_route -congestion_iterations 15 -verbose -allow_congestion \
   -congestion_report_file $flow_dir/reports/congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
 # Routed wires are longer than the placement's estimate, and the tree's real skew is known now.
 # The functional SDC holds the test inputs constant, and repair_design leaves constant nets alone;
-# they switch in scan mode, so they are repaired without the case analysis. Each repair is
-# routed incrementally, as the flow scripts of the tool do: in route-13 a last routing of every net
-# after the repair took setup from -0.404 ns to -0.926 ns on the same netlist, since the nets that
-# the repair had timed were routed otherwise.
+# they switch in scan mode, so they are repaired without the case analysis. Every net is routed
+# again after each repair. The incremental routing of the changed nets alone, which the flow scripts
+# of the tool use and which served route-13 to route-17, left overflow in route-25 and routed the
+# nets of logic standing beside the column, where every channel's nets turn north or south, up to
+# six times their pin boxes (-6.90 ns after repair_design, -2.57 ns after the second repair, both
+# at wires x1.2). With every net routed again and the layer adjustments of flow/grt_layers.tcl,
+# route-25's tree ended the stage at -0.54 ns on the plain wire values (route-25mfa).
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -53,9 +53,8 @@ set_grt_wire_factor $grt_factor
 unset_case_analysis [get_ports {tst_mode tst_scan_en}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {tst_mode tst_scan_en}]
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/congestion_repair_design.rpt
+global_route -congestion_iterations 15 -allow_congestion -congestion_report_file $flow_dir/reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 puts "GRT after repair_design (wires x$grt_factor):"
 report_worst_slack -max
@@ -69,9 +68,8 @@ repair_timing -setup -setup_margin 0.2 -max_passes 10 -max_utilization 70
 remove_rebuffer_chains
 set_grt_wire_factor 1.0
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/congestion_repair_timing.rpt
+global_route -congestion_iterations 15 -allow_congestion -congestion_report_file $flow_dir/reports/congestion_repair_timing.rpt
 set_grt_wire_factor $grt_factor
 puts "GRT after the timing repair's routing (wires x$grt_factor):"
 report_worst_slack -max
@@ -81,10 +79,9 @@ report_worst_slack -max
 # routes that follow, its new cells joining their channel's fence before legalization, as in
 # placement. A timing repair after the antenna repair stops with EST-0104 (inconsistent
 # parasitics state), so the diodes go in last.
-global_route -start_incremental
 restore_fences $fences
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/congestion_fences.rpt
+global_route -congestion_iterations 15 -allow_congestion -congestion_report_file $flow_dir/reports/congestion_fences.rpt
 estimate_parasitics -global_routing
 puts "GRT after the fences came back (wires x$grt_factor):"
 report_worst_slack -max
@@ -92,10 +89,9 @@ repair_timing -setup -setup_margin 0.2 -max_passes 10 -max_utilization 70
 remove_rebuffer_chains
 set_grt_wire_factor 1.0
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
-global_route -start_incremental
 join_fences
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/congestion_second_repair.rpt
+global_route -congestion_iterations 15 -allow_congestion -congestion_report_file $flow_dir/reports/congestion_second_repair.rpt
 set_grt_wire_factor $grt_factor
 puts "GRT after the second timing repair (wires x$grt_factor):"
 report_worst_slack -max
@@ -107,13 +103,27 @@ set_grt_wire_factor 1.0
 # after the antenna repair stops with EST-0104 (inconsistent parasitics state). The repair
 # legalizes its diodes itself, with the fences lifted, since a channel's rows can be full; the
 # legalizer then fails on them with the fences in place (DPL-0036). A diode that reaches past its
-# fence leaves its group, as in detailed routing. The last incremental routing is made without
-# -allow_congestion: overflow stops the stage.
+# fence leaves its group, as in detailed routing. Overflow left by the last routing stops the
+# stage, unless GRT_ALLOW_CONGESTION=1 lets it through.
 set fences [lift_fences]
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-global_route -start_incremental
-global_route -end_incremental {*}$congestion_args \
-  -congestion_report_file $flow_dir/reports/congestion_antennas.rpt
+set last_report $flow_dir/reports/congestion_antennas.rpt
+file delete -force $last_report
+global_route -congestion_iterations 15 -allow_congestion -congestion_report_file $last_report
+set overflow_edges 0
+if {[file exists $last_report]} {
+  set report [open $last_report]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr overflow_edges
+    }
+  }
+  close $report
+}
+puts "GRT overflow left by the last routing: $overflow_edges congested edges"
+if {$overflow_edges > 0 && !$let_through} {
+  utl::error FLW 157 "global routing left $overflow_edges congested edges ($last_report)"
+}
 restore_fences $fences
 puts "FENCES [release_outside_fences] cells reaching past their fence left their group"
 check_placement -verbose -report_file_name $flow_dir/reports/grt_placement.rpt

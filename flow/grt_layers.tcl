@@ -7,7 +7,12 @@
 # beside the bank column's east edge, where every channel net leaves its channel eastwards: changed
 # nets ran 1.36 times their pin boxes there, against 1.12 times with Metal3 at 0.10 (timing on the
 # global routes 0.55 ns optimistic against 0.17 ns).
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.10
+# With the repaired RTL the band beside the column ran out of room: on route-25's tree the first
+# global routing read -1.28 ns with 0.65 and 0.10 and -0.96 ns with 0.50 and 0.0 (route-25m),
+# and with every net routed again after each repair, the second repair ended at -0.93 ns against
+# -1.24 ns with 0.65 and 0.10 (route-25mfa and route-25f, wires x1.2). The detailed router's time
+# and violations with Metal2 at 0.50 are not yet measured.
+set_global_routing_layer_adjustment Metal2 0.50
+set_global_routing_layer_adjustment Metal3 0.0
 set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment Metal5 0.0
