@@ -556,6 +556,16 @@ otherwise. Records of the deciding runs follow the table.
      - 0 (first global routing)
      - not routed
      - n/a
+   * - ``route-25mfa``
+     - ``route-25``'s tree, both adjustments and every repair routed again in full, congestion
+       allowed
+     - func
+     - -0.93 after the second repair (x1.2); -0.54 at the stage's end (x1.0)
+     - -1.53 (x1.0)
+     - n/a
+     - 0 at the end
+     - not routed
+     - n/a
 
 Figures that rest on placement are estimates. The records of ``cts-1``, the global routing runs and
 ``route-1`` are in ``clock-tree-and-routing.rst``; the first whole sign-off run is in

@@ -110,8 +110,9 @@ high). The run ended there, 1 h 20 min after its start (the stage took 40 min).
 Trials on ``route-25``'s databases
 ----------------------------------
 
-Each trial is a clone of 965b7c4 with one change. ``route-25f`` and ``route-25m`` were given a copy
-of ``route-25``'s build folder, so that make redid only global routing (8 threads);
+Each trial is a clone of 965b7c4 with its changes. ``route-25f``, ``route-25m``, ``route-25ma`` and
+``route-25mfa`` were given a copy of ``route-25``'s build folder, so that make redid only global
+routing (8 threads, ``route-25ma`` 6);
 ``route-25b`` changes the floorplan and ran from synthesis in a build folder of its own (6 threads).
 
 .. list-table::
@@ -135,3 +136,18 @@ of ``route-25``'s build folder, so that make redid only global routing (8 thread
      - layer adjustments Metal2 0.50 and Metal3 0.0 (from 0.65 and 0.10)
      - first routing -0.96 (x1.0), no overflow; repair_design's own routing then stopped on
        GRT-0232
+   * - ``route-25ma``
+     - ``route-25m`` with ``GRT_ALLOW_CONGESTION=1`` (6 threads)
+     - after the second repair -3.20, TNS -192.62; after the antennas -2.62; at the stage's end
+       on the plain wire values -1.38, TNS -46.38
+   * - ``route-25mfa``
+     - ``route-25m`` and ``route-25f`` together, with ``GRT_ALLOW_CONGESTION=1``
+     - after repair_design -3.39 (the same as ``route-25f``); after the second repair -0.93, TNS
+       -2.61; after the antennas -1.76, TNS -19.31; at the stage's end on the plain wire values
+       -0.54, TNS -1.53, no overflow; the stage took 12.7 min (``route-25``'s 40 min)
+
+At the end of ``route-25mfa``'s stage, on the plain wire values, seven endpoints failed:
+``mbist_ctrl``'s ``element_q[0]`` (-0.54 ns) and ``address_q`` bits (-0.53 to -0.05 ns), and ``decim``'s
+``operand_byte_q[0]`` (-0.12 ns) and ``sum_q[181]`` (-0.01 ns). Commit 42ea364 makes its global routing
+the flow's (every routing allows congestion on the way, and overflow left by the last one stops the
+stage).

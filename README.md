@@ -234,7 +234,10 @@ copy that leaves the files as they were rebuilds nothing. Since every stamp is c
   the antenna repair. Routing every net again after each repair (`route-25f`) ended at -1.24 ns
   and stopped the same way; keeping cells out of 60 um beside the column (`route-25b`) broke the
   tree stage; lower Metal2 and Metal3 adjustments (`route-25m`) gave -0.96 ns on the first routes,
-  and then repair_design's own routing stopped on GRT-0232. None of these is in the flow.
+  and then repair_design's own routing stopped on GRT-0232. Both together, with congestion
+  allowed on the way (`route-25mfa`), ended the stage at -0.54 ns on the plain wire values
+  (`mbist_ctrl`, `decim`) with no overflow; that is the flow since 42ea364, which has not yet run
+  from a clean checkout or been routed in detail.
 - Mutants: 25 of 30 general mutants are caught by the bench, against a bar of 26; the survivors
   and the reasons they cannot reach an output are listed in `signoff/pending`.
 - The status outputs carry a three-cycle path that expresses their 20 ns budget to an asynchronous
@@ -269,8 +272,8 @@ copy that leaves the files as they were rebuilds nothing. Since every stamp is c
 - Placement and clock tree estimates gave large nets about two thirds of their extracted
   capacitance (`flow/correlate.tcl` on `route-10`), so setup repair on placement estimates takes
   signal wires at 1.5 times their per-length values; hold repair and clock wires keep the plain
-  ones. Global routing repairs, routes the changes incrementally, brings the fences back, repairs
-  again, and puts diodes and jumpers in last: in this OpenROAD a timing repair after
+  ones. Global routing repairs, routes every net again (since 42ea364; incrementally before),
+  brings the fences back, repairs again, and puts diodes and jumpers in last: in this OpenROAD a timing repair after
   `repair_antennas` stops with EST-0104 (`runs/route-15.rst`). Global routing's setup and
   electrical repairs take wires at 1.2 times their per-length values, from `route-14`'s paths
   (`runs/route-16.rst`); in `route-16` the extraction then read setup +0.013 ns after the stage
