@@ -12,8 +12,10 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 # both corners reads the paths from and to the generated output clocks wrong (flow/setup.tcl), so
 # their hold is left out here, as in the repair after the tree; the steps that time each corner
 # alone after the tree (flow/corner_hold.tcl) repaired it with 0.1 ns in hand. The changed nets are
-# routed incrementally, and overflow stops the stage. The margin is twice the target, for the
-# detailed routes.
+# routed incrementally, overflow allowed; after the antenna repair every net is routed again, and
+# overflow left then stops the stage unless GRT_ALLOW_CONGESTION=1 (as in flow/grt.tcl): with no
+# spare Metal3 the incremental routing of the hold buffers' antennas stopped on GRT-0116 in
+# route-25mfa. The margin is twice the target, for the detailed routes.
 set_false_path -hold -from [get_clocks {out_clk out_stb}]
 set_false_path -hold -to [get_clocks {out_clk out_stb}]
 estimate_parasitics -global_routing
@@ -43,7 +45,7 @@ source flow/grt_layers.tcl
 global_route -start_incremental
 restore_fences $fences
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_hold.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $flow_dir/reports/congestion_hold.rpt
 # ANTENNAS OF THE HOLD BUFFERS' NETS
 # Global routing's antenna repair left no net over the rule, and the hold step's buffers and their
 # routing then made 48 on the global routes (route-17c, on route-17's 7_1_grt). The same repair
@@ -51,8 +53,23 @@ global_route -end_incremental -congestion_report_file $flow_dir/reports/congesti
 # rule in route-17c against 95 in route-17, which took three antenna rounds (43 minutes).
 set fences [lift_fences]
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_hold_antennas.rpt
+set last_report $flow_dir/reports/congestion_hold_antennas.rpt
+file delete -force $last_report
+global_route -congestion_iterations 15 -allow_congestion -congestion_report_file $last_report
+set overflow_edges 0
+if {[file exists $last_report]} {
+  set report [open $last_report]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr overflow_edges
+    }
+  }
+  close $report
+}
+puts "GRT overflow left by the last routing: $overflow_edges congested edges"
+if {$overflow_edges > 0 && !([info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION))} {
+  utl::error FLW 158 "the hold step's global routing left $overflow_edges congested edges ($last_report)"
+}
 restore_fences $fences
 puts "FENCES [release_outside_fences] cells reaching past their fence left their group"
 check_placement -verbose -report_file_name $flow_dir/reports/grt_hold_placement.rpt
