@@ -142,8 +142,8 @@ routing (8 threads, ``route-25ma`` 6);
        on the plain wire values -1.38, TNS -46.38
    * - ``route-25mfa``
      - ``route-25m`` and ``route-25f`` together, with ``GRT_ALLOW_CONGESTION=1``
-     - after repair_design -3.39 (the same as ``route-25f``); after the second repair -0.93, TNS
-       -2.61; after the antennas -1.76, TNS -19.31; at the stage's end on the plain wire values
+     - first routing -0.96 (x1.0); after repair_design -2.13; after the timing repair's routing
+       -0.47; fences back -0.37; after the second repair -0.93, TNS -2.61; after the antennas -1.76, TNS -19.31; at the stage's end on the plain wire values
        -0.54, TNS -1.53, no overflow; the stage took 12.7 min (``route-25``'s 40 min)
 
 At the end of ``route-25mfa``'s stage, on the plain wire values, seven endpoints failed:
@@ -151,3 +151,28 @@ At the end of ``route-25mfa``'s stage, on the plain wire values, seven endpoints
 ``operand_byte_q[0]`` (-0.12 ns) and ``sum_q[181]`` (-0.01 ns). Commit 42ea364 makes its global routing
 the flow's (every routing allows congestion on the way, and overflow left by the last one stops the
 stage).
+
+``route-25v``: the flow of 87ee1a1 on ``route-25``'s tree
+--------------------------------------------------------------
+
+A clone of 42ea364 given a copy of ``route-25``'s build folder ran global routing at 6 threads and
+repeated ``route-25mfa``'s figures exactly (-0.93 ns after the second repair, 0 congested edges
+after the last routing, -1.76 ns after the antennas at wires x1.2, -0.54 ns at the stage's end).
+The hold step as it stood then stopped on GRT-0116 in ``route-25mfa``: with no spare Metal3, the
+incremental routing after the antenna repair of its buffers' nets left overflow. With 87ee1a1's
+hold step (congestion allowed on the way, every net routed again after that antenna repair, the
+overflow checked):
+
+.. code-block:: text
+
+   route-25v, 7_2_grt_hold (both corners loaded, output clocks' hold left out)
+     GRT overflow left by the last routing: 0 congested edges
+     worst slack min 0.03 (fast corner), design area 2,199,941 um2 (62%)
+   route-25v, 7_grt, func, slow corner alone, on global routes (flow/stage_timing.tcl, 400 paths)
+     setup -0.255 ns (TNS -0.541 ns), hold +0.169 ns, 10 slew, capacitance and fanout violations
+     u_core.u_decim.operand_byte_q[7]   -0.25
+     u_core.u_decim.operand_byte_q[0]   -0.18
+     u_core.u_decim.sum_q[181]          -0.10
+
+Its detailed routing was started at 8 threads and stopped when the session's work was landed; it
+is not a result.

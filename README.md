@@ -236,8 +236,11 @@ copy that leaves the files as they were rebuilds nothing. Since every stamp is c
   tree stage; lower Metal2 and Metal3 adjustments (`route-25m`) gave -0.96 ns on the first routes,
   and then repair_design's own routing stopped on GRT-0232. Both together, with congestion
   allowed on the way (`route-25mfa`), ended the stage at -0.54 ns on the plain wire values
-  (`mbist_ctrl`, `decim`) with no overflow; that is the flow since 42ea364, which has not yet run
-  from a clean checkout or been routed in detail.
+  (`mbist_ctrl`, `decim`) with no overflow; that is the flow since 42ea364. The hold step after it
+  then needed the same treatment (87ee1a1), and on `route-25`'s tree (`route-25v`) the global
+  routing database read -0.255 ns of setup at the slow corner (3 endpoints in `decim`), hold
+  +0.169 ns, with no overflow. This flow has not yet run from a clean checkout or been routed in
+  detail.
 - Mutants: 25 of 30 general mutants are caught by the bench, against a bar of 26; the survivors
   and the reasons they cannot reach an output are listed in `signoff/pending`.
 - The status outputs carry a three-cycle path that expresses their 20 ns budget to an asynchronous
