@@ -566,6 +566,15 @@ otherwise. Records of the deciding runs follow the table.
      - 0 at the end
      - not routed
      - n/a
+   * - ``route-25v``
+     - ``route-25``'s tree, global routing of 42ea364 and the hold step of 87ee1a1
+     - func
+     - -0.255 on the global routing database (7_grt, slow corner alone; ``decim``)
+     - -0.541
+     - +0.169 (slow); +0.03 in the hold step (fast, both corners loaded)
+     - 0
+     - not routed
+     - 2,199,941 (design area, 7_grt)
 
 Figures that rest on placement are estimates. The records of ``cts-1``, the global routing runs and
 ``route-1`` are in ``clock-tree-and-routing.rst``; the first whole sign-off run is in
