@@ -174,5 +174,6 @@ overflow checked):
      u_core.u_decim.operand_byte_q[0]   -0.18
      u_core.u_decim.sum_q[181]          -0.10
 
-Its detailed routing was started at 8 threads and stopped when the session's work was landed; it
-is not a result.
+Its detailed routing, started at 8 threads, ended its first pass with 44,122 violations (route-10,
+with Metal2 at 0.65, had 21,726) and was stopped in the first optimization iteration, 46 minutes
+after the hold step had ended.
