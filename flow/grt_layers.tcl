@@ -10,9 +10,12 @@
 # With the repaired RTL the band beside the column ran out of room: on route-25's tree the first
 # global routing read -1.28 ns with 0.65 and 0.10 and -0.96 ns with 0.50 and 0.0 (route-25m),
 # and with every net routed again after each repair, the second repair ended at -0.93 ns against
-# -1.24 ns with 0.65 and 0.10 (route-25mfa and route-25f, wires x1.2). The detailed router's time
-# and violations with Metal2 at 0.50 are not yet measured.
-set_global_routing_layer_adjustment Metal2 0.50
+# -1.24 ns with 0.65 and 0.10 (route-25mfa and route-25f, wires x1.2).
+# Metal2 at 0.50 cost the detailed router too much: on route-26's global routing database (0.50 and
+# 0.0) its first pass left 44,122 violations, the next two passes 21,601 and 21,564, and half of
+# the third 18,884, at about 30 minutes a pass. Metal2 goes back to 0.65 for pin access; Metal3
+# stays at 0.0 for the band beside the column.
+set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.0
 set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment Metal5 0.0
