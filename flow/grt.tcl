@@ -103,10 +103,12 @@ set_grt_wire_factor 1.0
 # after the antenna repair stops with EST-0104 (inconsistent parasitics state). The repair
 # legalizes its diodes itself, with the fences lifted, since a channel's rows can be full; the
 # legalizer then fails on them with the fences in place (DPL-0036). A diode that reaches past its
-# fence leaves its group, as in detailed routing. Overflow left by the last routing stops the
-# stage, unless GRT_ALLOW_CONGESTION=1 lets it through.
+# fence leaves its group, as in detailed routing. The repair's own routing allows congestion, as
+# every routing of the stage does: with Metal2 at 0.65 it stopped on GRT-0232 in route-26b, where
+# the second repair's routing had left 4 edges beside decim one track over. Overflow left by the
+# last routing stops the stage, unless GRT_ALLOW_CONGESTION=1 lets it through.
 set fences [lift_fences]
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10 -allow_congestion
 set last_report $flow_dir/reports/congestion_antennas.rpt
 file delete -force $last_report
 global_route -congestion_iterations 15 -allow_congestion -congestion_report_file $last_report

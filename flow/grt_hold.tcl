@@ -50,9 +50,10 @@ global_route -end_incremental -allow_congestion -congestion_report_file $flow_di
 # Global routing's antenna repair left no net over the rule, and the hold step's buffers and their
 # routing then made 48 on the global routes (route-17c, on route-17's 7_1_grt). The same repair
 # runs again here, as in global routing. It gains little after detailed routing: 81 nets over the
-# rule in route-17c against 95 in route-17, which took three antenna rounds (43 minutes).
+# rule in route-17c against 95 in route-17, which took three antenna rounds (43 minutes). Its own
+# routing allows congestion, as in global routing; the overflow check below decides.
 set fences [lift_fences]
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10 -allow_congestion
 set last_report $flow_dir/reports/congestion_hold_antennas.rpt
 file delete -force $last_report
 global_route -congestion_iterations 15 -allow_congestion -congestion_report_file $last_report
