@@ -575,6 +575,38 @@ otherwise. Records of the deciding runs follow the table.
      - 0
      - not routed
      - 2,199,941 (design area, 7_grt)
+   * - ``route-26``
+     - clean checkout of 5d1a7f3 (``make signoff THREADS=8``); netlist, tree and both global
+       routing databases byte for byte ``route-25``'s and ``route-25v``'s
+     - func
+     - +0.620 placed; +0.947 after the tree; -0.255 on the global routing database (slow corner
+       alone); detailed routing: 44,122 violations after the first pass, stopped in the second
+     - -0.541 (7_grt)
+     - +0.169 (slow), +0.030 (fast), 7_grt
+     - 0
+     - 44,122 after the first pass; on the same database at 6 threads 21,601 and 21,564 after the
+       second and third passes (10,579 of the 15,530 markers on Metal2)
+     - 2,199,941 (design area, 7_grt)
+   * - ``route-26a``
+     - ``route-26``'s tree, Metal2 0.65 and Metal3 0.10, 6 threads
+     - func
+     - -1.28 on the first global routes (x1.0); -2.42 after the second repair (x1.2); stopped
+     - -110.77 (x1.2)
+     - n/a
+     - not read
+     - not routed
+     - n/a
+   * - ``route-26b``
+     - ``route-26``'s clone at 7dea3a7 and c1d3e50 (Metal2 0.65, Metal3 0.0), resumed with
+       ``GRT_ALLOW_CONGESTION=1``
+     - func
+     - -1.21 after the second repair (x1.2); -0.62 at global routing's end (x1.0); -1.889 on the
+       global routing database (slow corner alone; ``sched`` ``move_pending_q[31]``)
+     - -44.860 (7_grt)
+     - +0.059 (slow), -0.000 (fast), 7_grt
+     - 2 edges after global routing, 17 after its hold step
+     - ROUTE26B_DRC
+     - 2,204,597 (design area, 7_grt)
 
 Figures that rest on placement are estimates. The records of ``cts-1``, the global routing runs and
 ``route-1`` are in ``clock-tree-and-routing.rst``; the first whole sign-off run is in
@@ -605,7 +637,9 @@ stage that keeps the router's wires. ``route-18.rst`` records the layouts of the
 steering engine and tracker, from ``route-18`` to ``route-23``, and the rows of setup repair's
 buffers that the flow now takes out. ``route-24.rst`` records the loss between the clock tree and global routing
 that those runs showed, the runs ``route-24`` and ``route-25`` and the trials on ``route-25``'s
-databases. ``mbist.rst``, ``scan.rst`` and ``test-logic.rst`` record MBIST, the scan shift and the
+databases. ``route-26.rst`` records the flow of 87ee1a1 from a clean checkout, the detailed
+router's violations with Metal2 at 0.50 and where they stand, and the trials with Metal2 at 0.65.
+``mbist.rst``, ``scan.rst`` and ``test-logic.rst`` record MBIST, the scan shift and the
 cost of the test logic on the final netlist. ``signoff.csv`` is written by ``signoff run --record``
 (``make signoff``), not by hand; sign-off's ``record`` check compares each later run with it.
 

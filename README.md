@@ -25,8 +25,8 @@ record still carries those defects: a group can open at the old offset after a w
 `ST_OFFSET` or `ST_GRI` and carry the new offset in its record, a tracker move is lost when the
 host writes another station register before the next group, and the LMS weights drift off unit
 gain over hundreds of passes (the gain `C.W/|C|^2` rose from 1.00 to 1.8 in 300 passes at the
-unit bench's steady groundwave). Eight layouts of the repaired RTL were begun (`route-18` to
-`route-25`, below); none reached detailed routing with timing met, so none was signed off.
+unit bench's steady groundwave). Nine layouts of the repaired RTL were begun (`route-18` to
+`route-26`, below); none was routed in detail to the end, so none was signed off.
 
 Release 1.5 (git tag `v1.5`) rests on `signoff-9`: `make signoff
 THREADS=10` run once from a clean checkout of 6f21c3b, which built the layout from the committed
@@ -128,6 +128,20 @@ release rests on the new flow yet:
   band east of the column, where every channel's nets turn north or south, three to six times
   their pin boxes (`mbist_ctrl` -6.90 ns after repair_design, -2.57 ns after the second repair),
   and the stage stopped on congestion after the antenna repair (GRT-0232).
+- `route-26` (`runs/route-26.rst`) is a clean-checkout `make signoff` of 5d1a7f3, the flow of
+  42ea364 and 87ee1a1. Its netlist, tree and global routing databases equal `route-25`'s and
+  `route-25v`'s byte for byte; the global routing database read -0.255 ns of setup at the slow
+  corner alone, hold +0.169 ns and +0.030 ns, with no overflow. The detailed router then met
+  44,122 violations after its first pass and still 21,564 after its third (30 to 37 minutes a
+  pass); two thirds were on Metal2, where global routing had kept only half the tracks in hand,
+  and over a quarter in one 100 um square of `decim` east of the column's south end, where bank
+  0's channel nets leave. The run was stopped there. With Metal2 at 0.65 and Metal3 at 0.0
+  (`route-26b`, 7dea3a7 and c1d3e50) global routing left 2 edges one track over in that square,
+  its hold step 17, and the global routing database read -1.889 ns (`sched`, on a path from
+  `track` whose launch clock arrives 0.96 ns after the capture clock); with Metal3 at 0.10 as well (`route-26a`)
+  the second repair ended at -2.42 ns at wires x1.2. Neither layer setting gives both timing and
+  a detailed routing that ends within a session; the congestion of that square has to come down
+  first.
 
 Release 1.5 therefore stays the release of record.
 
@@ -239,8 +253,11 @@ copy that leaves the files as they were rebuilds nothing. Since every stamp is c
   (`mbist_ctrl`, `decim`) with no overflow; that is the flow since 42ea364. The hold step after it
   then needed the same treatment (87ee1a1), and on `route-25`'s tree (`route-25v`) the global
   routing database read -0.255 ns of setup at the slow corner (3 endpoints in `decim`), hold
-  +0.169 ns, with no overflow. This flow has not yet run from a clean checkout or been routed in
-  detail.
+  +0.169 ns, with no overflow. From a clean checkout (`route-26`) it repeated those databases byte
+  for byte, and its detailed routing did not converge (21,564 violations after three passes, most
+  on Metal2 in `decim` east of the column's south end); Metal2 at 0.65 (`route-26b`, the flow of
+  main) leaves overflow there and -1.889 ns on the global routing database. The flow on main
+  therefore needs `GRT_ALLOW_CONGESTION=1` to pass global routing, and is not a flow to release.
 - Mutants: 25 of 30 general mutants are caught by the bench, against a bar of 26; the survivors
   and the reasons they cannot reach an output are listed in `signoff/pending`.
 - The status outputs carry a three-cycle path that expresses their 20 ns budget to an asynchronous
