@@ -116,6 +116,23 @@ the last routing left 2 edges one track over in the same place (x 1,267 to 1,274
 353 um), which the stage's overflow check stops on otherwise. That run is a trial of the detailed
 router on Metal2 at 0.65, not a run to release.
 
+Its hold step took 2,704 s (1,022 s in ``route-26``): 510 endpoints with hold misses against 366,
+507 hold buffers against 372, antenna repair in four rounds, and 17 edges one track over after its
+last routing. On the global routing database (``flow/stage_timing.tcl``, each corner alone)::
+
+   7_grt func slow   setup -1.889 ns (TNS -44.860 ns), hold +0.059 ns, 12 slew, capacitance and fanout
+   7_grt func fast   setup +3.640 ns, hold -0.000 ns
+   7_grt scan slow   setup -0.225 ns (TNS -0.225 ns), hold +0.059 ns, 13 slew, capacitance and fanout
+   7_grt scan fast   setup +5.584 ns, hold -0.000 ns
+
+20 of the 400 reported endpoints miss, 19 of them in ``decim`` (``sum_q`` bits, -1.25 to -0.89 ns).
+The worst runs from ``u_track.state_q[0]`` to ``u_sched.move_pending_q[31]``: its launch clock
+arrives at 4.359 ns and its capture clock at 3.400 ns, and an ``o21ai_1`` in ``sched`` drives
+0.132 pF at a slew of 1.985 ns (1.80 ns of delay). Its detailed routing's first pass left 39,814
+violations in 32 minutes (44,122 with Metal2 at 0.50), with the counts at each tenth of the pass
+close to those of ``route-26``. Metal2's adjustment is therefore not what holds the router back;
+the square below is.
+
 Where the detailed router's violations stand (Metal2 at 0.50)
 -------------------------------------------------------------
 
@@ -180,6 +197,7 @@ placement, and about 300 came 25 to 300 um, nearly all from x 1,100 to 1,200 um 
 500 um: the column's east edge beside bank 0's channel. Placement inserts 6,361 tie cells for the
 flops without a reset and 2,544 repair buffers, its legalization moved cells up to 179 and 201 um,
 and the fenced channels take their own cells in first (2,741 and 799 added cells joined their
-channel's group). The cells that do not fit at the channel's mouth are pushed east into this
-square. Global placement's density of 0.60 therefore does not hold there, and the square's pins
-exceed what Metal2 can reach.
+channel's group). That reads as the rows at the mouth of bank 0's channel filling up and the
+cells beside them being pushed east into this square; the moves were counted by origin, not traced
+step by step. Either way, global placement's density of 0.60 does not hold there, and the
+square's pins are more than Metal2 can serve.

@@ -139,8 +139,11 @@ release rests on the new flow yet:
   (`route-26b`, 7dea3a7 and c1d3e50) global routing left 2 edges one track over in that square,
   its hold step 17, and the global routing database read -1.889 ns (`sched`, on a path from
   `track` whose launch clock arrives 0.96 ns after the capture clock); with Metal3 at 0.10 as well (`route-26a`)
-  the second repair ended at -2.42 ns at wires x1.2. Neither layer setting gives both timing and
-  a detailed routing that ends within a session; the congestion of that square has to come down
+  the second repair ended at -2.42 ns at wires x1.2. The detailed router's first pass on
+  `route-26b` still left 39,814 violations. The square holds 760 cells at 81% of its area, more
+  than twice the cells of its neighbours, about 300 of them pushed there by 25 to 300 um after
+  global placement from beside bank 0's channel. No layer setting tried gives both timing and a
+  detailed routing that ends within a session; the crowding of that square has to come down
   first.
 
 Release 1.5 therefore stays the release of record.
@@ -256,8 +259,10 @@ copy that leaves the files as they were rebuilds nothing. Since every stamp is c
   +0.169 ns, with no overflow. From a clean checkout (`route-26`) it repeated those databases byte
   for byte, and its detailed routing did not converge (21,564 violations after three passes, most
   on Metal2 in `decim` east of the column's south end); Metal2 at 0.65 (`route-26b`, the flow of
-  main) leaves overflow there and -1.889 ns on the global routing database. The flow on main
-  therefore needs `GRT_ALLOW_CONGESTION=1` to pass global routing, and is not a flow to release.
+  main) leaves overflow there, -1.889 ns on the global routing database and 39,814 violations
+  after the detailed router's first pass. The flow on main therefore needs
+  `GRT_ALLOW_CONGESTION=1` to pass global routing, and is not a flow to release
+  (`runs/route-26.rst`).
 - Mutants: 25 of 30 general mutants are caught by the bench, against a bar of 26; the survivors
   and the reasons they cannot reach an output are listed in `signoff/pending`.
 - The status outputs carry a three-cycle path that expresses their 20 ns budget to an asynchronous
