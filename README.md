@@ -242,7 +242,8 @@ copy that leaves the files as they were rebuilds nothing. Since every stamp is c
 
 - Layout of the repaired RTL: the schedule, steering engine and tracker repairs pass the unit
   benches, the bench, coverage, the model tests and the four-state reset run, but no layout of
-  them has been routed or signed off (`runs/route-18.rst`, `runs/route-24.rst`). Every sign-off
+  them has been routed or signed off (`runs/route-18.rst`, `runs/route-24.rst`,
+  `runs/route-26.rst`). Every sign-off
   figure below and in the targets table is of release 1.5's layout.
 - Global routing of the repaired RTL: logic that the placer puts in the band east of the column,
   where every channel's nets turn north or south, gets global routes several times its pin
