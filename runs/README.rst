@@ -605,7 +605,7 @@ otherwise. Records of the deciding runs follow the table.
      - -44.860 (7_grt)
      - +0.059 (slow), -0.000 (fast), 7_grt
      - 2 edges after global routing, 17 after its hold step
-     - 39,814 after the first pass (32 minutes at 8 threads)
+     - 39,814 after the first pass (32 minutes at 8 threads), 19,194 after the second
      - 2,204,597 (design area, 7_grt)
 
 Figures that rest on placement are estimates. The records of ``cts-1``, the global routing runs and
