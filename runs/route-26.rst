@@ -130,7 +130,7 @@ The worst runs from ``u_track.state_q[0]`` to ``u_sched.move_pending_q[31]``: it
 arrives at 4.359 ns and its capture clock at 3.400 ns, and an ``o21ai_1`` in ``sched`` drives
 0.132 pF at a slew of 1.985 ns (1.80 ns of delay). Its detailed routing's first pass left 39,814
 violations in 32 minutes (44,122 with Metal2 at 0.50), with the counts at each tenth of the pass
-close to those of ``route-26``, and its second pass 19,194 (21,601 with Metal2 at 0.50, 37
+close to those of ``route-26``, and its second pass 19,194 in 28 minutes (21,601 with Metal2 at 0.50, in 37
 minutes). Metal2's adjustment is therefore not what holds the router back;
 the square below is.
 
