@@ -52,9 +52,8 @@ global_placement {*}$placement_args
 
 # SORTING
 # Grouped cells outside their channel go to its nearest point. Other cells inside a channel or over
-# a macro of the column leave by the channel's east end, the only way their nets could take: each
-# goes east of the mouth by a sixth of its depth, which keeps their order and spreads them over
-# the next 130 um.
+# a macro of the column leave by the channel's east end, the only way their nets could take, for
+# the nearest room east of the column (EVICTION below).
 # Timing-driven placement replaces buffers, so the groups are found again by name, and a new cell
 # in a channel whose narrow nets reach that channel's group alone joins it.
 set margin 2000
@@ -138,19 +137,115 @@ foreach channel $channels {
   puts "CHANNEL channel_$index: $moved of [llength $cells] grouped cells moved into the channel"
   incr index
 }
+# EVICTION
+# The cells that leave the column go to the nearest room east of it, so that no bin of 20 um by 8
+# rows there holds more cell area than global placement's density. The cells that global placement
+# put east of the column stay where they are and fill the bins first. The deepest cells go first:
+# global placement put a cell deep in a channel for its nets to the west or south (the ADC pads lie
+# below channel 0), so it gets the room nearest the mouth. Taken nearest the mouth first
+# (route-27a), adc_if's input registers went 300 to 500 um east, and repair put buffers on their
+# long wires below the core, where no row outside a fence lies within the legalizer's reach
+# (DPL-0036). Moving each evicted cell east of its mouth by a sixth of its depth, at its own
+# height, packed them into a band 130 um wide along the whole column (route-27: up to 2.4 times
+# the density in 30 um strips at the channels' heights), which legalization filled to 95 to 105%
+# of its area and spilled eastwards into decim, in front of the mouths that every channel's nets
+# leave by.
 set column_east [lindex $channels end 3]
-set evicted 0
+set density 0.60
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set bin_w [ord::microns_to_dbu 20.0]
+set bin_h [expr {8 * $row_height}]
+set east_x0 [expr {$column_east + $margin}]
+set east_y0 [$core yMin]
+set bins_x [expr {([$core xMax] - $margin - $east_x0) / $bin_w}]
+set bins_y [expr {([$core yMax] - $east_y0) / $bin_h}]
+for {set i 0} {$i < $bins_x} {incr i} {
+  for {set j 0} {$j < $bins_y} {incr j} {
+    set room($i,$j) [expr {$density * double($bin_w) * $bin_h}]
+  }
+}
+proc bin_overlap {i j x0 y0 x1 y1} {
+  set bx0 [expr {$::east_x0 + $i * $::bin_w}]
+  set by0 [expr {$::east_y0 + $j * $::bin_h}]
+  set w [expr {min($x1, $bx0 + $::bin_w) - max($x0, $bx0)}]
+  set h [expr {min($y1, $by0 + $::bin_h) - max($y0, $by0)}]
+  return [expr {$w > 0 && $h > 0 ? double($w) * $h : 0.0}]
+}
+# Blockages (the macros' halos) take their area out of the bins they cover.
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set i0 [expr {max(0, ([$box xMin] - $east_x0) / $bin_w)}]
+  set i1 [expr {min($bins_x - 1, ([$box xMax] - $east_x0) / $bin_w)}]
+  set j0 [expr {max(0, ([$box yMin] - $east_y0) / $bin_h)}]
+  set j1 [expr {min($bins_y - 1, ([$box yMax] - $east_y0) / $bin_h)}]
+  for {set i $i0} {$i <= $i1} {incr i} {
+    for {set j $j0} {$j <= $j1} {incr j} {
+      set room($i,$j) [expr {$room($i,$j) - $density * [bin_overlap $i $j [$box xMin] [$box yMin] [$box xMax] [$box yMax]]}]
+    }
+  }
+}
+set leaving {}
 foreach inst [$block getInsts] {
   if {[dict exists $grouped $inst] || [$inst isFixed] || ![[$inst getMaster] isCore]} {
     continue
   }
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
   lassign [$inst getLocation] x y
   if {$x < $column_east && $y < $column_top} {
-    $inst setLocation [expr {$column_east + $margin + ($column_east - $x) / 6}] $y
-    incr evicted
+    lappend leaving [list [expr {$column_east - $x}] $inst $y $area]
+  } elseif {$x >= $east_x0} {
+    set i [expr {($x + [$master getWidth] / 2 - $east_x0) / $bin_w}]
+    set j [expr {($y + [$master getHeight] / 2 - $east_y0) / $bin_h}]
+    if {$i < $bins_x && $j >= 0 && $j < $bins_y} {
+      set room($i,$j) [expr {$room($i,$j) - $area}]
+    }
   }
 }
-puts "CHANNEL $evicted other cells moved east of the column"
+# Bins by distance from a mouth at their own height: 20 um east counts as much as 20 um north or
+# south.
+set offsets {}
+for {set i 0} {$i < $bins_x} {incr i} {
+  for {set dj [expr {-$bins_y}]} {$dj <= $bins_y} {incr dj} {
+    lappend offsets [list [expr {$i * $bin_w + abs($dj) * $bin_h}] $i $dj]
+  }
+}
+set offsets [lsort -integer -index 0 $offsets]
+set evicted 0
+set unplaced 0
+set farthest 0
+foreach entry [lsort -integer -decreasing -index 0 $leaving] {
+  lassign $entry depth inst y area
+  set master [$inst getMaster]
+  set j0 [expr {min($bins_y - 1, max(0, ($y - $east_y0) / $bin_h))}]
+  set target ""
+  foreach offset $offsets {
+    lassign $offset distance i dj
+    set j [expr {$j0 + $dj}]
+    if {$j >= 0 && $j < $bins_y && $room($i,$j) >= $area} {
+      set target [list $i $j $distance]
+      break
+    }
+  }
+  if {$target eq ""} {
+    incr unplaced
+    continue
+  }
+  lassign $target i j distance
+  set count [expr {[info exists filled($i,$j)] ? $filled($i,$j) : 0}]
+  set filled($i,$j) [expr {$count + 1}]
+  set room($i,$j) [expr {$room($i,$j) - $area}]
+  # Within its bin a cell takes the next of the bin's eight rows and steps east every eight cells.
+  set new_x [expr {$east_x0 + $i * $bin_w + min(($count / 8) * $row_height, $bin_w - [$master getWidth])}]
+  set new_y [expr {$east_y0 + $j * $bin_h + ($count % 8) * $row_height}]
+  $inst setLocation $new_x $new_y
+  set farthest [expr {max($farthest, $distance)}]
+  incr evicted
+}
+if {$unplaced > 0} {
+  utl::error FLW 45 "no room east of the column for $unplaced of [llength $leaving] cells leaving it"
+}
+puts "CHANNEL $evicted other cells moved east of the column, the farthest [format %.1f [ord::dbu_to_microns $farthest]] um from its mouth"
 
 # FENCES
 # Legalization keeps each group inside its channel and every other cell out of the channels.
