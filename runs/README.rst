@@ -607,6 +607,56 @@ otherwise. Records of the deciding runs follow the table.
      - 2 edges after global routing, 17 after its hold step
      - 39,814 after the first pass (32 minutes at 8 threads), 19,194 after the second
      - 2,204,597 (design area, 7_grt)
+   * - ``route-27``
+     - clean checkout of f1d0c4b (``make build/flow/7_1_grt.odb THREADS=8``), stopped in the tree
+       stage; cells leaving the column moved east of their mouth by a sixth of their depth
+     - func
+     - +0.62 placed
+     - 0.00
+     - n/a
+     - not routed
+     - not routed
+     - 2,105,293 (design area, 5_place); legalization moved cells up to 179.1 um
+   * - ``route-27a``
+     - ``route-27``'s floorplan; leaving cells to the nearest room east of the column below 0.60,
+       nearest the mouth first
+     - func
+     - stopped in placement (DPL-0036, two buffers on ``adc_d[0]`` and ``adc_d[1]`` below the core)
+     - n/a
+     - n/a
+     - not routed
+     - not routed
+     - n/a
+   * - ``route-27c``
+     - ``route-27``'s floorplan; tie cells inserted before global placement
+     - func
+     - stopped in scan stitching (SCAN-0001, placeholder nets not found)
+     - n/a
+     - n/a
+     - not routed
+     - not routed
+     - n/a
+   * - ``route-27b``
+     - ``route-27``'s floorplan; leaving cells to the nearest room east of the column below 0.60,
+       the deepest first (b9283c5; ``make signoff THREADS=8``)
+     - func
+     - +0.62 placed; +0.449 on the global routing database (slow corner alone); scan +0.175
+     - 0.000 (7_grt)
+     - +0.248 (slow), +0.027 (fast), 7_grt
+     - 0 after global routing and after its hold step
+     - 27,650 after the first routing (6.5 minutes), 0 after the fifth iteration
+     - 2,197,379 (design area, 7_grt)
+   * - ``signoff-10``
+     - whole sign-off of ``route-27b`` (``make signoff THREADS=8`` of b9283c5, after its ECO stage,
+       final stage and GDS): SIGNOFF FAIL on clock pin slew, two ``tmem`` write data pins' slew and
+       die area; mutants open
+     - func, mbist, scan (extracted, one corner a session)
+     - +0.194 (slow), +2.848 (typical)
+     - 0
+     - +0.261 (slow), +0.209 (typical), +0.115 (fast)
+     - 0
+     - 0 router violations, DRC 3 of 3, LVS 27 of 27
+     - 1,363,358 (cells)
 
 Figures that rest on placement are estimates. The records of ``cts-1``, the global routing runs and
 ``route-1`` are in ``clock-tree-and-routing.rst``; the first whole sign-off run is in
@@ -638,7 +688,8 @@ steering engine and tracker, from ``route-18`` to ``route-23``, and the rows of 
 buffers that the flow now takes out. ``route-24.rst`` records the loss between the clock tree and global routing
 that those runs showed, the runs ``route-24`` and ``route-25`` and the trials on ``route-25``'s
 databases. ``route-26.rst`` records the flow of 87ee1a1 from a clean checkout, the detailed
-router's violations with Metal2 at 0.50 and where they stand, and the trials with Metal2 at 0.65.
+router's violations with Metal2 at 0.50 and where they stand, and the trials with Metal2 at 0.65. ``route-27.rst`` records where the cells that leave the bank column go, the runs that
+changed it, the flow of b9283c5 and its sign-off run ``signoff-10``.
 ``mbist.rst``, ``scan.rst`` and ``test-logic.rst`` record MBIST, the scan shift and the
 cost of the test logic on the final netlist. ``signoff.csv`` is written by ``signoff run --record``
 (``make signoff``), not by hand; sign-off's ``record`` check compares each later run with it.

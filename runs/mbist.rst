@@ -71,13 +71,17 @@ cycle counts, fail words, START and done positions and all 30 records (8 in the 
      - about 20 s
 
 The result block at the end is written again by the own MBIST step of each ``make signoff``; the
-last such run is that of ``signoff-9``, in a clean checkout, on the final netlist that it rebuilt
-(byte for byte ``route-10``'s); it left this file as committed. The one before, ``signoff-8``, ran
-on the final netlist of ``route-10`` (``build/flow/final.v`` with ``build/flow`` linked to
-``build/flow16``), with the same results as the table above.
+last such run is that of ``signoff-10``, on the final netlist of ``route-27b``, the first layout of
+the repaired schedule, steering engine and tracker (``runs/route-27.rst``). Every macro passed clean
+and reported its injected fault, and the 16 records after MBIST in traffic equalled the model;
+``MBIST_DONE`` in traffic came at ADC pair 1557, 3,761 cycles after START (1555 and 3,707 on the
+netlists before the repairs). ``signoff-9``, in a clean checkout, on the final netlist that it
+rebuilt (byte for byte ``route-10``'s), and ``signoff-8``, on the final netlist of ``route-10``
+(``build/flow/final.v`` with ``build/flow`` linked to ``build/flow16``), gave the same results as
+the table above.
 
-The mid-traffic run takes 3,707 of the 4,000 cycles, because entry waits for the engine to finish
-its pass. The 4,000-cycle goal of the statement of work is for the March of all ten macros, which
+The mid-traffic run takes 3,761 of the 4,000 cycles on the netlist of ``route-27b`` (3,707 before
+the repairs), because entry waits for the engine to finish its pass. The 4,000-cycle goal of the statement of work is for the March of all ten macros, which
 takes 2,584.
 
 Not checked
@@ -246,7 +250,7 @@ MBIST in mid-traffic (``tests/cases/workload``):
    * - START, end of frame
      - ADC pair 1444 (decimated sample 144)
    * - MBIST_DONE
-     - ADC pair 1555, 3707 cycles after START
+     - ADC pair 1557, 3761 cycles after START
    * - MBIST_FAIL
      - 0x000
    * - records before START, during the run

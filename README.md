@@ -10,13 +10,14 @@ over SPI and four scan chains.
 
 ![Routed layout](doc/img/routed.png)
 
-The picture is the routed database of `route-10`: the bank column and `tmem` on the west, `wmem` in
-the north-east corner, the pad ring, and the channel wiring (Metal3 and Metal5, in yellow) running
-east from each macro's pins. It was drawn by `flow/picture.py` from `build/flow/final.def`. The
-placed database is in `doc/img/placed.png` and the pinout in `doc/img/pinout.png`.
+The picture is the routed database of `route-27b`, the layout of the repaired RTL on the main
+branch: the bank column and `tmem` on the west, `wmem` in the north-east corner, the pad ring, and
+the channel wiring (Metal3 and Metal5, in yellow) running east from each macro's pins. It was
+drawn by `flow/picture.py` from `build/flow/final.def`. The placed database of the same run is in
+`doc/img/placed.png`, and the pinout in `doc/img/pinout.png`.
 
-**Status: not signed off.** The RTL on the main branch carries three functional repairs that no
-layout has yet been built from to the end. The schedule applies a tracker move as soon as the
+**Status: not signed off.** The RTL on the main branch carries three functional repairs, and no
+layout of them has yet passed sign-off. The schedule applies a tracker move as soon as the
 tracker ends and makes the start test again after a copy of the shadow at a group boundary. The
 steering engine keeps 14 fraction bits per weight, rounds its update and puts the gain back on the
 constraint at the end of every pass. The tracker keeps the nominal pos on a pass that starts from
@@ -25,8 +26,21 @@ record still carries those defects: a group can open at the old offset after a w
 `ST_OFFSET` or `ST_GRI` and carry the new offset in its record, a tracker move is lost when the
 host writes another station register before the next group, and the LMS weights drift off unit
 gain over hundreds of passes (the gain `C.W/|C|^2` rose from 1.00 to 1.8 in 300 passes at the
-unit bench's steady groundwave). Nine layouts of the repaired RTL were begun (`route-18` to
-`route-26`, below); none was routed in detail to the end, so none was signed off.
+unit bench's steady groundwave). `route-27b` (`runs/route-27.rst`), a `make signoff THREADS=8`
+of b9283c5, is the first layout of the repaired RTL built to the end and signed off: SIGNOFF FAIL
+(`signoff-10`), on three targets, each listed under the targets table with its figure:
+
+- clock pin slew at the typical corner: 220.52 ps against at most 150 ps at the adc_clk reset
+  synchronizer's first flop (`u_core.u_clocks_resets.u_adc_reset_sync.meta_q`), 6 of 10,276 clock
+  pins over, all on adc_clk, in func, mbist and scan mode;
+- slew at the slow corner on two write data pins of `tmem`: `A_DIN[21]` 0.736 ns and `A_DIN[17]`
+  0.610 ns against at most 0.5952 ns, in every mode;
+- die area: 6,759,000 um2 (2,250 x 3,004 um) against at most 6,588,000 um2.
+
+Mutants stay open (25 of 30, as in every sign-off since `signoff-5`). Setup (+0.194 ns at the slow
+corner), hold (+0.115 ns at the fast corner), recovery and removal, DRC, LVS, antennas, the RTL
+equivalence, gate-level simulation, IR drop, power, crossings, constraints, the bench and coverage
+pass, and so does every project step of `make signoff`. No release rests on that layout.
 
 Release 1.5 (git tag `v1.5`) rests on `signoff-9`: `make signoff
 THREADS=10` run once from a clean checkout of 6f21c3b, which built the layout from the committed
@@ -145,8 +159,20 @@ release rests on the new flow yet:
   global placement from beside bank 0's channel. No layer setting tried gives both timing and a
   detailed routing that ends within a session; the crowding of that square has to come down
   first.
+- `route-27` (`runs/route-27.rst`, a clean checkout of f1d0c4b) showed where that crowding comes
+  from: the cells that global placement leaves in a channel or over a bank macro were moved east of
+  their mouth by a sixth of their depth, at their own height, into a band 130 um wide along the
+  whole column (up to 2.4 times the density in 30 um strips at the channels' heights), which
+  legalization filled to 95 to 105% of its area and spilled into `decim`. They now go to the
+  nearest room east of the column below global placement's density, the deepest first (b9283c5).
+  In `route-27b` legalization moved cells at most 38 um (179 um before), global routing and its
+  hold step left no overflow, the global routing database read +0.449 ns of setup at the slow
+  corner (func; +0.175 ns in scan) and hold +0.027 ns at the fast corner, and detailed routing
+  went from 27,650 violations after its first routing to 0 after five iterations (67 minutes with
+  four antenna rounds). The ECO stage, the final stage, the GDS and the sign-off followed
+  (`signoff-10`, above).
 
-Release 1.5 therefore stays the release of record.
+Release 1.5 stays the release of record until a layout of the repaired RTL signs off.
 
 RTL freeze: the RTL of commit bede74c is frozen. Later RTL changes need a reason from a report, a
 review or a failing test. Since the freeze, three changes were made for timing, each with a
@@ -192,6 +218,28 @@ schedule, steering engine and tracker repairs above.
 Core 1,549.92 x 2,226.42 um, 51.95% starting and 62.49% final utilization. Sign-off counts
 57,456 synthesized cells and 75,027 placed cells (the planned size was 30,000; see
 `runs/synthesis-multipliers.rst`). Power is 72.6 mW in func mode at the typical corner.
+
+The layout of the repaired RTL on the main branch, `route-27b`, signed off as `signoff-10`
+(`make signoff THREADS=8` of b9283c5, `runs/route-27.rst`; `runs/signoff.csv` holds its figures):
+
+| Target (statement of work) | Limit | `signoff-10` | Verdict |
+|---|---|---|---|
+| setup and hold in every mode, slow and fast corners | no violation | setup +0.194 ns (slow), hold +0.115 ns (fast) at worst | pass |
+| clock pin slew (typical) | at most 150 ps | 220.52 ps at `u_adc_reset_sync.meta_q`, 6 of 10,276 pins over (adc_clk) | **miss** |
+| slew (slow corner) | the pins' limits | `tmem` `A_DIN[21]` 0.736 ns and `A_DIN[17]` 0.610 ns, at most 0.5952 ns | **miss** |
+| scan-mode port skew | at most 1.2 ns | 0.822 ns (slow) | pass |
+| die area | at most 6,588,000 um2 | 6,759,000 um2 (2,250 x 3,004 um) | **miss** |
+| functional SRAM inputs and read-data registers | at least 0.5 ns setup slack | inputs 1.701 ns, read-data registers 2.165 ns | pass |
+| engine pass, scaled to four multipliers | at most 352 cycles | 657 x 2 / 4 = 328.5 | pass |
+| MBIST March of all ten macros | at most 4,000 cycles | 2,584 cycles on the final netlist | pass |
+| routing, DRC, LVS, antennas | clean | 0 router violations, DRC 3 of 3, LVS 27 of 27, 0 antenna nets | pass |
+| static IR drop | 2.5% per rail | 0.632% (VDD) | pass |
+| DC current density | within the LEF limits | 50.9% of the limit at most | pass |
+| scan chain lengths and shift | within 2%; every bit out as shifted in | 2,564 to 2,567 flops; 0 mismatches without delays | pass |
+
+Mutants stay open (25 of 30, bar 26). Power is 75.0 mW in func mode at the typical corner; final
+utilization 61.93%. The shift with extracted delays (`make scan-record`), the hand-off views and
+the pad list were not made from this layout.
 
 ## Tools
 
@@ -240,30 +288,29 @@ copy that leaves the files as they were rebuilds nothing. Since every stamp is c
 
 ## Checks that stand open or in for sign-off
 
-- Layout of the repaired RTL: the schedule, steering engine and tracker repairs pass the unit
-  benches, the bench, coverage, the model tests and the four-state reset run, but no layout of
-  them has been routed or signed off (`runs/route-18.rst`, `runs/route-24.rst`,
-  `runs/route-26.rst`). Every sign-off
-  figure below and in the targets table is of release 1.5's layout.
-- Global routing of the repaired RTL: logic that the placer puts in the band east of the column,
-  where every channel's nets turn north or south, gets global routes several times its pin
-  boxes, and global routing's incremental routings after each repair make this worse and leave
-  overflow. In `route-25` the stage ended at -2.57 ns (wires x1.2) and stopped on GRT-0232 after
-  the antenna repair. Routing every net again after each repair (`route-25f`) ended at -1.24 ns
-  and stopped the same way; keeping cells out of 60 um beside the column (`route-25b`) broke the
-  tree stage; lower Metal2 and Metal3 adjustments (`route-25m`) gave -0.96 ns on the first routes,
-  and then repair_design's own routing stopped on GRT-0232. Both together, with congestion
-  allowed on the way (`route-25mfa`), ended the stage at -0.54 ns on the plain wire values
-  (`mbist_ctrl`, `decim`) with no overflow; that is the flow since 42ea364. The hold step after it
-  then needed the same treatment (87ee1a1), and on `route-25`'s tree (`route-25v`) the global
-  routing database read -0.255 ns of setup at the slow corner (3 endpoints in `decim`), hold
-  +0.169 ns, with no overflow. From a clean checkout (`route-26`) it repeated those databases byte
-  for byte, and its detailed routing did not converge (21,564 violations after three passes, most
-  on Metal2 in `decim` east of the column's south end); Metal2 at 0.65 (`route-26b`, the flow of
-  main) leaves overflow there, -1.889 ns on the global routing database and 39,814 violations
-  after the detailed router's first pass. The flow on main therefore needs
-  `GRT_ALLOW_CONGESTION=1` to pass global routing, and is not a flow to release
-  (`runs/route-26.rst`).
+- Layout of the repaired RTL: `route-27b` signed off with SIGNOFF FAIL (`signoff-10`,
+  `runs/route-27.rst`) on clock pin slew, the slew of two `tmem` write data pins and die area
+  (figures above and under the targets table). The causes, as read from the final database:
+  - the adc_clk reset synchronizer stands at y 1,482 um, about 1.1 mm north of the rest of its
+    clock domain (`adc_if`, by the ADC pads), so its leaf net from the tree's buffer at y 665 um
+    runs 1,340 um with 16 antenna diodes; the tree stage buffers long clock wires only on nets that
+    feed clock gates;
+  - `track`'s buffers in the corner above `tmem` drive `tmem`'s write data pins on its south edge
+    round `tmem`'s east end (545 and 645 um of wire for `A_DIN[17]` and `A_DIN[21]`); the ECO
+    stage sizes drivers before its detailed routing, which rerouted these nets longer (7 of the
+    pins read 1.04 to 1.22 ns after it), and nothing repairs slew after that routing;
+  - the floorplan sets the core height for 52% utilization of the synthesized cell area, and the
+    repaired RTL's 1,008,645 um2 make the die 3,004 um high (2,928 um for release 1.5).
+
+  None of these has been repaired; each needs a change of the flow and a new layout.
+  Every figure in the targets table is of release 1.5's layout.
+- Global routing of the repaired RTL: the cells that leave the bank column had been packed into a
+  band along the column's east edge, in front of the mouths that every channel's nets leave by,
+  and global routing's repairs then met detours and overflow there (`route-25`, `route-26`). Since
+  b9283c5 they go to the nearest room below global placement's density, and `route-27b` passed
+  global routing and its hold step with no overflow and +0.449 ns of setup, and routed in detail to
+  0 violations (`runs/route-27.rst`). The overflow check after global routing's last routing
+  stands; `GRT_ALLOW_CONGESTION=1` lets overflow through for a trial.
 - Mutants: 25 of 30 general mutants are caught by the bench, against a bar of 26; the survivors
   and the reasons they cannot reach an output are listed in `signoff/pending`.
 - The status outputs carry a three-cycle path that expresses their 20 ns budget to an asynchronous
