@@ -40,7 +40,8 @@ of b9283c5, is the first layout of the repaired RTL built to the end and signed 
 Mutants stay open (25 of 30, as in every sign-off since `signoff-5`). Setup (+0.194 ns at the slow
 corner), hold (+0.115 ns at the fast corner), recovery and removal, DRC, LVS, antennas, the RTL
 equivalence, gate-level simulation, IR drop, power, crossings, constraints, the bench and coverage
-pass, and so does every project step of `make signoff`. No release rests on that layout.
+pass, and so does every project step of `make signoff`, which therefore ends with an error for the
+sign-off's verdict alone. No release rests on that layout.
 
 Release 1.5 (git tag `v1.5`) rests on `signoff-9`: `make signoff
 THREADS=10` run once from a clean checkout of 6f21c3b, which built the layout from the committed
