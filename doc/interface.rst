@@ -312,8 +312,9 @@ Requests that meet
        update has ended, and a window opened later writes each point after the engine has read it
    * - SPI write to a station's configuration while it is stacked or in its pass
      - the write reads back at once (``ST_OFFSET`` reads the active offset until the boundary) and
-       takes effect at the next group boundary; that group's pass starts from defaults; the group
-       in progress and its pass use the old configuration (the constraint registers are not
+       takes effect at the next group boundary that falls neither while the station is busy nor
+       during an MBIST run (see the specification); that group's pass starts from defaults; the
+       group in progress and its pass use the old configuration (the constraint registers are not
        shadowed, as the specification describes)
    * - two SPI writes to one station register before its boundary
      - the last one takes effect
