@@ -228,9 +228,10 @@ proc repeater_points {path} {
 }
 
 # LONG CLOCK NETS
-# A leaf net of the tree (all its loads registers, latches or dummy loads) whose far loads lie more
-# than $far um from its driver, with a clock pin over the slew threshold, gives those loads a buf_8
-# of their own beside the driver. Nets above the leaves are left alone, since a stage more on one
+# A leaf net of the tree (all its loads registers, latches or dummy loads) with a clock pin over the
+# slew threshold, whose register loads lie in groups more than $far um apart, gives each group a
+# buf_8 of its own among its registers, so that no register sees the wires to the other groups.
+# Dummy loads stay on the net. Nets above the leaves are left alone, since a stage more on one
 # branch moves all the registers below it.
 proc split_long_clock_nets {threshold far} {
   set block [ord::get_db_block]
@@ -244,9 +245,7 @@ proc split_long_clock_nets {threshold far} {
     if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
       continue
     }
-    lassign [[$driver getInst] getLocation] dx dy
-    set near {}
-    set distant {}
+    set registers {}
     set worst 0.0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -257,29 +256,59 @@ proc split_long_clock_nets {threshold far} {
       if {[$master isSequential] && ![$master isBlock] && ![string match *gcp* [$master getName]]} {
         set pin [get_pins [pin_name $iterm]]
         set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        lappend registers $iterm
       } elseif {![dummy_load $inst]} {
         set worst 0.0
         break
       }
-      lassign [$inst getLocation] x y
-      if {abs($x - $dx) + abs($y - $dy) > $far * $::dbu} {
-        lappend distant $iterm
-      } else {
-        lappend near $iterm
+    }
+    if {$worst <= $threshold} {
+      continue
+    }
+
+    # groups around the first register of each
+    set groups {}
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      set joined 0
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index] gx gy members
+        if {abs($x - $gx) + abs($y - $gy) <= $far * $::dbu} {
+          lset groups $index 2 [concat $members [list $iterm]]
+          set joined 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend groups [list $x $y [list $iterm]]
       }
     }
-    if {$worst > $threshold && [llength $near] > 0 && [llength $distant] > 0} {
-      lappend long [list $net $dx $dy $worst $near $distant]
+    if {[llength $groups] > 1} {
+      lappend long [list $net $worst $groups]
     }
   }
+
   # The changes follow the measurement: timing is not read again until the estimates are renewed.
   set split 0
   foreach entry $long {
-    lassign $entry net dx dy worst near distant
-    set buffer [new_clock_buffer clock_split_[incr split] $buf8 $net $distant $dx $dy]
-    puts "LONG CLOCK NETS [$net getName]: [format %.3f $worst] ns at a register, [llength $distant] of [expr {[llength $near] + [llength $distant]}] loads beyond $far um onto [$buffer getName]"
+    lassign $entry net worst groups
+    set names {}
+    foreach group $groups {
+      lassign $group - - members
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $members {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set buffer [new_clock_buffer clock_split_[incr split] $buf8 $net $members \
+        [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+      lappend names "[$buffer getName] ([llength $members])"
+    }
+    puts "LONG CLOCK NETS [$net getName]: [format %.3f $worst] ns at a register, groups more than $far um apart behind [join $names {, }]"
   }
-  return $split
+  return [llength $long]
 }
 
 # EARLY CHANNEL BRANCHES

@@ -167,11 +167,13 @@ while {$delay_cells < 6} {
 puts [format "OUTPUT CLOCK %d delay cells, registers at %.3f ns" $delay_cells $out_mean]
 
 # LONG CLOCK NETS
-# A clock leaf that reaches registers far from its driver gives them a late, slow edge (in route-7,
-# the ADC clock leaf of a lockup latch with the ADC reset synchronizer 580 um north). 0.2 ns at the
-# slow corner is about 150 ps, the limit, at the typical one.
+# A clock leaf that reaches registers far from its driver gives them a late, slow edge (the ADC
+# clock leaf of the ADC reset synchronizer, placed with the system reset synchronizer far from the
+# ADC pads). 0.2 ns at the slow corner is about 150 ps, the limit, at the typical one, and a long
+# leaf's routed wire, with its detours and antenna diodes, reads well above its estimate, so such
+# a net is split from 0.15 ns on the estimate.
 refresh_estimates
-puts "LONG CLOCK NETS [split_long_clock_nets 0.2 250] nets split"
+puts "LONG CLOCK NETS [split_long_clock_nets 0.15 250] nets split"
 
 # CLOCK DRIVERS
 # A buf_8 of the tree whose output, or any of whose sinks, has a slew over 0.2 ns at the slow

@@ -139,17 +139,11 @@ foreach channel $channels {
 }
 # EVICTION
 # The cells that leave the column go to the nearest room east of it, so that no bin of 20 um by 8
-# rows there holds more cell area than global placement's density. The cells that global placement
+# rows there holds more cell area than global placement's density, and legalization finds the room
+# without spilling into the units in front of the channel mouths. The cells that global placement
 # put east of the column stay where they are and fill the bins first. The deepest cells go first:
-# global placement put a cell deep in a channel for its nets to the west or south (the ADC pads lie
-# below channel 0), so it gets the room nearest the mouth. Taken nearest the mouth first
-# (route-27a), adc_if's input registers went 300 to 500 um east, and repair put buffers on their
-# long wires below the core, where no row outside a fence lies within the legalizer's reach
-# (DPL-0036). Moving each evicted cell east of its mouth by a sixth of its depth, at its own
-# height, packed them into a band 130 um wide along the whole column (route-27: up to 2.4 times
-# the density in 30 um strips at the channels' heights), which legalization filled to 95 to 105%
-# of its area and spilled eastwards into decim, in front of the mouths that every channel's nets
-# leave by.
+# a cell deep in a channel was put there for its nets to the west or south (the ADC pads lie below
+# channel 0), so it gets the room nearest the mouth.
 set column_east [lindex $channels end 3]
 set density 0.60
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]

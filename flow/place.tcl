@@ -6,6 +6,41 @@ read_constraints $sdc_dir/func.sdc
 # The clock gates, the size-2 flop and the pads are instantiated on purpose only; repair must not
 # take a pad cell as a buffer.
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad* sg13g2_antennanp}
+# CONSTANTS
+# Synthesis buffers a constant that leaves its unit through a port (tmem's unused write data bits
+# from track, the collars' A_BIST_BM). Repair leaves constant nets alone, so such a buffer would
+# drive its wire at any slew. Every buffer that a tie cell drives is taken out, and its loads join
+# the tie's net.
+set block [ord::get_db_block]
+set tie_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]] > 0} {
+    continue
+  }
+  foreach iterm [$input getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      lappend tie_buffers [list $inst $input $output]
+    }
+  }
+}
+foreach entry $tie_buffers {
+  lassign $entry inst input output
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+puts "CONSTANTS [llength $tie_buffers] buffers of tie cells removed"
+
 # Synthesis ties every unused flop reset and the SRAMs' A_BM and A_DLY to a few tie cells; each
 # load gets a tie cell of its own beside it.
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI

@@ -79,7 +79,8 @@ setundef -zero
 
 # LOGIC
 # ABC gets the core library alone, so no pad cell can stand in for a buffer. Delay cells stay free for
-# hold repair. The script maps for delay, which gave faster logic on this kit than the speed script.
+# hold repair. ABC maps for a 4 ns delay target and recovers area below it, and it neither buffers
+# nor sizes: placement does both on real wires.
 set abc_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate4sd1_1
   sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set constraints [open $out/abc.constr w]
@@ -87,7 +88,7 @@ puts $constraints "set_driving_cell sg13g2_buf_4"
 puts $constraints "set_load 6.0"
 close $constraints
 abc -liberty $stdcells -constr $out/abc.constr {*}[concat {*}[lmap cell $abc_dont_use {list -dont_use $cell}]] \
-  -script "+strash;dch;map,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c"
+  -script "+strash;dch;map,-D,4000;topo;stime,-c"
 
 splitnets
 sort_design $out/mapped.il
