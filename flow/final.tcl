@@ -58,3 +58,6 @@ report_checks -path_delay min -group_path_count 5 -fields {cap slew fanout} -dig
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/final_electrical.rpt
 source flow/clock_lib.tcl
 report_clock_branches $flow_dir/reports/clock_branches.rpt
+# The tree's clock pin slew was last measured on placement estimates; this is its extracted figure
+# at the slow corner, where 0.2 ns is about the 150 ps limit at the typical one.
+report_clock_pin_slew "FINAL extracted"
