@@ -30,7 +30,25 @@ report_checks -path_delay min -group_path_count 5 -fields {cap slew fanout} -dig
 lassign [electrical_violations $flow_dir/reports/eco_routed_electrical.rpt] electrical
 puts [format "ECO routed: setup %.3f ns, hold %.3f ns, %d slew, capacitance or fanout violations" $setup $hold $electrical]
 
-if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+# CLOCK PINS
+# The tree's clock pin slews were set on placement estimates, and a register on a net of leaf
+# buffers read 0.166 ns there and 0.306 ns extracted (route-28). A register clock pin over 0.18 ns
+# at the slow corner here, against about 0.2 ns for the limit of 150 ps at the typical one, gets a
+# buf_4 of its own beside it (below).
+set slow_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match *gcp* [get_property $cell ref_name]] || [get_property $cell is_memory]} {
+    continue
+  }
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew > 0.18} {
+    lappend slow_clock_pins [list $cell $slew]
+  }
+}
+puts "ECO routed: [llength $slow_clock_pins] register clock pins over 0.18 ns"
+
+if {$setup >= 0 && $hold >= 0 && $electrical == 0 && [llength $slow_clock_pins] == 0} {
   puts "ECO: nothing to repair in functional mode"
   write_changes $flow_dir/reports/eco_func_changes.txt 0
   write_critical_nets $flow_dir/reports/eco_setup_critical_nets.txt
@@ -56,6 +74,36 @@ remove_fillers
 take_snapshot
 detach_diodes
 drop_stale_diodes 20
+
+# The buffer joins its register's fence group, if any. The clock net loses its wire, so that it is
+# estimated with the other changed nets and routed again.
+set buf4 [[ord::get_db] findMaster sg13g2_buf_4]
+set clock_pin_buffers 0
+foreach entry $slow_clock_pins {
+  lassign $entry cell slew
+  set register [sta::sta_to_db_inst $cell]
+  set name [$register getName]
+  set iterm [$register findITerm CLK]
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set branch [odb::dbNet_create $block eco_clock_pin_[incr clock_pin_buffers]_net]
+  $branch setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $branch
+  set buffer [odb::dbInst_create $block $buf4 eco_clock_pin_$clock_pin_buffers]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  $buffer setLocation {*}[$register getLocation]
+  $buffer setPlacementStatus PLACED
+  if {[$register getGroup] ne "NULL"} {
+    [$register getGroup] addInst $buffer
+  }
+  puts "ECO clock pins: $name/CLK at [format %.3f $slew] ns on [$net getName], given [$buffer getName]"
+}
+global_connect
+
 read_extracted_with_estimates eco_before
 
 # Slew and capacitance keep 20% and setup 0.3 ns in hand for the changed nets' routes, hold

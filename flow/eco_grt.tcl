@@ -209,7 +209,10 @@ report_checks -path_delay min -group_path_count 5 -fields {cap slew fanout} -dig
 # lose their kept routes.
 if {$setup < 0.1 || $hold < 0.05} {
   take_snapshot
-  repair_timing -setup -setup_margin 0.1 -max_passes 10 -max_utilization 75 -skip_pin_swap
+  # No buffer removal: its slew estimate on these routes stopped the tool with a segmentation
+  # fault (rsz::Resizer::stitchTrees, after RSZ-0075 for a bank slice's add_engine_q).
+  repair_timing -setup -setup_margin 0.1 -max_passes 10 -max_utilization 75 -skip_pin_swap \
+    -skip_buffer_removal
   repair_timing -hold -hold_margin 0.05 -max_utilization 75 -skip_pin_swap
   global_route -start_incremental
   legalize_changed $flow_dir/reports/eco_grt_placement.rpt
