@@ -115,6 +115,10 @@ repair_design -slew_margin 20 -cap_margin 20
 upsize_violators $flow_dir/reports/eco_upsize.rpt
 buffer_violators $flow_dir/reports/eco_buffer.rpt eco_split
 repair_timing -setup -setup_margin 0.3 -max_passes 10 -max_utilization 75 -skip_pin_swap
+if {[buffer_slow_drivers 0.3 0.6] > 0} {
+  repair_timing -setup -setup_margin 0.3 -max_passes 10 -max_utilization 75 -skip_pin_swap \
+    -skip_buffer_removal
+}
 repair_timing -hold -hold_margin 0.12 -max_utilization 75 -skip_pin_swap
 attach_diodes 1
 

@@ -311,6 +311,58 @@ proc buffer_violators {report {prefix eco_split}} {
 }
 
 
+# SLOW DRIVERS ON SHORT PATHS
+# A gate on a path still short of the setup margin after the timing repair, which drives its net
+# at more than $limit ns of slew, gets a buf_4 beside it that takes the net's loads. In route-28 a
+# nor4_2 and a nand4_1 of stack's idle tree drove 91 and 58 fF at 1.23 and 1.08 ns of slew on the
+# path into mbist_ctrl's all_idle_q, and the timing repair's own buffering failed on that path
+# (RSZ-0075). Returns the number of buffers.
+proc buffer_slow_drivers {margin limit {prefix eco_drive}} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set drivers [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max $margin] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {![$pin is_driver]} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew <= $limit} {
+        continue
+      }
+      set name [get_full_name $pin]
+      set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm $name]
+      }
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set master [[$iterm getInst] getMaster]
+      if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0 || [$master isBlock]
+          || [string match *IOPad* [$master getName]]} {
+        continue
+      }
+      dict set drivers $name [list $iterm $slew]
+    }
+  }
+  set count 0
+  dict for {name entry} $drivers {
+    lassign $entry iterm slew
+    set net [$iterm getNet]
+    lassign [[$iterm getInst] getLocation] x y
+    incr count
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+    puts "ECO slow drivers: a buf_4 beside $name ([[[$iterm getInst] getMaster] getName]), [format %.3f $slew] ns"
+  }
+  puts "ECO slow drivers: $count drivers on paths under $margin ns buffered"
+  return $count
+}
+
 # EXTRACTED AND ESTIMATED WIRES TOGETHER
 # Every net with a wire takes its extraction (read_extracted, files NAME_CORNER.spef) and every net
 # without one, which an ECO stage changed, its placement estimate. OpenSTA's read_spef drops the
