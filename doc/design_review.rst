@@ -279,7 +279,9 @@ current netlist. The findings and what was done with each:
      - The clock edits are measured on placement estimates and never again before sign-off:
        port skew, MISO, the test clock taps and clock pin slew can move with the routes
      - serious
-     - open: no stage after the tree measures them; sign-off's clock checks do
+     - partly: the ECO stage measures register clock pin slew on the extracted wires and buffers
+       every pin over 0.18 ns at the slow corner, and the final stage reports the worst; port skew,
+       MISO and the test clock taps are measured again only by sign-off's clock checks
      - sign-off (clocks, slack in scan mode)
    * - 5
      - The output clock rebuild stops (FLW 73) when more than eight output registers fall into

@@ -1,7 +1,7 @@
 Icefisher-ELR integration notes
 ===============================
 
-Icefisher-ELR is a 2,250 x 2,928 um die with a seal ring and a ring of 56 pads, 29 for signals and
+Icefisher-ELR is a 2,250 x 2,894 um die with a seal ring and a ring of 56 pads, 29 for signals and
 27 for supplies. On the board it needs a 1.2 V core supply, a 3.3 V I/O supply, a 133.3 MHz
 oscillator, the ADC with its forwarded clock, an SPI master and a receiver for the 4-bit output
 port. We give here what the board and the tester must provide. Ports, pad cells and the timing
@@ -89,7 +89,7 @@ section Pad list):
 The pads stage prints the same order with instance names in its log
 (``build/flow/logs/1_2_pads.log``), and the LEF abstract gives the bond pad positions.
 
-Sign-off of ``route-10`` reports 72.6 mW for the chip in func mode at the typical corner, with the
+Sign-off of ``route-28b`` reports 75.1 mW for the chip in func mode at the typical corner, with the
 switching activity of the functional workload, and a static IR drop within 2.5% per rail. An MBIST
 run switches all ten macros at 133 MHz at once. The IR check does not see that case, so the core supply and its decoupling should be sized
 for it.
@@ -366,28 +366,20 @@ Views built from a database that has not passed sign-off carry the open items be
 Not signed off
 --------------
 
-The last whole sign-off, ``signoff-9`` (release 1.5), is ``make signoff`` from a clean checkout,
-which rebuilt ``route-10``'s layout from the committed netlist and signed it off. It ends with
-SIGNOFF OPEN: only the two items below fail, both under rows in ``signoff/pending``, and every
-timing, electrical and layout figure equals that of ``signoff-8``, the earlier sign-off of the same
-layout. Setup, hold, recovery, removal, slew, capacitance, clock pin slew and the scan-mode port
-skew pass in every mode and corner (setup +0.039 ns at the slow corner, hold +0.107 ns at the fast
-one at worst), and these items stay open, with their figures from that run:
+The views are written from ``route-28b``, the layout of the RTL on the main branch, signed off as
+``signoff-11`` (release 1.6). It ends with SIGNOFF OPEN: every item passes but mutants, which stays
+under a row in ``signoff/pending``. Setup, hold, recovery, removal, slew, capacitance, fanout, clock
+pin slew and the scan-mode port skew pass in every mode and corner (setup +0.332 ns at the slow
+corner, hold +0.025 ns at the fast one at worst), and DRC, LVS, antennas, IR drop and the die area
+pass. The open item, with its figure from that run:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure in ``signoff-9``
+     - Figure in ``signoff-11``
    * - mutants
      - 25 of 30 caught (83%, bar 85%)
-   * - routing above Metal5
-     - the 29 signal ports, which are the bond pads on TopMetal2, counted as signal nets above
-       Metal5; no signal wire lies above Metal5 (a limit that misstates the requirement for a chip
-       with pads)
 
-Scan-mode setup passes (``spi_miso`` +0.40 ns at the slow corner at worst). ``runs/scan.rst``
-gives the scan shift with the extracted delays of ``route-10``. ``runs/route-10.rst`` records the
-round that closed timing, ``runs/route-9.rst``, ``runs/route-8.rst`` and ``runs/route-7.rst`` the
-causes of releases 1.3, 1.2 and 1.1, and the clean-checkout build of release 1.5, and ``runs/signoff-3.rst`` those of release 1.0
-(``route-4``).
+``runs/scan.rst`` gives the scan shift with the extracted delays of ``route-28b``, and
+``runs/route-28.rst`` records how that layout was made.

@@ -657,6 +657,48 @@ otherwise. Records of the deciding runs follow the table.
      - 0
      - 0 router violations, DRC 3 of 3, LVS 27 of 27
      - 1,363,358 (cells)
+   * - ``synth-area``
+     - synthesis of the repaired RTL, ABC mapping for a 4 ns delay target with no buffering or
+       sizing (f0be3f0; 1,009,746 um2 with the delay script before)
+     - func
+     - n/a (trials taken to placement: +0.69 placed, against +0.62 for ``route-27b``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 921,039 (standard cells, ``stat.txt``); die 2,250 x 2,894 um
+   * - ``route-28``
+     - ``make signoff THREADS=8`` of f0be3f0 and 21e3104 in the working tree, from a copy of the
+       trial build up to placement; stopped in sign-off after the clocks check failed
+     - func
+     - +0.688 placed; +0.326 on the global routing database (slow corner alone); scan +0.137;
+       -0.331 extracted after detailed routing; -0.1185 in sign-off (``all_idle_q``)
+     - 0.000 (7_grt)
+     - +0.183 (slow), +0.018 (fast), 7_grt; +0.042 (fast) in sign-off
+     - 0 after global routing and after its hold step
+     - 27,920 after the first routing, 0 after the sixth iteration; 43 minutes with the antenna
+       rounds
+     - clock pin slew 0.306 ns (slow, extracted) at ``u_out_port.fifo_q[2][39]``; clocks 30 of 33
+   * - ``route-28b``
+     - ``route-28`` resumed from the ECO stage with a buffer for slow register clock pins and for
+       gates that drive their nets at over 0.6 ns on short paths (d51911e)
+     - func
+     - +0.487 on the ECO's global routes (changed nets); +0.332 in sign-off
+     - 0
+     - +0.010 on the ECO's global routes (fast); +0.025 in sign-off
+     - 0
+     - 0 router violations
+     - 1,335,970 (cells); 2,250 x 2,894 um
+   * - ``signoff-11``
+     - whole sign-off of ``route-28b`` (``make signoff THREADS=8``): SIGNOFF OPEN, mutants open;
+       every project step passes
+     - func, mbist, scan (extracted, one corner a session)
+     - +0.332 (slow), +2.976 (typical)
+     - 0
+     - +0.165 (slow), +0.077 (typical), +0.025 (fast)
+     - 0
+     - 0 router violations, DRC 3 of 3, LVS 27 of 27
+     - 1,335,970 (cells); clock pin slew 92.0 ps (typical)
 
 Figures that rest on placement are estimates. The records of ``cts-1``, the global routing runs and
 ``route-1`` are in ``clock-tree-and-routing.rst``; the first whole sign-off run is in
@@ -689,7 +731,10 @@ buffers that the flow now takes out. ``route-24.rst`` records the loss between t
 that those runs showed, the runs ``route-24`` and ``route-25`` and the trials on ``route-25``'s
 databases. ``route-26.rst`` records the flow of 87ee1a1 from a clean checkout, the detailed
 router's violations with Metal2 at 0.50 and where they stand, and the trials with Metal2 at 0.65. ``route-27.rst`` records where the cells that leave the bank column go, the runs that
-changed it, the flow of b9283c5 and its sign-off run ``signoff-10``.
+changed it, the flow of b9283c5 and its sign-off run ``signoff-10``. ``route-28.rst`` records
+the synthesis for area below a 4 ns target, the tie cells at constant pins, the clock leaves split
+by register group, the ECO's clock pin and slow driver buffers, and the sign-off run ``signoff-11``,
+on which release 1.6 rests.
 ``mbist.rst``, ``scan.rst`` and ``test-logic.rst`` record MBIST, the scan shift and the
 cost of the test logic on the final netlist. ``signoff.csv`` is written by ``signoff run --record``
 (``make signoff``), not by hand; sign-off's ``record`` check compares each later run with it.
