@@ -5,15 +5,14 @@ Every flop of the chip is a scan flop on one of four chains, stitched on the pla
 through all four chains of the final netlist at 25 MHz, with no delays and with the delays of the
 sign-off extraction at the slow and the fast corner. The method and the comparison with sign-off's
 scan-mode hold misses below were worked out on ``route-2`` (``build/flow6/final.v``, judged by
-``signoff-2``); the result block is that of ``route-10`` (``build/flow/final.v`` with ``build/flow``
-linked to ``build/flow16``, judged by ``signoff-8``).
+``signoff-2``); the result block is that of ``route-28b`` (``build/flow/final.v``, judged by ``signoff-11``).
 
 Chains
 ------
 
-Lengths, heads and tails are those of ``build/flow6/reports/scan_chains.json``, written at
-stitching; ``scripts/scan_chains.py`` traced the same four chains on ``final.odb`` in ``signoff-2``
-(lengths 2,447 to 2,451, within 2%).
+Lengths, heads and tails are those of ``route-28b``'s ``build/flow/reports/scan_chains.json``,
+written at stitching; ``scripts/scan_chains.py`` traced the same four chains on its ``final.odb`` in
+``make signoff`` (lengths 2,564 to 2,567, within 2%).
 
 .. list-table::
    :header-rows: 1
@@ -29,38 +28,38 @@ stitching; ``scripts/scan_chains.py`` traced the same four chains on ``final.odb
    * - 0
      - ``adc_d[0]``
      - ``out_d[0]``
-     - 2,447
-     - 26
-     - 3
-     - ``u_adc_if.pair_ns_q[4]``
-     - ``u_sched.decide_record[136]``
+     - 2,564
+     - 22
+     - 2
+     - ``u_adc_if.pair_ew_q[9]``
+     - ``u_regs.constraint_flat[793]``
    * - 1
      - ``adc_d[1]``
      - ``out_d[1]``
-     - 2,450
-     - 20
-     - 5
-     - ``u_adc_if.pair_ns_q[5]``
-     - ``u_sched.ring_q[985]``
+     - 2,567
+     - 35
+     - 4
+     - ``u_adc_if.pair_ns_q[7]``
+     - ``u_stack.bus_data[256]``
    * - 2
      - ``adc_d[2]``
      - ``out_d[2]``
-     - 2,451
-     - 14
+     - 2,567
      - 1
-     - ``u_adc_if.pair_ew_q[7]``
-     - ``u_regs.constraint_flat[718]``
+     - 0
+     - ``u_adc_if.pair_ew_q[3]``
+     - ``u_sched.decide_record[34]``
    * - 3
      - ``adc_d[3]``
      - ``out_d[3]``
-     - 2,450
-     - 7
+     - 2,567
+     - 9
      - 1
-     - ``u_adc_if.pair_ew_q[4]``
-     - ``u_wmem_slice.rdata[54]``
+     - ``u_adc_if.pair_ns_q[3]``
+     - ``u_wmem_slice.rdata[62]``
 
-The 9,798 flops are 9,770 ``sg13g2_sdfrbp_1`` and 28 ``sg13g2_sdfrbp_2``; the ten lockup latches
-are ``sg13g2_dllrq_1``.
+The 10,265 flops are 10,164 ``sg13g2_sdfrbp_1`` and 101 ``sg13g2_sdfrbp_2``; the seven lockup
+latches are ``sg13g2_dllrq_1``.
 
 Test-mode entry and shift
 -------------------------
@@ -132,9 +131,8 @@ reorder a clock edge and a data change at a flop, which is what a hold failure o
 Results
 -------
 
-The block below was written by ``make scan-record THREADS=4`` on ``route-10`` (``build/flow``
-linked to ``build/flow16``), with the final stage's SPEF of each corner, which is extracted and
-scaled as sign-off's:
+The block below was written by ``make scan-record THREADS=4`` on ``route-28b``, with the final
+stage's SPEF of each corner, which is extracted and scaled as sign-off's:
 
 .. code-block:: text
 
@@ -142,9 +140,10 @@ scaled as sign-off's:
      build/flow/reports/scan_chains.json build/scan/record \
      slow_1p08V_125C=build/flow/final_slow.spef fast_1p32V_m40C=build/flow/final_fast.spef
 
-On ``route-10``, as on ``route-9`` and ``route-8``, every chain shifts every bit at the slow and at
-the fast corner; sign-off's scan mode has no hold miss (``signoff-8``: +0.107 ns at the fast corner
-at worst; ``signoff-7``: +0.065 ns; ``signoff-6``: +0.03 ns). On ``route-7`` the
+On ``route-28b``, as on ``route-10``, ``route-9`` and ``route-8``, every chain shifts every bit at
+the slow and at the fast corner; sign-off's scan mode has no hold miss (``signoff-11``: +0.025 ns at
+the fast corner at worst; ``signoff-8``: +0.107 ns; ``signoff-7``: +0.065 ns; ``signoff-6``:
++0.03 ns). On ``route-7`` the
 same run shifted every bit at the slow corner, and at the fast corner chain 3 came out as a chain
 of 2,447 flops in place of 2,450, three of its shift paths racing their capture clock
 (``signoff-5``: scan-mode hold -0.24 ns, 119 endpoints). On ``route-4`` (``signoff-3``, hold -0.50 ns at the slow corner at scan inputs of
@@ -167,27 +166,27 @@ Netlist ``build/flow/final.v``, 25 MHz, seed 1, written by ``scripts/scan_shift.
      - Result
    * - zero delay
      - none
-     - 2,447 of 2,447 bits, 0 wrong
-     - 2,450 of 2,450 bits, 0 wrong
-     - 2,451 of 2,451 bits, 0 wrong
-     - 2,450 of 2,450 bits, 0 wrong
+     - 2,564 of 2,564 bits, 0 wrong
+     - 2,567 of 2,567 bits, 0 wrong
+     - 2,567 of 2,567 bits, 0 wrong
+     - 2,567 of 2,567 bits, 0 wrong
      - 0.000 ns
      - pass
    * - slow_1p08V_125C
-     - late values, 77,705 cell outputs, 164,051 wires
-     - 2,447 of 2,447 bits, 0 wrong
-     - 2,450 of 2,450 bits, 0 wrong
-     - 2,451 of 2,451 bits, 0 wrong
-     - 2,450 of 2,450 bits, 0 wrong
-     - 8.609 ns
+     - late values, 77,036 cell outputs, 167,423 wires
+     - 2,564 of 2,564 bits, 0 wrong
+     - 2,567 of 2,567 bits, 0 wrong
+     - 2,567 of 2,567 bits, 0 wrong
+     - 2,567 of 2,567 bits, 0 wrong
+     - 8.812 ns
      - pass
    * - fast_1p32V_m40C
-     - early values, 77,705 cell outputs, 164,051 wires
-     - 2,447 of 2,447 bits, 0 wrong
-     - 2,450 of 2,450 bits, 0 wrong
-     - 2,451 of 2,451 bits, 0 wrong
-     - 2,450 of 2,450 bits, 0 wrong
-     - 3.777 ns
+     - early values, 77,036 cell outputs, 167,423 wires
+     - 2,564 of 2,564 bits, 0 wrong
+     - 2,567 of 2,567 bits, 0 wrong
+     - 2,567 of 2,567 bits, 0 wrong
+     - 2,567 of 2,567 bits, 0 wrong
+     - 3.710 ns
      - pass
 
 .. END SCAN RESULT

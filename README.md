@@ -203,5 +203,5 @@ copy that leaves the files as they were rebuilds nothing. Since every stamp is c
   ECO ran on `route-17`'s routed database (`route-17b`), on `route-27b` and on `route-28b`. Release
   1.5 needed four full-routing rounds (`runs/route-7.rst` to `runs/route-10.rst`).
 - The scan shift with extracted delays (`make scan-record`, `runs/scan.rst`) shifts every bit of
-  every chain of `route-10`'s netlist at the slow and at the fast corner, as on `route-9` and `route-8` (on `route-7`, chain 3
-  lost 3 flops at the fast corner).
+  every chain of `route-28b`'s netlist at the slow and at the fast corner, as on `route-10`,
+  `route-9` and `route-8` (on `route-7`, chain 3 lost 3 flops at the fast corner).
